@@ -1,0 +1,216 @@
+==========================
+Torpoint-ZIC Design Review
+==========================
+
+The plan of Torpoint-ZIC, now *Torpoint-ZIC Specification* and *Torpoint-ZIC
+Interface*, was reviewed against the requirements before design work began.
+Concrete cases were worked through it step by step (area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and power
+plans and the design's own hazards), and its budgets were recomputed. Only faults
+shown by a failing case were kept. A second review of the reset, ring and BIST
+rules found six more. Every fault below is fixed in the plan.
+
+The table names the run that covers each fault. Bench runs are selected with
+``+test=NAME``, and the SRAM wrapper assertions are active in every bench run.
+Their results are kept with the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A burst of 256 inputs reads the weight SRAM in every cycle for 2.2 us,
+       while ring packets arrive every 160 ns. A write that waits for an idle
+       cycle is replaced by the next packet, so about 13 writes vanish with
+       status OK, and bytes written one at a time tear a weight. A single input
+       also lets a write meet the beamformer's read one stage later.
+     - serious
+     - The ring assembles the whole word. The ingress lowers ``fb_in_ready`` for
+       one cycle so that the write lands within 4 cycles, and a second command
+       is answered BUSY until the first is acknowledged.
+     - ``weights``, a 256-input burst with back-to-back weight packets and
+       every write checked
+   * - DR-2
+     - With inputs about 450 cycles apart, a beam of frame n+1 is written to a
+       history macro during frame n's broadcast and falls on a read cycle one
+       time in three. The word sent to all zones is corrupted, or a beam is lost
+       for 16 frames.
+     - serious
+     - Reads take the first cycle of each slot and beam writes the other two,
+       from a one-beam hold register per macro.
+     - ``paced``, wrapper assertions
+   * - DR-3
+     - With a multiply latency of 4 and a write-back latency of 2, which the
+       earlier rule (not a multiple of 3) allowed, the last three write-backs
+       of U_b meet the reads of F_(b+2) in the same macros, in every band of
+       every adapting frame.
+     - serious
+     - Every coefficient access has a fixed cycle relative to the cycle in
+       which its product enters the lane, across the boundary from an update
+       pass into the next filter pass, and each wrapper asserts that it never
+       receives two requests in one cycle.
+     - ``adapt_all`` with every zone adapting, wrapper assertions
+   * - DR-4
+     - With ``rst_n`` held and the ring running, writes to ``MU`` are
+       acknowledged and then lost, and a toggle crossing restores the value only
+       after an odd number of writes. Status has the same parity fault, so the
+       ring can read "core ready" while the core is in reset.
+     - serious
+     - Four-phase request and acknowledge in both directions, each reset
+       synchronized into the other domain, BUSY for core resources until the
+       core is ready, and a full reload of the core's registers from the ring's
+       copies after the initialization.
+     - ``core_reset``, with odd and even numbers of writes and writes during
+       the initialization
+   * - DR-5
+     - ``ring_rst_n`` in mid-frame resets the held values and toggles. The core
+       then takes the defaults in mid-frame (bands 11 to 31 adapt with another
+       ``MU``) or keeps a value that the ring no longer reads back, and a reset
+       within 3 cycles of a write changes bits under the capture flops.
+     - serious
+     - Four-phase handshakes that block transfers while either side is in
+       reset. The core keeps its configuration and the ring's copies are
+       reloaded from the core.
+     - ``ring_reset``, in each cycle of a configuration transfer, and
+       ``resets``, with ``rst_n`` in each cycle of a status transfer
+   * - DR-6
+     - Frame 40 is cut after band 19 and a new frame starts with tag 0. Frame 40
+       never completes, the new frame's band 0 waits for frame 40's U0, and
+       ``fb_in_ready`` stays low until reset. A ``rst_n`` in mid-frame does the
+       same.
+     - serious
+     - A dropped frame advances neither frame number. The hold-off compares
+       against the last frame processed and is off for the first frame after
+       reset.
+     - ``cuts``, at bands 0, 19 and 31 and with a missing last transfer,
+       ``core_reset`` in mid-frame, ``backpressure``
+   * - DR-7
+     - The band was centred on the notch line, so only 60 um of it met the
+       top's region. About 427 wires had to cross there on Metal3 and Metal5,
+       which offer 284 tracks (150%, 222% after the global router's
+       adjustments), and the fixed three-cycle broadcast allows no detour. The
+       west block was also 5 um narrower than two zones and a channel.
+     - serious
+     - The zones' outputs are merged at the hub, and their scan, ring and BIST
+       wires run down the channel between zones 0 and 1. The band below the
+       notch line is sized from the track count at no more than 70% after
+       adjustments (120 um for about 260 wires), and the outline is derived
+       from width and height with edge margins.
+     - global-route run of the top, overflow and track use at the opening (not
+       yet run)
+   * - DR-8
+     - The 1,024 weight bytes do not fit the ring's 8-bit address.
+     - minor
+     - Indirect weight registers at the top's node. A read takes two packets,
+       because the round trip across the clocks is longer than a ring cycle.
+     - ``weights``, ``registers``
+   * - DR-9
+     - A rewrite between microphones 2s and 2s+1 gives a beam with one old and
+       one new weight.
+     - minor
+     - The interface states this outcome.
+     - ``weights``
+   * - DR-10
+     - The energies of frame n+1 can change while frame n's update passes run,
+       which changes the adapt decision within a frame.
+     - minor
+     - The flags are latched when a frame's broadcast starts.
+     - ``paced``
+   * - DR-11
+     - With ``bist_mode`` 1 the initialization ends and ``fb_in_ready`` rises
+       while the March test owns the macros.
+     - minor
+     - The functional ports stay closed and the ring answers BUSY for core
+       registers while ``bist_mode`` is 1.
+     - ``mbist``
+   * - DR-12
+     - Changing ``test_mode`` with the resets released can leave the reset
+       synchronizers of a level split.
+     - minor
+     - ``test_mode`` and ``bist_mode`` change only while both resets are
+       asserted.
+     - operating rule, followed by ``mbist`` when it enters ``bist_mode``
+   * - DR-13
+     - A coefficient at its maximum plus a positive update wraps to the
+       negative maximum, and the beam can leave Q1.15 with legal weights.
+     - minor
+     - Every sum saturates, and ``MU`` and ``DELTA`` are bounded when written.
+     - ``bounds``
+   * - DR-14
+     - A packet sent while a node's reset synchronizer still holds it is lost.
+     - minor
+     - The interface states the wait of 32 ``ring_clk`` periods.
+     - ``ring_reset``
+   * - DR-15
+     - ``VDD!`` of the 512x64 macro covers only the 38.8 um next to its pin
+       edge, so a regular Metal5 pitch can miss it.
+     - minor
+     - A grid per macro, with a strap pair inside that band in R0 and MX.
+     - power-grid and IR-drop sign-off of the zone (not yet run)
+   * - DR-16
+     - TopMetal2 alone reaches neither the top's cells nor its macros' Metal4
+       supply pins.
+     - minor
+     - Metal1 rails, Metal5 and TopMetal1 straps in the top's own areas.
+     - power-grid and IR-drop sign-off of the top (not yet run)
+   * - DR-17
+     - Hold on ``A_DIN`` and ``A_BM`` is about 1.0 ns at the slow corner (0.4 ns
+       fast), and 0.85 ns on ``A_ADDR``.
+     - minor
+     - The masks are tied high because words are written whole, and delay
+       cells are budgeted in the collar channels.
+     - hold sign-off at the slow and fast corners (not yet run)
+   * - DR-18
+     - An asynchronous reset of one domain clears a transfer data register
+       while the other domain captures it, so the capture sees a mixture of old
+       and new bits.
+     - serious
+     - Transfer data registers have no reset and change only while the receiver
+       is idle. Only the request and acknowledge logic is reset.
+     - ``resets``, in each cycle of a transfer between the clocks
+   * - DR-19
+     - When both resets overlap, each side reloads from the other, which has
+       just been reset, so neither holds a defined configuration.
+     - serious
+     - A valid flag on each side. A side reloads only from a valid side, and if
+       neither is valid both take the defaults.
+     - ``resets``, alone and together from a random start state
+   * - DR-20
+     - After ``rst_n``, an input is accepted before the configuration reload
+       and processed with the defaults.
+     - serious
+     - ``fb_in_ready`` waits for the initialization and the reload in the top
+       and in all four zones.
+     - ``core_reset``, an access in the first cycle after the reset ends
+   * - DR-21
+     - The ring answers BUSY for core registers in ``bist_mode``, so the
+       per-macro results of the memory test cannot be read.
+     - serious
+     - ``BIST_RESULT`` and ``ID`` are exempt from the ``bist_mode`` rule.
+     - ``mbist``
+   * - DR-22
+     - Configuration writes sent back to back, faster than the handshake,
+       replace the held data of an open request, so a write answered OK is lost.
+     - serious
+     - A write while a request is open is answered BUSY and leaves the ring copy
+       and the held data unchanged.
+     - ``registers``
+   * - DR-23
+     - A ring weight read finds no free cycle in the weight SRAM during an input
+       burst.
+     - serious
+     - ``fb_in_ready`` drops for one cycle for a read as for a write, and the
+       node answers BUSY until the read data is held.
+     - ``weights``
+
+The budgets that the review recomputed and found closed are the zone's
+utilization at 16,000 cells (51.7% on the estimate), the margin on ``A_DOUT``
+into its capture register, 3,168 lane cycles plus fill against 5,000, 10,240
+MBIST cycles against 12,000, about 3,700 flops per zone against six chains of
+720, the broadcast's longest leg in one cycle, the port delays and the split of
+the IR drop. *Torpoint-ZIC Specification* derives each of them.
