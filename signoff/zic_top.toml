@@ -15,6 +15,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Hardened partition; its views join after the zone is routed
+[[macro]]
+name = "zic_zone"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zic_top_func.sdc"]
@@ -26,3 +30,67 @@ sdc = ["constraints/zic_top_shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/zic_top_mbist.sdc"]
+
+# Scan shift keeps the functional budgets
+[[timing.port]]
+name = ["fb_in_*", "fb_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[timing]
+max_delay_ns = 8.68
+
+# Raw resets into the top's own reset synchronizers and into each zone
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "each raw reset is asserted asynchronously and released through zic_reset_sync in its own domain"
+
+# Shift mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode hands each raw reset straight to the registers so that the tester controls it"
+
+# Tester BIST start
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "bist_start is asynchronous and passes the zic_sync two-flop synchronizer u_bist_start_sync"
+
+# Ring node request channel and status mirror handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.req", "u_node.ack", "u_node.mirror_req", "u_node.mirror_ack"]
+reason = "four-phase request and acknowledge levels, each through a zic_sync two-flop synchronizer"
+
+# Each domain's synchronized reset seen by the other
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.release_n", "u_ring_reset.release_n"]
+reason = "each synchronized reset is synchronized again into the other domain by zic_sync"
+
+# Data held under the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.held_kind", "u_node.held_address", "u_node.held_data", "u_node.response", "u_node.snapshot_cfg", "u_node.snapshot_cfg_valid", "u_node.snapshot_status"]
+reason = "held request, read word and status snapshot, captured only on the synchronized request or acknowledge"

@@ -1,0 +1,116 @@
+# Top timing, scan shift mode
+
+# Core clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Ring clock
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.26 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+
+# Shift mode: the tester shifts the chains with the clock gates and the reset
+# synchronizers bypassed, and the BIST ports of the macros stay deselected.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports bist_mode]
+
+# Derate cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive inputs and load outputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Count budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Filter-bank input stream on clk
+set_input_delay {*}$core_clock -max 3.5 [get_ports {fb_in_valid fb_in_data* fb_in_tag*}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {fb_in_valid fb_in_data* fb_in_tag*}]
+set_output_delay {*}$core_clock -max 3.5 [get_ports fb_in_ready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports fb_in_ready]
+
+# Filter-bank output stream on clk
+set_input_delay {*}$core_clock -max 3.5 [get_ports fb_out_ready]
+set_input_delay {*}$core_clock -min 0.0 [get_ports fb_out_ready]
+set_output_delay {*}$core_clock -max 3.5 [get_ports {fb_out_valid fb_out_data* fb_out_tag*}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {fb_out_valid fb_out_data* fb_out_tag*}]
+
+# Scan ports on clk
+# The tester and the route to it take 40% of the period each way, the share
+# of the functional ports, so a chain end keeps 60% of the shift period.
+set scan_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
+set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
+
+# Ring ports on ring_clk
+set ring_inputs [get_ports {ring_in_data* ring_in_frame}]
+set ring_outputs [get_ports {ring_out_data* ring_out_frame}]
+set_input_delay {*}$ring_clock -max 18.0 $ring_inputs
+set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
+set_output_delay {*}$ring_clock -max 18.0 $ring_outputs
+set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
+
+# Bound every crossing to one functional core clock period
+set crossing_bound 8.68
+
+# The raw resets are asynchronous and released through the synchronizers of
+# each level (directly to the registers in test mode), so they carry a delay
+# bound and no hold check.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# bist_start comes from the tester at any time and passes a two-flop
+# synchronizer, so it carries a delay bound and no hold check.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports bist_start]
+set_false_path -hold -from [get_ports bist_start]
+
+# bist_done and bist_fail change once per BIST run and are read by the tester
+# long after, so they carry a delay bound and no hold check.
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {bist_done bist_fail}]
+set_false_path -hold -to [get_ports {bist_done bist_fail}]
+
+# Ring node crossings
+set node u_node
+
+# The first stages of the ring node's two-flop synchronizers sample a signal
+# of the other clock, so their inputs are bounded without a hold check.
+set core_to_ring [get_pins "$node.u_ack_sync.stage*/D $node.u_mirror_req_sync.stage*/D $node.u_core_reset_to_ring.stage*/D"]
+set ring_to_core [get_pins "$node.u_req_sync.stage*/D $node.u_mirror_ack_sync.stage*/D $node.u_ring_reset_to_core.stage*/D"]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring
+set_false_path -hold -from [get_clocks clk] -to $core_to_ring
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+
+# The held request is stable from before the request reaches the core side
+# until the acknowledge returns, and is captured only after the synchronized
+# request, so its paths are bounded without a hold check.
+set held_request [get_cells $node.held_*]
+set staged_request [get_pins $node.stage_*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to $staged_request
+set_false_path -hold -from $held_request -to $staged_request
+
+# The weight read word is held until the request closes and is copied on the
+# ring side only after the synchronized acknowledge, so its paths are bounded
+# without a hold check.
+set response [get_cells $node.response*]
+set read_copy [get_pins $node.weight_rdata*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from $response -to $read_copy
+set_false_path -hold -from $response -to $read_copy
+
+# The status snapshot is held for the whole mirror loop and copied on the ring
+# side only after the synchronized request, so its paths are bounded without a
+# hold check.
+set snapshot [get_cells $node.snapshot_*]
+set mirror_copies [get_pins "$node.copies\[*/D $node.mirror_cfg_valid*/D $node.status_copy*/D"]
+set_max_delay $crossing_bound -ignore_clock_latency -from $snapshot -to $mirror_copies
+set_false_path -hold -from $snapshot -to $mirror_copies

@@ -1,0 +1,34 @@
+# Block abstract views
+# One corner per session: with several corners loaded, every view gets the
+# slow corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+set name $::env(DESIGN_NAME)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+
+# Drop driving cells, which the model would count into every arc
+set sdc_in [open $::env(VIEW_SDC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set view_sdc $::env(VIEW_DIR)/${name}_$corner.sdc
+set sdc_out [open $view_sdc w]
+foreach line [split $sdc_text "\n"] {
+  if { ![string match "set_driving_cell*" $line] } {
+    puts $sdc_out $line
+  }
+}
+close $sdc_out
+read_sdc $view_sdc
+
+# Estimate wires from the placement
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+if { $corner == "typ" } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}
+puts "Wrote $name views for corner $corner"

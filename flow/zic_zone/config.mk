@@ -1,0 +1,54 @@
+# Zone implementation settings
+ZIC_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+ZIC_FLOW = $(ZIC_ROOT)/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export DESIGN_NAME = zic_zone
+export DESIGN_NICKNAME = zic_zone
+export PLATFORM = ihp-sg13g2
+
+# Sources
+export VERILOG_FILES = $(ZIC_VERILOG_FILES)
+export SDC_FILE = $(ZIC_SDC)
+
+# Macros from the kit
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+# Registers arrays as flops; every memory is a macro behind zic_sram
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(ZIC_FLOW)/zic_zone/outline.tcl
+export MACRO_PLACEMENT_TCL = $(ZIC_FLOW)/zic_zone/floorplan.tcl
+export IO_CONSTRAINTS = $(ZIC_FLOW)/zic_zone/pins.tcl
+export PDN_TCL = $(ZIC_FLOW)/zic_zone/pdn.tcl
+export MAKE_TRACKS = $(ZIC_FLOW)/common/tracks.tcl
+export FASTROUTE_TCL = $(ZIC_FLOW)/common/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+export PLACE_DENSITY = 0.60
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export HOLD_SLACK_MARGIN = 0.03
+
+export SKIP_REPORT_METRICS = 1
