@@ -14,11 +14,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "zic_tb",
     "files": [
@@ -32,15 +50,44 @@
       "tb/zic_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_zone0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=weights",
+      "+test=paced",
+      "+test=adapt_all",
+      "+test=core_reset",
+      "+test=ring_reset +ring_phase_ns=3.1",
+      "+test=cuts",
+      "+test=resets +seed=7 +ring_phase_ns=29.5",
+      "+test=backpressure +seed=3",
+      "+test=registers +ring_phase_ns=17.9",
+      "+test=bounds"
+    ],
+    "seconds": 40
   },
   "spec": "doc/specification.rst",
   "model": "model/zic_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/zic_zone/config.mk", "sdc": ["constraints/zic_zone_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/zic_zone/config.mk",
+    "sdc": [
+      "constraints/zic_zone_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
