@@ -21,7 +21,7 @@ zic_top_SDC = $(TOP_SDC)
 # Inputs of each stage, beside those of the stages before it
 STAGES := synth floorplan place cts route final
 synth_INPUTS = $($(1)_VERILOG) $($(1)_SDC) flow/$(1)/config.mk
-floorplan_INPUTS = flow/common/tracks.tcl flow/common/fastroute.tcl $(wildcard flow/$(1)/*.tcl)
+floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl,$(wildcard flow/common/*.tcl)) $(wildcard flow/$(1)/*.tcl)
 place_INPUTS =
 cts_INPUTS =
 route_INPUTS =
@@ -117,3 +117,17 @@ zone-image top-image: %-image:
 	  openroad -exit -no_splash $(ROOT)/flow/common/image.tcl
 
 .PHONY: $(foreach level,zone top,$(foreach stage,$(STAGES),$(level)-$(stage))) zone-views zone-image top-image
+
+# Checks of every landing
+ci:
+	bash scripts/ci.sh
+
+.PHONY: ci
+
+# Top after placement: slow-corner slack, hub cells, and a global route with
+# the track use at the band's opening
+top-opening: top-place
+	$(call orfs,zic_top) run RUN_SCRIPT=$(ROOT)/flow/zic_top/opening.tcl \
+	  CORNERS=slow RUN_LOG_NAME_STEM=opening
+
+.PHONY: top-opening

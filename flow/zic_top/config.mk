@@ -1,0 +1,70 @@
+# Top implementation settings
+ZIC_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+ZIC_FLOW = $(ZIC_ROOT)/flow
+ZONE_VIEWS = $(ZIC_ROOT)/build/zic_zone/views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+WEIGHT_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+HISTORY_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAMS = $(WEIGHT_SRAM) $(HISTORY_SRAM)
+
+export DESIGN_NAME = zic_top
+export DESIGN_NICKNAME = zic_top
+export PLATFORM = ihp-sg13g2
+
+# Sources
+# Zones are hard macros. Their Liberty view defines zic_zone, so the zone's
+# own sources stay out: the elaborator would otherwise look for the zone's
+# macros even inside a black box.
+ZONE_SOURCES = zic_zone.sv zic_nlms.sv zic_lane.sv
+export VERILOG_FILES = $(filter-out $(addprefix %/,$(ZONE_SOURCES)),$(ZIC_VERILOG_FILES))
+export SDC_FILE = $(ZIC_SDC)
+export SYNTH_BLACKBOXES = zic_zone
+
+# Macros from the kit and the zone's views
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+  $(ZONE_VIEWS)/zic_zone.lef
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+  $(ZONE_VIEWS)/zic_zone_typ.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(ZONE_VIEWS)/zic_zone_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+  $(ZONE_VIEWS)/zic_zone_fast.lib
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+# Registers arrays as flops; every memory is a macro behind zic_sram
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(ZIC_FLOW)/zic_top/outline.tcl
+export MACRO_PLACEMENT_TCL = $(ZIC_FLOW)/zic_top/floorplan.tcl
+export IO_CONSTRAINTS = $(ZIC_FLOW)/zic_top/pins.tcl
+export PDN_TCL = $(ZIC_FLOW)/zic_top/pdn.tcl
+export MAKE_TRACKS = $(ZIC_FLOW)/common/tracks.tcl
+export FASTROUTE_TCL = $(ZIC_FLOW)/common/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+export PLACE_DENSITY = 0.50
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Routing
+# TopMetal1 carries signals over the top's own areas, TopMetal2 only power
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export HOLD_SLACK_MARGIN = 0.03
+
+export SKIP_REPORT_METRICS = 1
+
+# Supplies of cells added in placement
+export POST_DETAIL_PLACE_TCL = $(ZIC_FLOW)/common/connect_supplies.tcl
