@@ -12,7 +12,8 @@ rules found six more. Every fault below is fixed in the plan.
 
 The table names the run that covers each fault. Bench runs are selected with
 ``+test=NAME``, and the SRAM wrapper assertions are active in every bench run.
-Their results are kept with the run records.
+All twelve bench runs pass in bench run bench-1. Where a run of the built
+design shows that a fix is not yet enough, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ Their results are kept with the run records.
        one cycle so that the write lands within 4 cycles, and a second command
        is answered BUSY until the first is acknowledged.
      - ``weights``, a 256-input burst with back-to-back weight packets and
-       every write checked
+       every write checked (passes in bench-1)
    * - DR-2
      - With inputs about 450 cycles apart, a beam of frame n+1 is written to a
        history macro during frame n's broadcast and falls on a read cycle one
@@ -43,7 +44,7 @@ Their results are kept with the run records.
      - serious
      - Reads take the first cycle of each slot and beam writes the other two,
        from a one-beam hold register per macro.
-     - ``paced``, wrapper assertions
+     - ``paced``, wrapper assertions (passes in bench-1)
    * - DR-3
      - With a multiply latency of 4 and a write-back latency of 2, which the
        earlier rule (not a multiple of 3) allowed, the last three write-backs
@@ -54,7 +55,8 @@ Their results are kept with the run records.
        which its product enters the lane, across the boundary from an update
        pass into the next filter pass, and each wrapper asserts that it never
        receives two requests in one cycle.
-     - ``adapt_all`` with every zone adapting, wrapper assertions
+     - ``adapt_all`` with every zone adapting, wrapper assertions (passes in
+       bench-1)
    * - DR-4
      - With ``rst_n`` held and the ring running, writes to ``MU`` are
        acknowledged and then lost, and a toggle crossing restores the value only
@@ -66,7 +68,7 @@ Their results are kept with the run records.
        core is ready, and a full reload of the core's registers from the ring's
        copies after the initialization.
      - ``core_reset``, with odd and even numbers of writes and writes during
-       the initialization
+       the initialization (passes in bench-1)
    * - DR-5
      - ``ring_rst_n`` in mid-frame resets the held values and toggles. The core
        then takes the defaults in mid-frame (bands 11 to 31 adapt with another
@@ -77,7 +79,8 @@ Their results are kept with the run records.
        reset. The core keeps its configuration and the ring's copies are
        reloaded from the core.
      - ``ring_reset``, in each cycle of a configuration transfer, and
-       ``resets``, with ``rst_n`` in each cycle of a status transfer
+       ``resets``, with ``rst_n`` in each cycle of a status transfer (both pass
+       in bench-1)
    * - DR-6
      - Frame 40 is cut after band 19 and a new frame starts with tag 0. Frame 40
        never completes, the new frame's band 0 waits for frame 40's U0, and
@@ -88,7 +91,7 @@ Their results are kept with the run records.
        against the last frame processed and is off for the first frame after
        reset.
      - ``cuts``, at bands 0, 19 and 31 and with a missing last transfer,
-       ``core_reset`` in mid-frame, ``backpressure``
+       ``core_reset`` in mid-frame, ``backpressure`` (all pass in bench-1)
    * - DR-7
      - The band was centred on the notch line, so only 60 um of it met the
        top's region. About 427 wires had to cross there on Metal3 and Metal5,
@@ -99,35 +102,36 @@ Their results are kept with the run records.
      - The zones' outputs are merged at the hub, and their scan, ring and BIST
        wires run down the channel between zones 0 and 1. The band below the
        notch line is sized from the track count at no more than 70% after
-       adjustments (120 um for about 260 wires), and the outline is derived
-       from width and height with edge margins.
-     - global-route run of the top, overflow and track use at the opening (not
-       yet run)
+       adjustments (at least 119 um for about 260 wires, 135.2 um as built),
+       and the outline is derived from width and height with edge margins.
+     - global route of the top (flow run top-place-1): no overflow, and at the
+       opening Metal3 carries 149 nets on 160 usable tracks (93%) and Metal5
+       101 on 273 (37%). Metal3 is over the specification's 70% (open).
    * - DR-8
      - The 1,024 weight bytes do not fit the ring's 8-bit address.
      - minor
      - Indirect weight registers at the top's node. A read takes two packets,
        because the round trip across the clocks is longer than a ring cycle.
-     - ``weights``, ``registers``
+     - ``weights``, ``registers`` (both pass in bench-1)
    * - DR-9
      - A rewrite between microphones 2s and 2s+1 gives a beam with one old and
        one new weight.
      - minor
      - The interface states this outcome.
-     - ``weights``
+     - ``weights`` (passes in bench-1)
    * - DR-10
      - The energies of frame n+1 can change while frame n's update passes run,
        which changes the adapt decision within a frame.
      - minor
      - The flags are latched when a frame's broadcast starts.
-     - ``paced``
+     - ``paced`` (passes in bench-1)
    * - DR-11
      - With ``bist_mode`` 1 the initialization ends and ``fb_in_ready`` rises
        while the March test owns the macros.
      - minor
      - The functional ports stay closed and the ring answers BUSY for core
        registers while ``bist_mode`` is 1.
-     - ``mbist``
+     - ``mbist`` (passes in bench-1)
    * - DR-12
      - Changing ``test_mode`` with the resets released can leave the reset
        synchronizers of a level split.
@@ -135,17 +139,18 @@ Their results are kept with the run records.
      - ``test_mode`` and ``bist_mode`` change only while both resets are
        asserted.
      - operating rule, followed by ``mbist`` when it enters ``bist_mode``
+       (passes in bench-1)
    * - DR-13
      - A coefficient at its maximum plus a positive update wraps to the
        negative maximum, and the beam can leave Q1.15 with legal weights.
      - minor
      - Every sum saturates, and ``MU`` and ``DELTA`` are bounded when written.
-     - ``bounds``
+     - ``bounds`` (passes in bench-1)
    * - DR-14
      - A packet sent while a node's reset synchronizer still holds it is lost.
      - minor
      - The interface states the wait of 32 ``ring_clk`` periods.
-     - ``ring_reset``
+     - ``ring_reset`` (passes in bench-1)
    * - DR-15
      - ``VDD!`` of the 512x64 macro covers only the 38.8 um next to its pin
        edge, so a regular Metal5 pitch can miss it.
@@ -156,7 +161,8 @@ Their results are kept with the run records.
      - TopMetal2 alone reaches neither the top's cells nor its macros' Metal4
        supply pins.
      - minor
-     - Metal1 rails, Metal5 and TopMetal1 straps in the top's own areas.
+     - Metal1 rails and TopMetal1 straps in the top's own areas, and Metal5
+       straps over its SRAMs.
      - power-grid and IR-drop sign-off of the top (not yet run)
    * - DR-17
      - Hold on ``A_DIN`` and ``A_BM`` is about 1.0 ns at the slow corner (0.4 ns
@@ -172,14 +178,16 @@ Their results are kept with the run records.
      - serious
      - Transfer data registers have no reset and change only while the receiver
        is idle. Only the request and acknowledge logic is reset.
-     - ``resets``, in each cycle of a transfer between the clocks
+     - ``resets``, in each cycle of a transfer between the clocks (passes in
+       bench-1)
    * - DR-19
      - When both resets overlap, each side reloads from the other, which has
        just been reset, so neither holds a defined configuration.
      - serious
      - A valid flag on each side. A side reloads only from a valid side, and if
        neither is valid both take the defaults.
-     - ``resets``, alone and together from a random start state
+     - ``resets``, alone and together from a random start state (passes in
+       bench-1)
    * - DR-20
      - After ``rst_n``, an input is accepted before the configuration reload
        and processed with the defaults.
@@ -187,30 +195,32 @@ Their results are kept with the run records.
      - ``fb_in_ready`` waits for the initialization and the reload in the top
        and in all four zones.
      - ``core_reset``, an access in the first cycle after the reset ends
+       (passes in bench-1)
    * - DR-21
      - The ring answers BUSY for core registers in ``bist_mode``, so the
        per-macro results of the memory test cannot be read.
      - serious
      - ``BIST_RESULT`` and ``ID`` are exempt from the ``bist_mode`` rule.
-     - ``mbist``
+     - ``mbist`` (passes in bench-1)
    * - DR-22
      - Configuration writes sent back to back, faster than the handshake,
        replace the held data of an open request, so a write answered OK is lost.
      - serious
      - A write while a request is open is answered BUSY and leaves the ring copy
        and the held data unchanged.
-     - ``registers``
+     - ``registers`` (passes in bench-1)
    * - DR-23
      - A ring weight read finds no free cycle in the weight SRAM during an input
        burst.
      - serious
      - ``fb_in_ready`` drops for one cycle for a read as for a write, and the
        node answers BUSY until the read data is held.
-     - ``weights``
+     - ``weights`` (passes in bench-1)
 
 The budgets that the review recomputed and found closed are the zone's
 utilization at 16,000 cells (51.7% on the estimate), the margin on ``A_DOUT``
 into its capture register, 3,168 lane cycles plus fill against 5,000, 10,240
 MBIST cycles against 12,000, about 3,700 flops per zone against six chains of
 720, the broadcast's longest leg in one cycle, the port delays and the split of
-the IR drop. *Torpoint-ZIC Specification* derives each of them.
+the IR drop. *Torpoint-ZIC Specification* derives each of them and gives the
+figures of the built design.

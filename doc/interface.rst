@@ -162,8 +162,9 @@ advances neither frame number, so the next attempt takes its place.
   ``rst_n``, see "Resets"),
 * ``bist_mode`` is 1,
 * the hold-off applies to the next expected transfer (see "Frames"),
-* a ring weight write or weight read is pending, for one cycle, in which the
-  weight SRAM access takes place.
+* a ring weight write or weight read is pending, for one cycle, which leaves
+  the weight SRAM free for the ring's access in the next cycle (see "Weight
+  access").
 
 While the ingress is waiting for tag 0 after a drop, the hold-off applies as for
 band 0.
@@ -222,7 +223,8 @@ Energy and silent flags
 -----------------------
 
 For seat s and band group g (bands 4g to 4g+3), the top keeps ``acc[s]``
-(unsigned, 33 bits) and ``S[s][g]`` (unsigned, 32 bits, zero after ``rst_n``).
+(unsigned, 34 bits, because four beams of up to 2^31 each sum to 2^33) and
+``S[s][g]`` (unsigned, 32 bits, zero after ``rst_n``).
 ``acc`` is cleared at the start of every frame attempt, that is at each accepted
 transfer with tag 0. For each beam of seat s::
 
@@ -324,10 +326,13 @@ Frames
 
 A frame is complete when its 256th transfer is accepted. Its processing, the
 broadcast of its history to the zones, starts when it is complete, its flags are
-computed, the previous frame's processing has ended, and every zone is ready
-and has handed all errors of its previous frame to the output merge. The silent flags used by a
+computed, the previous frame's processing has ended, and every zone is ready,
+has made the last coefficient write-back of its previous frame and has handed
+all errors of that frame to the output merge. The silent flags used by a
 frame's update passes are those of that frame, latched when its processing
-starts, and ``FLAGS`` shows the flags of the last completed frame.
+starts, and ``FLAGS`` shows the flags of the last completed frame. Each zone
+takes ``MU``, ``DELTA`` and ``ADAPT_MODE`` once per frame, at the frame's first
+slot, so every frame uses one set of values.
 
 Frame n+1 overwrites the history slot that holds tap 15 of frame n. An input of
 frame n+1 for band b is therefore held off (``fb_in_ready`` 0) until frame n's
@@ -338,8 +343,9 @@ consumer on ``fb_out`` therefore throttles the input, and no output is lost.
 The latency of a frame runs from the cycle its last transfer is accepted to the
 cycle in which the last zone finishes that frame's processing. The
 specification's limit is 5,000 ``clk`` cycles. ``LATENCY_HI`` and
-``LATENCY_LO`` hold the largest latency since ``rst_n``. The measured latency
-follows the first synthesis.
+``LATENCY_LO`` hold the largest latency since ``rst_n``. The latency is 3,260
+cycles, and with inputs sent back to back one frame is processed every 3,254
+cycles (bench run bench-1, +test=workload).
 
 
 Configuration ring
@@ -387,27 +393,33 @@ unchanged with status 0x00.
    * - 0x01
      - OK, the write was accepted or byte 2 holds the value read
    * - 0x03
-     - BUSY, nothing was applied and byte 2 is unchanged
+     - BUSY, nothing was applied
    * - 0x05
      - ERROR, no such register or a write to a read-only register, nothing was
-       applied and byte 2 is unchanged
+       applied
 
 The addressed node decides the status by the first rule that matches:
 
-#. Its ring copies are not valid yet (after ``ring_rst_n``, see "Resets"): BUSY.
+#. Its ring copies are not valid yet (after ``ring_rst_n``, see "Resets"):
+   BUSY, for every packet.
 #. The address is not in its map, or the packet writes a read-only register:
    ERROR.
-#. The packet reads or writes a core register (access RW core or RO) other
-   than ``ID``, or writes ``W_CMD``, and the core side is in reset or not yet
-   reloaded: BUSY.
-#. ``bist_mode`` is 1 and the packet reads or writes a core register other than
-   ``ID`` and ``BIST_RESULT``, or writes ``W_CMD``: BUSY.
+#. The packet reads or writes a RW core register, reads ``STATUS``,
+   ``TAG_ERRORS``, ``LATENCY_LO``, ``LATENCY_HI`` or ``FLAGS``, or writes
+   ``W_CMD``, and the core side is in reset or not yet reloaded (which covers
+   the initialization of 512 cycles), or ``bist_mode`` is 1: BUSY.
 #. The packet writes a RW core register or ``W_CMD`` while a request of this
-   node is open: BUSY.
+   node is open: BUSY, and the ring copy and the held data stay unchanged.
+#. The packet reads ``BIST_RESULT`` while the core side is in reset or before
+   the status mirror's first snapshot after that reset: BUSY. ``BIST_RESULT``
+   can therefore be read in ``bist_mode``.
 #. Otherwise: OK.
 
-A read of a write-only register returns 0 with OK. Register bits not listed read
-as 0, and writes to them are ignored.
+Once the ring copies are valid, ``ID`` and the registers of access RW ring, RO
+ring and WO are never BUSY, except for a write of ``W_CMD`` under rules 3 and
+4. A read that is not answered OK returns 0x00 in byte 2, and a write leaves
+byte 2 unchanged. A read of a write-only register returns 0 with OK. Register
+bits not listed read as 0, and writes to them are ignored.
 
 Top node registers
 ------------------
@@ -556,19 +568,23 @@ of a memory test from ``BIST_RESULT``.
 Writes and reads of core registers
 ----------------------------------
 
-A write to a RW core register that is answered OK has updated the ring copy and
-opened a request to the core, which applies the value a few ``ring_clk`` cycles
-later. While the request is open, every further write to a RW core register of
-the same node, and every ``W_CMD``, is answered BUSY and changes neither the
-ring copy nor the held request. To know that a write has been applied, repeat
-the same write until it is answered OK, because a second OK shows that the first
-request had closed. The measured time for which a request stays open follows the
-first synthesis.
+A write to a RW core register that is answered OK updates the ring copy at the
+``ring_clk`` edge that samples the packet's status byte, and opens a request to
+the core. The core's value changes at the fourth ``clk`` edge after that edge,
+about 26 to 35 ns later. The request stays open for 6 ``ring_clk`` cycles after
+that edge. While it is open, every further write to a RW core register of the
+same node, and every ``W_CMD``, is answered BUSY and changes neither the ring
+copy nor the held request. A write in the next packet on the ring, 4 cycles
+later, is therefore answered BUSY, and one sent 12 or more cycles later is
+always accepted. To know that a write has been applied, repeat the same write
+until it is answered OK, because a second OK shows that the first request had
+closed.
 
 A read of a RW core register returns the ring copy at once, so it shows the new
 value even before the core has applied it. A read of an RO register returns the
 status mirror's last snapshot, which is a complete and consistent copy of the
-core's status taken a few ``ring_clk`` cycles earlier. Two bytes read in two
+core's status. The mirror takes a snapshot about every 6 ``ring_clk`` cycles, so
+the value read is at most about 12 ``ring_clk`` cycles old. Two bytes read in two
 packets can come from different snapshots. Because ``LATENCY`` only grows, read
 ``LATENCY_HI``, ``LATENCY_LO`` and ``LATENCY_HI`` again, and repeat if the two
 ``LATENCY_HI`` values differ.
@@ -586,6 +602,10 @@ To write a weight:
 
 To read a weight, write ``W_ADDR``, write 0x02 to ``W_CMD``, wait until
 ``W_STATUS`` bit 1 reads 1, and read ``W_RDATA0`` to ``W_RDATA3``.
+
+When a command reaches the core as a weight request in ``clk`` cycle t,
+``fb_in_ready`` is 0 in t+1, the weight SRAM is accessed in t+2 and the core
+reports the command done in t+4.
 
 ``W_ADDR`` and ``W_DATA0`` to ``W_DATA3`` can be written while a command is
 open, and the open command keeps the values that it took. ``W_RDATA0`` to
@@ -612,9 +632,13 @@ reset:
   not yet reloaded.
 
 After ``ring_rst_n`` is released, wait 32 ``ring_clk`` periods before the first
-packet. A packet sent earlier can be lost. After ``rst_n`` is released, the core
-initializes its memories for 512 ``clk`` cycles and then reloads its
-configuration.
+packet. A packet sent earlier can be lost. After ``ring_rst_n`` alone the ring
+copies are valid 3 to 4 ``ring_clk`` cycles after the release, well inside this
+wait. After ``rst_n`` is released, the core initializes its memories for 512
+``clk`` cycles and then reloads its configuration through the ring node in one
+request that carries the whole configuration word. ``fb_in_ready`` rises 564 to
+588 ``clk`` cycles after the release of ``rst_n`` (bench run bench-1, all runs
+that release ``rst_n``).
 
 Each side keeps a valid flag for its copy of the configuration. A side's flag is
 cleared by its own reset and set when its load completes. A side loads from the
@@ -679,7 +703,12 @@ Both resets
 When both resets are asserted together, or overlap, or one is asserted while the
 other side is still loading, neither side is valid and both take the defaults.
 When the second reset is asserted after the first side's load has completed, the
-outcome is that of the second reset alone.
+outcome is that of the second reset alone. For ``rst_n`` after ``ring_rst_n``,
+the ring side's load completes when it captures its first status snapshot after
+the release, about 90 ns after it. If ``rst_n`` is asserted before that, both
+sides take the defaults, and otherwise the written values are kept. After both
+resets the configuration is either entirely as written or entirely the default,
+never a mixture.
 
 
 Memory BIST
@@ -707,12 +736,15 @@ are::
    any(w0) up(r0, w1) up(r1, w0) down(r0, w1) down(r1, w0) any(r0)
 
 This is 20 x 512 = 10,240 operations for both backgrounds. The 256-word weight
-macro skips addresses 256 to 511. ``bist_done`` rises when the controllers of
-the top and of all four zones have finished, fewer than 12,000 ``clk`` cycles
-after ``bist_start`` is seen (the specification's limit), and stays 1 until
-``rst_n``. ``bist_fail`` is the
-OR of the sticky fail flags of all 17 macros and is final when ``bist_done`` is
-1. The measured cycle count follows the first synthesis.
+macro skips addresses 256 to 511. Each controller makes its first operation one
+cycle after it samples the synchronized start. ``bist_done`` rises when the
+controllers of the top and of all four zones have finished, and stays 1 until
+``rst_n``. It rises 10,254 ``clk`` cycles after ``bist_start`` (bench run
+bench-1, +test=mbist), within the specification's limit of 12,000. An operation
+that a collar issues in cycle c reaches the macro's BIST pins in c+1 and is
+compared in c+3, and a mismatch shows on ``bist_fail`` from c+4. ``bist_fail``
+is the OR of the sticky fail flags of all 17 macros and is final when
+``bist_done`` is 1.
 
 The core counts its initialization and reloads its configuration in
 ``bist_mode`` as it does in ``func``, but its memory writes do not reach the
@@ -732,17 +764,21 @@ both clocks run at 40 ns, and with ``scan_en`` 1 each chain shifts one place at
 every edge of its clock. Bits 6z to
 6z+5 feed the six chains of zone z, which are identical in the four zones, and
 bits 24 to 31 feed the top's eight chains. No chain is longer than 720 flops.
-The chain lengths follow the first synthesis.
+After synthesis a zone has 4,126 flops and the top 3,476 (flow runs
+zone-synth-1 and top-synth-1). The chain lengths are fixed when scan is
+inserted.
 
 
 Zone ports
 ==========
 
-All zone ports lie on the zone's north edge near its north-east corner (R0
-view). All zone outputs come straight from flops. Every zone input except the
-clocks, the resets, ``zone_id`` and the static test inputs goes first into a port
-register with no logic ahead of it, and the top drives each of them from a flop
-at the hub with no logic after it.
+The functional ports lie on the zone's north edge, 20 to 400 um from its
+north-east corner, and the ring, scan, test and BIST ports on its east edge,
+from y = 20 to 220 um (R0 view, flow run zone-place-1). All zone outputs come
+straight from flops. Every zone input except the clocks, the resets,
+``zone_id`` and the static test inputs goes first into a port register with no
+logic ahead of it, and the top drives each of them from a flop at the hub with
+no logic after it.
 
 .. list-table::
    :header-rows: 1
@@ -799,7 +835,7 @@ at the hub with no logic after it.
    * - ``zs_drained``
      - out
      - 1
-     - error buffer empty, every error of the last frame taken
+     - no frame in progress and the error buffer empty
    * - ``zs_done``
      - out
      - 1
@@ -836,7 +872,8 @@ P_b is one slot of kind 0 with tap 0 of band b. F_b is 16 slots of kind 1, U_b
 16 slots of kind 2, each with taps 0 to 15 in order. That is 1,056 slots or
 3,168 cycles per frame. ``bc_kind``, ``bc_band``, ``bc_tap``, ``bc_beams`` and
 ``bc_adapt`` are valid in the cycle in which ``bc_valid`` is 1 and stay
-unchanged for the three cycles of the slot. ``bc_adapt`` stays unchanged for the
+unchanged for the three cycles of the slot, because they come from the hub's R2
+flops and are held for the whole slot. ``bc_adapt`` stays unchanged for the
 whole frame. ``bc_valid`` is 0 between frames. The history word reaches the
 zone's port register exactly three cycles after its read was launched, the same
 for all four zones.
@@ -845,21 +882,34 @@ Error stream
 ------------
 
 A word is taken at each rising edge of ``clk`` at which ``zo_valid`` and
-``zo_ready`` are both 1. Once ``zo_valid`` is 1 it stays 1, with ``zo_data`` and
-``zo_band`` unchanged, until the word is taken. ``zo_ready`` comes from a hub
-flop and reaches the zone's logic one cycle later through its port register.
-The hub therefore holds ``zo_ready`` at 0 in the cycle after it took a word from
-that zone, and the zone shows its next word, or ``zo_valid`` 0, in the second
-cycle after the transfer. A zone gives its 32 errors of a frame in band order.
+``zo_ready`` are both 1. ``zo_ready`` comes from a hub flop and reaches the
+zone's logic one cycle later through its port register, so the zone learns
+whether a word was taken only in the cycle after it showed it. The zone
+therefore shows each word, with ``zo_valid`` 1, for one cycle and then holds
+``zo_valid`` at 0 for one cycle. If the word was not taken, it shows the same
+word again two cycles after it first showed it, and if it was taken, it shows
+the next word then. A zone gives at most one word in two cycles, and its 32
+errors of a frame in band order.
+
+The hub raises each zone's ``zo_ready`` for 2 consecutive cycles in every 8,
+zones 0 to 3 in turn, while its two-entry skid buffer has room, so a shown word
+always meets one of them. No combinational path leads from ``fb_out_ready`` to
+``zo_ready``. For the F_b slot of tap 15 at the zone's port in cycle T, the
+error of band b is in the error buffer at T+13, and ``zo_valid`` can rise at
+T+14.
 
 Status
 ------
 
 ``zs_ready`` rises after ``rst_n`` once the zone has cleared its coefficients
 and reloaded its configuration. ``zs_drained`` is 1 while the error buffer is
-empty. ``zs_done`` pulses for one cycle when the zone finishes a frame, which is
-the cycle of the last coefficient write-back of U31, or the cycle in which it
-would occur when the zone does not adapt.
+empty and no frame is in progress. It falls after the frame's P0 slot and
+rises again no earlier than one cycle after the frame's last coefficient
+write-back, so the next frame cannot start before that write-back whatever the
+gap between frames. ``zs_done`` pulses for one cycle when the zone finishes a
+frame, which is the cycle of the last coefficient write-back of U31, or the
+cycle in which it would occur when the zone does not adapt. For the U31 slot of
+tap 15 at the zone's port in cycle T, ``zs_done`` is 1 in T+12.
 
 
 Requests that meet
@@ -894,17 +944,19 @@ Requests that meet
      - filter read, update read, write-back, clear
      - every read of macro r falls at the same phase modulo 3 of the broadcast
        in both pass types, and every write-back at a different phase, in cycles
-       fixed relative to the cycle in which the product enters the lane. The
-       wrapper asserts that it never receives two requests in one cycle. The table of access cycles follows
-       the first synthesis.
+       fixed relative to the cycle in which the product enters the lane. Reads
+       use the wrapper's port a and writes its port b, and the wrapper asserts
+       that it never receives two requests in one cycle. No collision is
+       visible at the ports. *Torpoint-ZIC Specification*, section "Memories",
+       gives the access cycles.
    * - ``fb_out``
      - errors of the four zones
      - each zone's band order and frame order is kept, and the interleaving
        between zones is free
    * - ``MU``, ``DELTA``, ``ADAPT_MODE``
-     - ring write, a band pass that reads the value
-     - the change takes effect at the next band pass that reads it after the
-       core has applied it
+     - ring write, a frame in progress
+     - each zone takes the values at a frame's P0 slot, so a change that the
+       core has applied takes effect at the next frame, never within one
    * - ``SILENCE_SHIFT``, ``SILENCE_VOTES``
      - ring write, flag computation
      - the change takes effect at the next flag computation after the core has
@@ -932,5 +984,7 @@ between frames, that is after the previous frame's processing has ended (at most
 5,000 cycles after its last input, the specification's limit) and with the write
 applied before the next frame's first input. A register write is known to be
 applied as described under "Writes and reads of core registers", and a weight
-write once ``W_STATUS`` bit 0 reads 0. A change made while a frame is in
-progress can act on part of that frame.
+write once ``W_STATUS`` bit 0 reads 0. A change of ``SILENCE_SHIFT``,
+``SILENCE_VOTES`` or the weights made while a frame is in progress can act on
+part of that frame. A change of ``MU``, ``DELTA`` or ``ADAPT_MODE`` acts from
+the first frame whose P0 slot reaches the zone after the core has applied it.

@@ -85,9 +85,44 @@ them.
      - zone
      - port registers and the zone's assembly
 
-The plan estimates 16,000 cells per zone and 12,000 in the top's own logic,
-which gives 28,000 unique and 76,000 placed cells. The cell counts follow the
-first synthesis.
+The plan estimated 16,000 cells per zone and 12,000 in the top's own logic,
+which gives 28,000 unique and 76,000 placed cells. The built design is larger,
+mainly because the kit has no full-adder cell and every partial product of a
+multiplier is built from simple gates. The lane alone is about 10,200 cells. At
+the top, the five 16x16 multipliers of the beamformer and the energy unit and the
+1,024 flops of the smoothed energies account for most of the excess.
+
+.. list-table:: Cell counts
+   :header-rows: 1
+
+   * - level
+     - plan
+     - after synthesis
+     - flops
+     - after placement
+   * - ``zic_zone``
+     - 16,000
+     - 27,176 (29,147 with buffers and ties)
+     - 4,126
+     - 33,695
+   * - top's own logic
+     - 12,000
+     - 22,115 (23,537 with buffers and ties)
+     - 3,476
+     - 23,697
+   * - design, placed
+     - 76,000
+     -
+     -
+     - about 158,000
+
+Synthesis counts logic cells without buffers and ties, mapped for area (flow
+runs zone-synth-1 and top-synth-1). The placed counts are from flow runs
+zone-place-1 and top-place-1, with the top's movable cells only. The zone's
+synthesized area is 891,274 um2, of which 450,307 um2 are macros (flow run
+zone-synth-1). Both synthesized counts are within the specification's
+ceilings of 32,000 cells per zone and 24,000 at the top, which a synthesis may
+exceed by at most a factor of 1.5.
 
 
 Arithmetic
@@ -152,22 +187,52 @@ step's divide is iterative. The 17 slots of P_(b+1) and F_(b+1), 51 cycles, give
 the divider its time. For band 31 the 16 slots of U30, 48 cycles, do the same.
 
 A frame therefore needs 3,168 lane cycles, and the lane is busy in every cycle of
-the broadcast. The fill adds the flag computation after the last input, the
-three cycles of the broadcast path, the lane and write-back pipeline of the last
-update and the report of ``zs_done``, about 60 cycles (estimate). A frame then
-finishes about 3,230 cycles after its last input, against the specification's
-5,000, which leaves about 1,770 cycles (35%). The latency is counted from a
-frame's last accepted input to the last zone's ``zs_done``. The measured frame
-latency follows the first synthesis.
+the broadcast. The latency is counted from the cycle A in which a frame's last
+input is accepted to the last zone's ``zs_done``. The fill around the broadcast
+comes from the RTL as follows. The silent flags take 64 cycles because the vote
+runs through the seats and band groups one step per cycle.
+
+.. list-table:: Cycles of one frame after its last input
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - last beam written
+     - A+9
+   * - silent flags computed
+     - A+78
+   * - broadcast starts
+     - A+79
+   * - first history read
+     - A+80
+   * - first ``bc_valid`` at the zones
+     - A+83
+   * - last ``bc_valid``
+     - A+3,248
+   * - last zone's ``zs_done``
+     - A+3,260
+
+A frame finishes 3,260 cycles after its last input (bench run bench-1,
++test=workload), against the specification's 5,000, which leaves 1,740 cycles
+(35%). With inputs sent back to back, one frame is processed every 3,254 cycles
+(bench run bench-1, +test=workload).
+
+Inside a zone, T is the cycle in which ``bc_valid`` is 1 at its port. The error
+of band b is in the error buffer at T+13 for the F_b slot of tap 15, and the
+step divider starts in the same cycle. The step is ready about 21 cycles later,
+at least 17 cycles before the first product of U_b needs it.
 
 At the nominal frame rate the broadcast occupies 2.8% of a frame. Inputs that
 arrive faster are throttled by the hold-off described under "Hazards between
 frames".
 
-One lane is planned. ``zic_zone`` has a parameter ``LANES`` (1 or 2, not
-overridden at instantiation). With two lanes the update products get a lane of
-their own on the same schedule, so the cycle counts above hold for both. The
-choice of ``LANES`` follows the first synthesis.
+The zone is built with one lane. ``zic_zone`` has a parameter ``LANES`` (1 or
+2, not overridden at instantiation). With two lanes the update products get a
+lane of their own on the same schedule, so the cycle counts above hold for both.
+Two lanes would make the zone about 1.35 times larger (about 28,800 mapped
+cells against 20,900 for one lane in a quick Yosys synthesis, recorded with
+flow run zone-synth-1), so ``LANES`` stays 1, the nearest to the plan's 16,000
+cells.
 
 
 Memories
@@ -224,10 +289,10 @@ Each macro has its own rule for requests that meet.
 
 Weights
    The beamformer reads a weight for every accepted input. A ring command
-   carries a whole 32-bit word. While a ring write or read is pending, the
-   ingress lowers ``fb_in_ready`` for one cycle and the access takes the free
-   cycle, so it lands within 4 cycles of its request. A second command is
-   answered BUSY while the first is open.
+   carries a whole 32-bit word. When a command raises the weight request in
+   cycle t, the ingress holds ``fb_in_ready`` low in t+1, the access takes the
+   SRAM in t+2 and the command is done in t+4. A second command is answered
+   BUSY while the first is open.
 
 History
    The broadcast reads all four macros in the first cycle of each slot. Beam
@@ -243,8 +308,7 @@ Coefficients
    and every write-back at a different phase. The cycle of each access is fixed
    relative to the cycle in which its product enters the lane, across the
    boundary from an update pass into the next filter pass, so no macro receives
-   two requests in one cycle. The table
-   of access cycles follows the first synthesis, from the zone's RTL.
+   two requests in one cycle. The table below gives the access cycles.
 
 BIST
    ``bist_mode`` selects the BIST port of every macro, and functional requests
@@ -252,6 +316,47 @@ BIST
 
 The ring's 8-bit address has no room for the 1,024 weight bytes, so the weights
 are reached through indirect registers at the top's node.
+
+The coefficient accesses of a zone follow from its RTL. T is the cycle in which
+``bc_valid`` is 1 at the zone's port, and the port register holds the slot in
+T+1. Reference r of the slot is issued to the lane in cycle I = T+5+r, and its
+product is ready in I+3.
+
+.. list-table:: Coefficient SRAM accesses of reference r
+   :header-rows: 1
+
+   * - access
+     - wrapper port
+     - cycle
+     - phase modulo 3
+   * - filter read
+     - a
+     - I-3 = T+2+r
+     - T+2+r
+   * - update read
+     - a
+     - I = T+5+r
+     - T+2+r
+   * - update write-back
+     - b
+     - I+5 = T+10+r
+     - T+1+r
+   * - power slot
+     - none
+     -
+     -
+   * - clear after ``rst_n``
+     - b, all three macros
+     - cycles 1 to 512 after the core reset ends
+     -
+
+A write-back comes 5 cycles after its read, which is never a multiple of 3, and
+slots follow each other every 3 cycles, so a write-back never meets a read.
+Because reads use port a and writes port b, the wrapper's assertion that both
+ports never request in one cycle checks this table in every bench run. Between
+frames the phase can change, so a zone keeps ``zs_drained`` at 0 from a frame's
+P0 slot until one cycle after its last write-back, and the next frame cannot
+start before that write-back whatever the gap between frames.
 
 
 Broadcast and hub
@@ -268,6 +373,11 @@ same wire lengths. The longest leg of the broadcast, from the history collar
 channel to R2, is at most about 2 mm (estimate) and is routed with repeaters on
 Metal5 within one cycle. The zones' outputs are registered at the hub by the
 egress, which also drives each zone's ``zo_ready`` from a flop.
+
+After placement the hub's R2 and egress registers stand 750 to 840 um east of
+the hub, towards the opening (flow run top-place-1). The broadcast still meets
+timing there, but the hub needs a placement guide that keeps these registers at
+the port corners (open).
 
 
 Hazards between frames
@@ -297,7 +407,10 @@ slot. The energy updates of the band groups that the dropped frame completed are
 kept.
 
 The energies of frame n+1 can change while frame n's update passes run, so the
-flags of frame n are latched when its broadcast starts. While ``bist_mode`` is 1,
+flags of frame n are latched when its broadcast starts. Each zone latches
+``MU``, ``DELTA``, ``ADAPT_MODE`` and ``bc_adapt`` at the frame's P0 slot, so a
+frame uses one set of settings and a register change takes effect at the next
+frame. While ``bist_mode`` is 1,
 ``fb_in_ready`` and ``fb_out_valid`` stay low and the ring answers BUSY for the
 core registers.
 
@@ -374,8 +487,11 @@ Each node delays the ring by exactly one ``ring_clk`` cycle, so a byte leaves
 The ring side of each node holds a copy of every configuration register of its
 core. A write updates the copy and opens a request to the core. Status reaches
 the ring side through a status mirror, a continuous four-phase loop that
-carries a complete snapshot. After a reset of one side, the other side's values
-are reloaded, so neither a core reset nor a ring reset loses the configuration.
+carries a complete snapshot about every 6 ``ring_clk`` cycles. After a reset of
+one side, the other side's values are reloaded, so neither a core reset nor a
+ring reset loses the configuration. A reload is one request that carries the
+whole configuration word, so after both resets the configuration is either
+entirely as written or entirely the default, never a mixture.
 The register maps, packet rules and BUSY rules are in *Torpoint-ZIC Interface*,
 section "Configuration ring".
 
@@ -393,23 +509,24 @@ a lockup latch.
    * - level
      - chains
      - capacity (flops)
-     - planned flops
+     - flops
    * - each zone
      - 6
      - 4,320
-     - about 3,700 (estimate), 617 per chain
+     - 4,126 after synthesis, 688 per chain (flow run zone-synth-1)
    * - top
      - 8
      - 5,760
-     - follows the first synthesis
+     - 3,476 after synthesis, 435 per chain (flow run top-synth-1)
    * - design
      - 32
      - 23,040
-     -
+     - 19,980
 
-Six chains of 720 flops hold 4,320 flops, 17% more than the zone's estimate.
-The split between the zones and the top is revisited once the first synthesis
-counts the flops.
+The plan estimated about 3,700 flops per zone. Six chains of 720 flops hold
+4,320, which is 194 flops (4.7%) more than the zone's count after synthesis,
+and the top's eight chains have ample room. The chain lengths are fixed when
+scan is inserted.
 
 MBIST runs March C- with two data backgrounds, solid and then checkerboard, on
 all 17 macros in parallel through their BIST ports, at one operation per ``clk``
@@ -417,10 +534,11 @@ cycle. March C- makes 10 operations per address, so one background of a
 512-word macro takes 5,120 cycles and both take 20 x 512 = 10,240 cycles. The
 256-word macro skips addresses 256 to 511 and finishes with the others. Setup
 adds the start synchronizer, the compare pipeline of the collars and the
-combination of the five controllers' done flags, about 20 cycles (estimate), so
-the test takes about 10,260 cycles against the specification's 12,000, a margin
-of about 1,740 cycles. ``bist_done`` and ``bist_fail`` summarize the test, and
-the per-macro results are read over the ring.
+combination of the five controllers' done flags. The top's ``bist_done`` rises
+10,254 cycles after ``bist_start`` (bench run bench-1, +test=mbist), against
+the specification's 12,000, a margin of 1,746 cycles. ``bist_done`` and
+``bist_fail`` summarize the test, and the per-macro results are read over the
+ring.
 
 
 Power
@@ -440,13 +558,14 @@ tied to VDD. The static IR drop limit of 3% per rail, in ``func`` and in
      - IR drop share
    * - zone
      - Metal1 to Metal5
-     - Metal1 rails, Metal5 and TopMetal1 straps with the TopMetal1 straps as
-       block pins, and Metal5 straps per macro
+     - Metal1 rails and TopMetal1 straps at a 75.6 um pitch, with the TopMetal1
+       straps as block pins, and Metal5 straps only over the macros
      - 2.0%
    * - top
      - Metal1 to TopMetal1
-     - Metal1 rails, Metal5 and TopMetal1 straps in its own areas, TopMetal2
-       straps over the whole die feeding the zones' TopMetal1 pins
+     - Metal1 rails and TopMetal1 straps in its own areas, TopMetal2 straps over
+       the whole die joined to the zones' TopMetal1 pins, and Metal5 straps only
+       over the SRAMs
      - 1.0%
 
 The supply pins of the macros are on Metal4. The ``VDD!`` pins of the 512x64
@@ -455,6 +574,12 @@ miss them. Each macro therefore gets its own Metal5 straps across its Metal4
 pins, with a VDD and VSS pair inside that band in both R0 and MX. The ``mbist``
 drop is measured with the ``mbist`` workload, in which all 17 macros work in
 every cycle.
+
+The built grid deviates from the plan, which also had Metal5 straps across the
+logic at both levels. Those straps blocked the via stacks from the Metal1 rails
+to TopMetal1, and the grid generator stopped with PDN-0179 (flow run
+zone-place-1), so they were removed in the zone and in the top's own areas. The
+static IR-drop check, which has not run yet, will judge the grid without them.
 
 
 Floorplan
@@ -468,37 +593,46 @@ remains beside it is 1.5 s wide.
 Zone size
 ---------
 
-A zone holds 16,000 cells, about 390,000 um2 after scan, clock tree and repair
-(estimate), and three 512x64 macros of 784.48 x 191.34 um, 450,307 um2 in all.
-At the specification's 52% utilization it needs
+The plan estimated a zone at 16,000 cells, about 390,000 um2 after scan, clock
+tree and repair, with three 512x64 macros of 784.48 x 191.34 um, 450,307 um2 in
+all, and laid it out as 1,140 by 1,425 um. The built zone is sized from its
+synthesis instead. Its core area is
 
-   (390,000 + 450,307) / 0.52 = 1.62 mm2,
+   (cell area after synthesis, without buffers, x g + 450,307) / 0.52,
 
-which the plan lays out as 1,140 by 1,425 um (1.6245 mm2, 51.7%, estimate).
+where g is the growth of the cells through scan, clock tree and repair, and
+0.52 is the specification's utilization. With g = 1.30 and an aspect of 0.8
+this gave a die of 1,257.12 x 1,566.18 um and a core of 1,236.96 x 1,546.02 um.
+After placement the cells take 465,793 um2 before scan and clock tree, a
+utilization of 48% (flow run zone-place-1).
 
 Inside a zone (R0 view) the three macros stand in a column against the west
-edge, each in MX with its pin edge facing north into its own logic channel of at
-least 150 um that opens east. The column takes about 1,080 um of the 1,425 um
-height with halos. The east strip, about 335 um wide, holds the lane, the error
-buffer, the normalizer and the port logic near the north-east corner. Macros are
-placed in R0 or MX only, and halos are 10 to 20 um, wider along pin edges. Every
-zone port lies on the north edge within about 400 um of the north-east corner,
-which is the zone's port corner.
+edge. The lowest, ``u_coef0``, is in MX with its pins facing up, and
+``u_coef1`` above it is in R0 with its pins facing down, so the two face one
+collar channel of 469 um. The top one, ``u_coef2``, is in MX with its pins
+facing up into a channel of 472 um under the north edge. Macros are placed in
+R0 or MX only. Halos are 15 um, and 20 um along pin edges. The functional ports
+lie on the north edge, 20 to 400 um from the north-east corner, which is the
+zone's port corner. The ring, scan, test and BIST ports lie on the east edge,
+from y = 20 to 220 um.
 
 Outline
 -------
 
 The west block holds the four zones in a 2 by 2 array around a horizontal band
 of top logic, with 15 um margins at the die edges and plain channels of 30 um
-between zones 0 and 1 and between zones 2 and 3. Its width sets s:
+between zones 0 and 1 and between zones 2 and 3. The side s is the larger of
+the width need and the height need. The width need is
 
-   1.5 s = 15 + 1,140 + 30 + 1,140 + 15 = 2,340 um, so s = 1,560 um,
+   1.5 s = 15 + 1,257.12 + 30 + 1,257.12 + 15 = 2,574.24 um, so s = 1,716.16 um.
 
-which gives a bounding box of W = 2.5 s = 3,900 um by H = 2 s = 3,120 um and a
-die area of 12.168 - 2.434 = 9.734 mm2. The height then leaves
-3,120 - 2 x 15 - 2 x 1,425 = 240 um for the band, 60 um more than the band needs
-(see below), and that slack goes to the band's part above the notch line. These
-figures are estimates until the first synthesis.
+The height need is one zone, its margin and the band below the notch line
+(see below), s = 15 + 1,566.18 + 118.86 = 1,700.04 um. The width sets s, which
+is rounded up to 1,716.48 um so that 1.5 s and 2.5 s fall on the site grid.
+The bounding box is W = 2.5 s = 4,291.20 um by H = 2 s = 3,432.96 um, and the
+die area is 14.732 - 2.946 = 11.785 mm2 (flow run top-place-1). The die and its
+core are polygons. Snapped to the grid, the margins are 14.88 and 15.12 um and
+the channel is 29.76 um.
 
 .. list-table:: Zone placement (die origin at the south-west corner)
    :header-rows: 1
@@ -511,36 +645,39 @@ figures are estimates until the first synthesis.
    * - ``u_zone0``
      - south-west
      - R0
-     - (15, 15)
+     - (14.88, 15.12)
      - north-east
    * - ``u_zone1``
      - south, east of zone 0
      - MY
-     - (1,185, 15)
+     - (1,301.76, 15.12)
      - north-west
    * - ``u_zone2``
      - north-west
      - MX
-     - (15, 1,680)
+     - (14.88, 1,851.78)
      - south-east
    * - ``u_zone3``
      - north, east of zone 2
      - R180
-     - (1,185, 1,680)
+     - (1,301.76, 1,851.78)
      - south-west
 
-The four orientations bring every port corner to one point at the middle of the
-band, where the hub sits. The top's main region is the square under the notch,
-from x = 2,340 to 3,900 um and y = 0 to 1,560 um.
+The places are those of flow run top-place-1. The four orientations bring every
+port corner to one point at the middle of the band, where the hub sits. The
+top's main region is the square under the notch, from x = 2,574.72 to
+4,291.20 um and y = 0 to 1,716.48 um.
 
 Band
 ----
 
-The band runs from y = 1,440 to 1,680 um across the west block and holds the
-hub's R2 registers, the merge of the four error streams, ring hops and
-repeaters. It meets the top's region only below the notch line (y = 1,560 um),
-because above that line it ends against the notch. Every wire between the hub
-and the top's region crosses this opening horizontally on Metal3 or Metal5.
+The band runs from y = 1,581.30 to 1,851.78 um across the west block and holds
+the hub's R2 registers, the merge of the four error streams, ring hops and
+repeaters. It meets the top's region only below the notch line
+(y = 1,716.48 um), because above that line it ends against the notch. The band
+is 135.2 um high below the notch line and 135.3 um above it. Every wire between
+the hub and the top's region crosses this opening horizontally on Metal3 or
+Metal5.
 
 .. list-table:: Wires that cross the opening (estimate)
    :header-rows: 1
@@ -567,42 +704,79 @@ The zones' scan, ring and BIST wires run from the hub down the channel between
 zones 0 and 1 to pins at its south end, so they do not use the opening. These
 signals are slow or static, so the channel stays plain.
 
-The router lays Metal3 and Metal5 tracks at 0.48 um, 4.17 tracks per micron on
-the two layers. The plan counts a quarter of them as taken by the global
-router's adjustment and by the hub's own cells and repeaters, and keeps the
-crossing wires at no more than 70% of the rest. The part of the band below the
-notch line must then be
+The plan counts a quarter of the tracks of Metal3 and Metal5 as taken by the
+global router's adjustment and by the hub's own cells and repeaters, and keeps
+the crossing wires at no more than 70% of the rest. With a track pitch of
+0.48 um the part of the band below the notch line must then be
 
-   h = 260 x 0.48 / (2 x 0.75 x 0.70) = 119 um,
+   h = 260 x 0.48 / (2 x 0.75 x 0.70) = 119 um.
 
-so it is 120 um. Above the notch line the band needs about 60 um for the
-``fb_in``, ``clk`` and ``rst_n`` pins on the notch's west edge, and it has
-120 um.
+The horizontal tracks of both layers are in fact at 0.42 um, so this height
+keeps some margin, and the outline gives the band 135.2 um. Above the notch line
+the band needs about 60 um for the ``fb_in``, ``clk`` and ``rst_n`` pins on the
+notch's west edge, and it has 135.3 um.
+
+.. list-table:: Opening after global routing (flow run top-place-1)
+   :header-rows: 1
+
+   * - layer
+     - tracks over 135.2 um
+     - usable after adjustment
+     - nets that cross
+     - use
+   * - Metal3
+     - 321
+     - 160
+     - 149
+     - 93%
+   * - Metal5
+     - 321
+     - 273
+     - 101
+     - 37%
+   * - both
+     - 642
+     - 433
+     - 250
+     - 58%
+
+Global routing has no overflow. The router's adjustment takes half of the
+Metal3 tracks and 15% of Metal5, not a quarter of each, so the two layers
+together are at 58% but Metal3 alone is at 93%. The specification's 70% per
+layer is not met on Metal3 yet, and wires must move from Metal3 to Metal5
+(open).
 
 Macros and pins of the top
 --------------------------
 
-The notch's square is larger than the top's logic needs. About 290,000 um2 of
-cells and 368,368 um2 of macros fill 27% of its 2.43 mm2 (estimate), so the top's
+The notch's square is larger than the top's logic needs, and after placement
+the top's cells fill 12.5% of its own areas (flow run top-place-1), so the top's
 macros get wide pin channels. The four history macros stand near the band's
-entrance in two rows of two, the lower row in MX and the upper in R0, so that all
-four pin edges face one collar channel that holds the R1 registers and leads
-west to the opening. The weight macro sits close to the ingress, beside the path
-from the ``fb_in`` pins.
+entrance in two rows of two, the lower row in MX at y = 1,173.9 um and the upper
+in R0 at y = 1,485.1 um, with their lower-left corners at x = 2,775.3 and
+3,231.8 um. All four pin edges face one collar channel of 120 um that holds the
+R1 registers and leads west to the opening. The weight macro is in MX at
+(2,775.3, 905.1) um, close to the ingress and beside the path from the
+``fb_in`` pins.
 
-.. list-table:: Pin edges of the top
+.. list-table:: Pin edges of the top (flow run top-place-1)
    :header-rows: 1
 
    * - pins
      - edge
+     - count
    * - ``clk``, ``rst_n``, ``fb_in_*``
      - notch west edge, just above the notch line, on the band
+     - 44
    * - ``fb_out_*``
      - notch south edge, which is the north edge of the top's region
+     - 41
    * - ``ring_clk``, ``ring_rst_n``, the top's own ring, scan and BIST pins
      - south edge of the top's region
+     - 30
    * - scan, ring and BIST pins that serve the zones
      - south edge, at the south end of the channel between zones 0 and 1
+     - 60
 
 
 Timing budgets
@@ -616,10 +790,10 @@ Every zone input except the clocks, resets, ``zone_id`` and the static test
 inputs comes from a flop at the hub (R2 for the broadcast, the egress registers
 for ``zo_ready``) and goes into a port register with no logic ahead of it. Every
 zone output comes straight from a flop and goes into a hub register. The hub
-sits at the common corner, and the four orientations put every zone port within
-about 400 um of the hub along the zone's edge, plus at most half the band's
-height across it. The outside of each path is therefore a flop, one repeated
-wire of this length and a flop, which takes about 1 ns (estimate).
+sits at the common corner, and the four orientations put every functional zone
+port within about 400 um of the hub along the zone's edge, plus at most half the
+band's height across it. The outside of each path is therefore a flop, one
+repeated wire of this length and a flop, which takes about 1 ns (estimate).
 
 The plan gives the outside 40% of the period. Both delays are counted from the
 mean arrival of ``clk`` at the registers on either side, so the zone's insertion
@@ -671,3 +845,12 @@ scan ports take 40% of the 40 ns shift period by the same rule. ``rst_n``,
 ``ring_rst_n`` and ``bist_start`` are asynchronous and enter through
 synchronizers, ``zone_id`` is tied, and ``scan_en``, ``test_mode`` and
 ``bist_mode`` are fixed by the case analysis of each mode.
+
+After placement the zone's worst setup slack is -0.092 ns at the slow corner,
+with ideal clocks, before scan and with the first constraint set (flow run
+zone-place-1). The path lies in the lane's multiplier, from
+``g_lane[0].u_lane/b_im_q[0]`` to ``re_low_q[23]``, and it is within the target
+of 5% of the period (-0.43 ns) at this stage. The top's worst setup slack inside
+``clk`` is +0.74 ns under the same conditions (flow run top-place-1). Both
+figures are estimates, because the paths through the SRAMs rest on the macro's
+Liberty model.

@@ -1,0 +1,81 @@
+====
+Runs
+====
+
+Each row is one run of the flow or the bench that decided something. The
+records beside this file give the tool's own lines, the diagnosis and what
+followed. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and the
+specification's uncertainty. Figures before the clock tree use ideal clocks.
+
+Flow runs
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - zone-synth-1
+     - zic_zone
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,147 cells, 891,274 um2 with macros
+     - :doc:`zone-place-1`
+   * - zone-place-1
+     - zic_zone
+     - detailed placement
+     - -0.092
+     - -0.09
+     - -0.49 (before tree)
+     - not run
+     - not run
+     - 33,695 cells, 48.0% utilization
+     - :doc:`zone-place-1`
+   * - top-synth-1
+     - zic_top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23,537 cells of its own
+     - :doc:`top-place-1`
+   * - top-place-1
+     - zic_top
+     - detailed placement, global route
+     - +0.74 (clk to clk)
+     - 0 (clk to clk)
+     - not read
+     - 0
+     - not run
+     - 23,697 cells, 12.5% of its own area
+     - :doc:`top-place-1`
+
+Bench runs
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+     - record
+   * - bench-1
+     - ``signoff run signoff/zic_top.toml --only lock,design,bench,mutants``
+     - 12 of 12 runs pass in 47 s; finish_cycles 3,260; mbist_cycles 10,254;
+       mutants 22 of 30 caught (85% needed), control logic passed
+     - :doc:`bench-1`
