@@ -131,3 +131,9 @@ top-opening: top-place
 	  CORNERS=slow RUN_LOG_NAME_STEM=opening
 
 .PHONY: top-opening
+
+# Scan shift through every chain of the placed zone
+zone-scan-sim: zone-place
+	python3 scripts/scan_shift.py
+
+.PHONY: zone-scan-sim

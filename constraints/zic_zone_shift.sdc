@@ -71,12 +71,15 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports zone_id*]
 set_false_path -hold -from [get_ports zone_id*]
 
 # Ring node crossings
+# Names are those of the flow's linked netlist, one level per slash. Synthesis
+# names some capture registers after the ports that they drive, so held data
+# is bounded up to the receiving clock rather than to named pins.
 set node u_ring_node
 
 # The first stages of the ring node's two-flop synchronizers sample a signal
 # of the other clock, so their inputs are bounded without a hold check.
-set core_to_ring [get_pins "$node.u_ack_sync.stage*/D $node.u_mirror_req_sync.stage*/D $node.u_core_reset_to_ring.stage*/D"]
-set ring_to_core [get_pins "$node.u_req_sync.stage*/D $node.u_mirror_ack_sync.stage*/D $node.u_ring_reset_to_core.stage*/D"]
+set core_to_ring [get_pins "$node/u_ack_sync/stage*/D $node/u_mirror_req_sync/stage*/D $node/u_core_reset_to_ring/stage*/D"]
+set ring_to_core [get_pins "$node/u_req_sync/stage*/D $node/u_mirror_ack_sync/stage*/D $node/u_ring_reset_to_core/stage*/D"]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring
 set_false_path -hold -from [get_clocks clk] -to $core_to_ring
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
@@ -84,16 +87,14 @@ set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
 
 # The held request is stable from before the request reaches the core side
 # until the acknowledge returns, and is captured only after the synchronized
-# request, so its paths are bounded without a hold check.
-set held_request [get_cells $node.held_*]
-set staged_request [get_pins $node.stage_*/D]
-set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to $staged_request
-set_false_path -hold -from $held_request -to $staged_request
+# request, so its paths into clk are bounded without a hold check.
+set held_request [get_cells $node/held_*]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # The status snapshot is held for the whole mirror loop and copied on the ring
-# side only after the synchronized request, so its paths are bounded without a
-# hold check.
-set snapshot [get_cells $node.snapshot_*]
-set mirror_copies [get_pins "$node.copies\[*/D $node.mirror_cfg_valid*/D $node.status_copy*/D"]
-set_max_delay $crossing_bound -ignore_clock_latency -from $snapshot -to $mirror_copies
-set_false_path -hold -from $snapshot -to $mirror_copies
+# side only after the synchronized request, so its paths into ring_clk are
+# bounded without a hold check.
+set snapshot [get_cells $node/snapshot_*]
+set_max_delay $crossing_bound -ignore_clock_latency -from $snapshot -to [get_clocks ring_clk]
+set_false_path -hold -from $snapshot -to [get_clocks ring_clk]

@@ -278,6 +278,7 @@ def adapt_all_case():
 def cuts_case():
     random = Random(0x5A1C0003)
     writes = [(0, 0x02, 2), (0, 0x03, 5)]
+    writes += [(1, 0x04, 0x03), (2, 0x04, 0x02), (3, 0x04, 0x03), (4, 0x04, 0x02)]
 
     def frame(loudness):
         return frame_transfers(lambda band, mic: random.sample(loudness[mic >> 1]))
@@ -321,10 +322,10 @@ def cuts_case():
 def bounds_low_case():
     random = Random(0x5A1C0004)
     writes = [(0, 0x02, 0x02), (0, 0x03, 0x10)]
-    writes += zone_writes(0, 0xFF, 0x00, 0x00)
-    writes += zone_writes(1, 0x21, 0x00, 0x00)
-    writes += zone_writes(2, 0x00, 0xFF, 0x00)
-    writes += zone_writes(3, 0x20, 0x01, 0x06)
+    writes += zone_writes(0, 0xFF, 0x00, 0x02)
+    writes += zone_writes(1, 0x21, 0x00, 0x03)
+    writes += zone_writes(2, 0x20, 0xFF, 0x06)
+    writes += zone_writes(3, 0x00, 0x01, 0x00)
     transfers = []
     for amplitude in (200, 3000, 50, 12000):
         transfers += frame_transfers(lambda band, mic: random.sample(amplitude))

@@ -80,17 +80,29 @@ reason = "bist_start is asynchronous and passes the zic_sync two-flop synchroniz
 # Ring node request channel and status mirror handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_node.req", "u_node.ack", "u_node.mirror_req", "u_node.mirror_ack"]
+from = ["u_node/req", "u_node/ack", "u_node/mirror_req", "u_node/mirror_ack"]
 reason = "four-phase request and acknowledge levels, each through a zic_sync two-flop synchronizer"
 
 # Each domain's synchronized reset seen by the other
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.release_n", "u_ring_reset.release_n"]
+from = ["u_core_reset/release_n", "u_ring_reset/release_n"]
 reason = "each synchronized reset is synchronized again into the other domain by zic_sync"
 
 # Data held under the handshakes
 [[crossing]]
 scheme = "qualified"
-from = ["u_node.held_kind", "u_node.held_address", "u_node.held_data", "u_node.response", "u_node.snapshot_cfg", "u_node.snapshot_cfg_valid", "u_node.snapshot_status"]
+from = ["u_node/held_kind", "u_node/held_address", "u_node/held_data", "u_node/response", "u_node/snapshot_cfg", "u_node/snapshot_cfg_valid", "u_node/snapshot_status"]
 reason = "held request, read word and status snapshot, captured only on the synchronized request or acknowledge"
+
+# Scan, added by the flow
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and ring_clk"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"

@@ -53,6 +53,8 @@ module zic_tb;
   localparam int RING_WAIT_CYCLES = 32;
   localparam int RING_LATENCY = 5;
   localparam int RING_HISTORY = 8192;
+  localparam int MARCH_OPERATIONS = 20 * 512;
+  localparam int BIST_LIMIT = 12000;
 
   // Ports
   logic clk = 1'b0;
@@ -317,6 +319,8 @@ module zic_tb;
   logic [31:0] out_data_sample;
   logic [6:0] out_tag_sample;
   bit bist_done_seen = 1'b0;
+  longint bist_start_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint bist_done_cycle = -1;
 
   function automatic void output_taken(logic [6:0] tag, logic [31:0] data);
     int zone;
@@ -376,6 +380,9 @@ module zic_tb;
           fail("bist_fail is high");
         end
         if (bist_done) begin
+          if (!bist_done_seen && bist_done_cycle < 0) begin
+            bist_done_cycle = cycle;
+          end
           bist_done_seen = 1'b1;
         end else if (bist_done_seen && rst_n) begin
           fail("bist_done fell without a reset");
@@ -1535,9 +1542,115 @@ module zic_tb;
     expect_status(0, OP_WRITE, ADDR_W_CMD, 1, RING_BUSY, when);
   endtask
 
-  task automatic run_mbist();
+  // Read every node's BIST_RESULT; no controller may report done before earliest
+  task automatic sweep_bist_results(input longint earliest, input string when, output bit all_done);
+    logic [7:0] value;
+    logic [7:0] status;
+    all_done = 1'b1;
+    for (int node = 0; node < 5; node++) begin
+      ring_access(node, OP_READ, ADDR_BIST_RESULT, 0, value, status);
+      if (status != RING_OK) begin
+        fail($sformatf("%s: BIST_RESULT of node %0d answered %s", when, node, status_name(status)));
+        all_done = 1'b0;
+        continue;
+      end
+      if (value[7:1] !== 7'd0 || $isunknown(value[0])) begin
+        fail($sformatf("%s: BIST_RESULT of node %0d reads %02h", when, node, value));
+      end
+      if (value[0] !== 1'b1) begin
+        all_done = 1'b0;
+      end else if (cycle < earliest && bist_start_cycle > cycle) begin
+        fail($sformatf("%s: node %0d reports its controller done without bist_start", when, node));
+      end else if (cycle < earliest) begin
+        fail($sformatf("%s: node %0d reports its controller done %0d cycles after bist_start, before the %0d operations of March C-",
+                       when, node, cycle - bist_start_cycle, MARCH_OPERATIONS));
+      end
+    end
+  endtask
+
+  // Hold bist_start low for a while and see that nothing starts
+  task automatic bist_idle_wait(input longint end_cycle, input string when);
+    bit all_done;
+    int sweeps;
+    sweeps = 0;
+    bist_start_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    while (cycle < end_cycle) begin
+      sweep_bist_results(64'h7FFF_FFFF_FFFF_FFFF, when, all_done);
+      sweeps++;
+      if (bist_done_cycle >= 0) begin
+        fail($sformatf("%s: bist_done rose without bist_start", when));
+        bist_done_cycle = -1;
+      end
+    end
+    progress($sformatf("mbist: %0d sweeps of BIST_RESULT %s, no controller started", sweeps, when));
+  endtask
+
+  // Raise bist_start for 6 cycles at a fixed phase of clk
+  task automatic bist_pulse();
+    @(negedge clk);
+    #2.3;
+    bist_start = 1'b1;
+    bist_start_cycle = cycle;
+    bist_done_cycle = -1;
+    wait_clk(6);
+    bist_start = 1'b0;
+  endtask
+
+  // Run one March with BIST_RESULT polled throughout; returns its cycle count
+  task automatic bist_march(input string when, output longint length);
+    bit all_done;
+    int sweeps;
     longint start;
-    longint done;
+    bist_pulse();
+    start = bist_start_cycle;
+    progress($sformatf("mbist: bist_start pulsed (%s)", when));
+    check_bist_busy({when, ", during the test"});
+    sweeps = 0;
+    while (bist_done_cycle < 0 && cycle < start + BIST_LIMIT) begin
+      sweep_bist_results(start + MARCH_OPERATIONS, {when, ", during the test"}, all_done);
+      sweeps++;
+    end
+    while (bist_done_cycle < 0 && cycle < start + BIST_LIMIT) begin
+      wait_clk(1);
+    end
+    if (bist_done_cycle < 0) begin
+      fatal($sformatf("mbist: bist_done does not rise within %0d cycles (%s)", BIST_LIMIT, when));
+    end
+    length = bist_done_cycle - start;
+    if (length < MARCH_OPERATIONS) begin
+      fail($sformatf("mbist: bist_done rose %0d cycles after bist_start, before the %0d operations of March C- (%s)", length, MARCH_OPERATIONS, when));
+    end
+    progress($sformatf("mbist: bist_done after %0d cycles, %0d sweeps of BIST_RESULT (%s)", length, sweeps, when));
+    if (bist_fail !== 1'b0) begin
+      fail("mbist: bist_fail is set");
+    end
+    wait_clk(50);
+    check_bist_results(1'b1, {when, ", after the test"});
+    check_bist_busy({when, ", after the test"});
+  endtask
+
+  // Core reset alone with bist_mode held at 1
+  task automatic bist_core_reset(input string when);
+    logic [7:0] value;
+    logic [7:0] status;
+    core_reset_assert();
+    wait_ring(RESET_RING_CYCLES);
+    core_reset_release();
+    bist_done_cycle = -1;
+    if (bist_done !== 1'b0) begin
+      fail($sformatf("%s: bist_done stays high after rst_n", when));
+    end
+    for (int node = 0; node < 5; node++) begin
+      reg_read_retry(node, ADDR_BIST_RESULT, value, status);
+    end
+    check_bist_results(1'b0, when);
+  endtask
+
+  task automatic run_mbist();
+    longint first_length;
+    longint length;
+    longint abort;
+    bit all_done;
     power_up(1'b1);
     in_probe = 1'b1;
     wait_clk(600);
@@ -1548,30 +1661,30 @@ module zic_tb;
     check_bist_results(1'b0, "before start");
     check_bist_busy("before start");
 
-    // pulse the start
-    @(negedge clk);
-    #2.3;
-    bist_start = 1'b1;
-    start = cycle;
-    progress("mbist: bist_start pulsed");
-    wait_clk(6);
-    bist_start = 1'b0;
-    check_bist_busy("during the test");
-    check_bist_results(1'b0, "during the test");
-    while (bist_done !== 1'b1 && cycle < start + 20000) begin
-      wait_clk(1);
+    // no March without bist_start
+    bist_idle_wait(core_release_cycle + BIST_LIMIT + 500, "before bist_start");
+
+    // full March
+    bist_march("first run", first_length);
+    $display("FIGURE mbist_cycles %0d", first_length);
+
+    // rst_n in the middle of a March clears the results
+    bist_core_reset("after rst_n");
+    wait_clk(20);
+    bist_pulse();
+    abort = bist_start_cycle + 3000 + $urandom_range(0, 2000);
+    while (cycle < abort) begin
+      sweep_bist_results(bist_start_cycle + MARCH_OPERATIONS, "before the aborting rst_n", all_done);
     end
-    if (bist_done !== 1'b1) begin
-      fatal("mbist: bist_done does not rise within 20000 cycles");
+    progress($sformatf("mbist: rst_n %0d cycles into a March", cycle - bist_start_cycle));
+    bist_core_reset("after rst_n in a March");
+    bist_idle_wait(cycle + 600, "after rst_n in a March");
+
+    // the next March runs in full and takes as long
+    bist_march("after rst_n in a March", length);
+    if (length != first_length) begin
+      fail($sformatf("mbist: the March after rst_n takes %0d cycles, the first %0d", length, first_length));
     end
-    done = cycle;
-    $display("FIGURE mbist_cycles %0d", done - start);
-    if (bist_fail !== 1'b0) begin
-      fail("mbist: bist_fail is set");
-    end
-    wait_clk(50);
-    check_bist_results(1'b1, "after the test");
-    check_bist_busy("after the test");
     in_probe = 1'b0;
     wait_clk(200);
 
@@ -1890,6 +2003,125 @@ module zic_tb;
     check_case_status("after rst_n");
   endtask
 
+  // Own beam of a seat and band from one frame's samples, as the beamformer forms it
+  function automatic logic [31:0] own_beam(logic [31:0] samples[256], int seat, int band);
+    longint acc_re;
+    longint acc_im;
+    longint shifted;
+    logic [31:0] weight;
+    logic [31:0] sample;
+    logic [15:0] beam[2];
+    acc_re = 0;
+    acc_im = 0;
+    for (int mic = 0; mic < 2; mic++) begin
+      weight = model.weight[seat * 64 + band * 2 + mic];
+      sample = samples[band * 8 + seat * 2 + mic];
+      acc_re += longint'($signed(weight[31:16])) * longint'($signed(sample[31:16])) - longint'($signed(weight[15:0])) * longint'($signed(sample[15:0]));
+      acc_im += longint'($signed(weight[31:16])) * longint'($signed(sample[15:0])) + longint'($signed(weight[15:0])) * longint'($signed(sample[31:16]));
+    end
+    for (int part = 0; part < 2; part++) begin
+      shifted = ((part == 0) ? acc_re : acc_im) >>> 15;
+      if (shifted > 32767) begin
+        beam[part] = 16'h7FFF;
+      end else if (shifted < -32768) begin
+        beam[part] = 16'h8000;
+      end else begin
+        beam[part] = 16'(shifted);
+      end
+    end
+    return {beam[0], beam[1]};
+  endfunction
+
+  // Queue input lines and, for each frame that they complete, every zone's own beams
+  task automatic queue_own_beams(input int first_line, input int last_line, inout int frame);
+    logic [31:0] samples[256];
+    int expected;
+    bit discard;
+    int errors;
+    bit complete;
+    transfer_t item;
+    expected = 0;
+    discard = 1'b0;
+    errors = 0;
+    for (int i = first_line; i < last_line; i++) begin
+      item = case_input[i];
+      item.gap = 0;
+      samples[item.tag] = item.data;
+      ingress_step(item.tag, expected, discard, errors, complete);
+      if (complete) begin
+        for (int zone = 0; zone < 4; zone++) begin
+          for (int band = 0; band < 32; band++) begin
+            out_expect[zone].push_back('{5'(band), own_beam(samples, zone, band), frame});
+          end
+        end
+        frame++;
+      end
+    end
+    for (int i = first_line; i < last_line; i++) begin
+      item = case_input[i];
+      item.gap = 0;
+      in_queue.push_back(item);
+    end
+  endtask
+
+  // Zones that never adapt keep zero coefficients, so each error is the zone's own beam
+  task automatic run_never_adapt(input int frames);
+    int modes[2][4] = '{'{2, 3, 2, 3}, '{3, 2, 3, 2}};
+    int line;
+    int frame;
+    int half;
+    longint base;
+    logic [7:0] value;
+    logic [7:0] status;
+
+    // rst_n in the middle of a frame's input burst
+    load_case("workload");
+    out_compare = 1'b0;
+    base = in_accepted;
+    half = 60 + $urandom_range(0, 150);
+    queue_inputs(256, 0);
+    while (in_accepted < base + half) begin
+      wait_clk(1);
+    end
+    core_reset_assert();
+    progress($sformatf("never adapt: rst_n after %0d inputs of a frame", half));
+    wait_ring(RESET_RING_CYCLES);
+    core_reset_release();
+    wait_core_ready("never adapt");
+    out_compare = 1'b1;
+
+    // SILENCE_VOTES 0 flags every seat silent in every frame
+    for (int repeat_write = 0; repeat_write < 2; repeat_write++) begin
+      reg_write_retry(0, ADDR_VOTES, 0);
+    end
+    line = 0;
+    frame = 0;
+    foreach (modes[round]) begin
+      for (int repeat_write = 0; repeat_write < 2; repeat_write++) begin
+        for (int zone = 0; zone < 4; zone++) begin
+          reg_write_retry(zone + 1, ADDR_ADAPT, modes[round][zone]);
+        end
+      end
+      check_config($sformatf("never adapt, modes %0d %0d %0d %0d", modes[round][0], modes[round][1], modes[round][2], modes[round][3]));
+      queue_own_beams(line, line + 256 * frames, frame);
+      line += 256 * frames;
+      wait_traffic("never adapt");
+      progress($sformatf("never adapt: ADAPT_MODE %0d %0d %0d %0d, %0d frames of own beams match",
+                         modes[round][0], modes[round][1], modes[round][2], modes[round][3], frame));
+      reg_read_retry(0, ADDR_FLAGS, value, status);
+      if (status != RING_OK || value[3:0] !== 4'hF) begin
+        fail($sformatf("never adapt: FLAGS reads %02h (%s) with SILENCE_VOTES 0, expected f", value, status_name(status)));
+      end
+      for (int zone = 0; zone < 4; zone++) begin
+        reg_read_retry(zone + 1, ADDR_STATUS, value, status);
+        if (status != RING_OK || value[1:0] !== 2'b01) begin
+          fail($sformatf("never adapt: zone %0d STATUS reads %02h (%s) with ADAPT_MODE %0d, expected ready and not adapted",
+                         zone, value, status_name(status), modes[round][zone]));
+        end
+      end
+    end
+  endtask
+
   task automatic run_core_reset();
     string first;
     string second;
@@ -1901,6 +2133,7 @@ module zic_tb;
     core_reset_cycle(second, 1, 3);
     core_reset_cycle(first, 2, 3);
     core_reset_cycle(second, 3, 3);
+    run_never_adapt(2);
   endtask
 
   // ---------------------------------------------------------------------

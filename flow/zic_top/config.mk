@@ -68,3 +68,12 @@ export SKIP_REPORT_METRICS = 1
 
 # Supplies of cells added in placement
 export POST_DETAIL_PLACE_TCL = $(ZIC_FLOW)/common/connect_supplies.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(ZIC_FLOW)/common/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZIC_FLOW)/common/scan_stitch.tcl
+export SCAN_SDC_FILE = $(ZIC_SDC)
+export SCAN_EXCLUDE_MODULES = zic_sync* zic_reset_sync*
+export SCAN_CHAIN_PORTS = 24 25 26 27 28 29 30 31
+export SCAN_MAX_LENGTH = 720
+export SCAN_CHAIN_FILE = $(ZIC_ROOT)/build/zic_top/scan_chains.txt

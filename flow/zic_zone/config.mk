@@ -37,6 +37,20 @@ export MAKE_TRACKS = $(ZIC_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL = $(ZIC_FLOW)/common/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 
+# Scan
+# Flops take their scan twins before the power grid is built, and the chains
+# are stitched by location after global placement. Stitched after the first
+# placement without pins, chains kept 1% of their hops above 650 um, because
+# the second placement starts again from the centre. Synchronizers keep their
+# plain flops.
+export POST_FLOORPLAN_TCL = $(ZIC_FLOW)/common/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZIC_FLOW)/common/scan_stitch.tcl
+export SCAN_SDC_FILE = $(ZIC_SDC)
+export SCAN_EXCLUDE_MODULES = zic_sync* zic_reset_sync*
+export SCAN_CHAIN_PORTS = 0 1 2 3 4 5
+export SCAN_MAX_LENGTH = 720
+export SCAN_CHAIN_FILE = $(ZIC_ROOT)/build/zic_zone/scan_chains.txt
+
 # Placement
 export PLACE_DENSITY = 0.60
 export IO_PLACER_H = Metal3
@@ -52,3 +66,6 @@ export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.03
 
 export SKIP_REPORT_METRICS = 1
+
+# Supplies of cells added in placement
+export POST_DETAIL_PLACE_TCL = $(ZIC_FLOW)/common/connect_supplies.tcl

@@ -1,7 +1,9 @@
 # Zone outline
-# The core is sized for 52% utilization on the routed block: standard cells
-# grow by about 30% from synthesis (scan flops, clock tree, repair buffers),
-# and the macros count in full. Synthesis buffers are left out of the count.
+# The core is sized for 52% utilization on the routed block, and the macros
+# count in full. Synthesis buffers are left out of the count. Scan flops and
+# placement repair alone took the cells from 430,000 to 533,000 um2 (1.24
+# times) in zone-place-2, and the clock tree and timing repair add more, so
+# the cells are allowed to grow by 45%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -16,7 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set growth 1.30
+set growth 1.45
 set utilization 0.52
 set aspect 0.8
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]

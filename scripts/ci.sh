@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -euo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+results=()
+
+step() {
+  echo
+  echo "== $1"
+}
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    results+=("pass  $1")
+  else
+    failed=$((failed + 1))
+    results+=("FAIL  $1")
+  fi
+}
+
+run() {
+  local name=$1
+  shift
+  step "$name"
+  set +e
+  "$@"
+  local status=$?
+  set -e
+  record "$name" $status
+}
+
+# Expect a command to fail and to print a given line
+run_failing() {
+  local name=$1
+  local says=$2
+  shift 2
+  step "$name (must fail)"
+  set +e
+  local output
+  output=$("$@" 2>&1)
+  local status=$?
+  set -e
+  echo "$output" | tail -20
+  if [ $status -ne 0 ] && echo "$output" | grep -q -- "$says"; then
+    record "$name" 0
+  else
+    echo "expected a failure that prints: $says"
+    record "$name" 1
+  fi
+}
+
+signoff_check() {
+  local out=$1
+  shift
+  signoff run -j "$THREADS" --out "$out" "$@" | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  [ $status -eq 0 ] || return $status
+  grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$out.log"
+}
+
+mkdir -p build/ci
+ZONE_RESULTS=build/zic_zone/flow/results/ihp-sg13g2/zic_zone/base
+TOP_RESULTS=build/zic_top/flow/results/ihp-sg13g2/zic_top/base
+
+# Reference model
+run "model self-checks" python3 model/test_model.py
+run "cases equal the generator's output" bash -c "python3 model/gen_cases.py >/dev/null && git diff --exit-code --stat tests/cases"
+
+# Function at both levels
+run "zone: lock, design, bench, mutants" signoff_check build/ci/zone_function signoff/zic_zone.toml --only lock,design,bench,mutants
+run "top: lock, design, bench, mutants" signoff_check build/ci/top_function signoff/zic_top.toml --only lock,design,bench,mutants
+
+# Zone flow through placement
+run "zone: synthesis, floorplan, placement" make --no-print-directory NUM_CORES="$THREADS" zone-place
+run "zone: early sign-off on the placed database" signoff_check build/ci/zone_early signoff/zic_zone.toml --early "$ZONE_RESULTS/3_place.odb"
+run "zone: floorplan and scan targets" env CHECK_LEVEL=zic_zone CHECK_ODB="$ZONE_RESULTS/3_place.odb" \
+  CHECK_CONFIG=flow/zic_zone/config.mk CHECK_CHAINS=build/zic_zone/scan_chains.txt \
+  openroad -exit -no_splash scripts/check_floorplan.tcl
+run "spoil the zone floorplan" env CHECK_ODB="$ZONE_RESULTS/3_place.odb" CHECK_BAD_ODB=build/ci/spoiled.odb \
+  openroad -exit -no_splash scripts/spoil_floorplan.tcl
+run_failing "floorplan check on the spoiled floorplan" "FAIL  coefficient macro" \
+  env CHECK_LEVEL=zic_zone CHECK_ODB=build/ci/spoiled.odb CHECK_CONFIG=flow/zic_zone/config.mk \
+  CHECK_CHAINS=build/zic_zone/scan_chains.txt openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Top constraints on its synthesized netlist, with the zone as a hard macro
+run "zone: abstract views" make --no-print-directory NUM_CORES="$THREADS" zone-views
+run "top: synthesis" make --no-print-directory NUM_CORES="$THREADS" top-synth
+run "top: early sign-off on the synthesized netlist" signoff_check build/ci/top_early signoff/zic_top.toml --early "$TOP_RESULTS/1_2_yosys.v"
+
+echo
+echo "== summary"
+printf '%s\n' "${results[@]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
