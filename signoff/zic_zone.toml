@@ -9,6 +9,13 @@ gds = "build/zic_zone/flow/results/ihp-sg13g2/zic_zone/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Macros of the top, for the bench that tests the zone where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zic_zone_func.sdc"]

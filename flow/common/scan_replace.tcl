@@ -84,3 +84,27 @@ puts "Scan: swapped $swapped flops, kept $kept synchronizer flops"
 # Exceptions that named a deleted plain flop went with it, so the mode's
 # constraints are read once more against the scan netlist.
 read_sdc $::env(SCAN_SDC_FILE)
+
+# Write constraints without the emptied exceptions
+# The exceptions that named a deleted flop stay behind with an empty -from or
+# -to list, and write_sdc prints them in a form that read_sdc rejects, so the
+# floorplan's constraint file leaves those commands out.
+proc ::orfs_write_sdc { output_file } {
+  write_sdc -no_timestamp $output_file
+  set handle [open $output_file]
+  set text [read $handle]
+  close $handle
+  set kept {}
+  set dropped 0
+  foreach command [split [string map [list "\\\n" "\x01"] $text] "\n"] {
+    if { [regexp {\-(from|to|through)\s*\x01?\s*(\-|$|[0-9])} $command] } {
+      incr dropped
+      continue
+    }
+    lappend kept [string map [list "\x01" "\\\n"] $command]
+  }
+  set handle [open $output_file w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  puts "Scan: left $dropped emptied exceptions out of $output_file"
+}

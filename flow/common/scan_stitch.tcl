@@ -334,3 +334,8 @@ close $chain_file
 puts [format "Scan: %d chains, %d flops, %d lockup latches, %.0f um of chain wire (%.1f um a flop)" \
   $chain_count $total $lockups $total_wire [expr {$total_wire / $total}]]
 puts "Scan: chain list in $::env(SCAN_CHAIN_FILE)"
+
+# Read the constraints again
+# The mode's exceptions on the lockup latches apply only once the latches
+# exist, so the later stages get them from this reading.
+read_sdc $::env(SCAN_SDC_FILE)
