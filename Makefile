@@ -37,7 +37,7 @@ route_CLEAN = clean_route
 final_CLEAN = clean_finish
 synth_RUN = synth
 floorplan_RUN = do-floorplan
-place_RUN = do-place
+place_RUN = do-place place_repair_timing
 cts_RUN = do-cts
 route_RUN = do-route
 final_RUN = do-finish
@@ -86,6 +86,7 @@ $(call stamp,$(1),$(3)): $(if $($(3)_PREVIOUS),$(call stamp,$(1),$($(3)_PREVIOUS
 	rm -f $(foreach stage,$($(3)_FROM),$(BUILD)/$(1)/stamps/$(stage).*)
 	$(call orfs,$(1)) $(foreach stage,$($(3)_FROM),$($(stage)_CLEAN))
 	/usr/bin/time -f "$(1) $(3): %e s" -a -o $(BUILD)/$(1)/times.log $(call orfs,$(1)) $($(3)_RUN)
+	$(if $(filter place,$(3)),cp $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base/3_6_place_repair_timing.odb $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base/3_place.odb)
 	@touch $$@
 endef
 

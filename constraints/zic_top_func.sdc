@@ -114,3 +114,15 @@ set_false_path -hold -from $response -to [get_clocks ring_clk]
 set snapshot [get_cells $node/snapshot_*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $snapshot -to [get_clocks ring_clk]
 set_false_path -hold -from $snapshot -to [get_clocks ring_clk]
+
+# Scan lockup latches
+# The chains and their lockup latches exist only once placement has stitched
+# them, so an earlier read finds none and sets nothing here.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  # A lockup latch feeds only the scan input of a flop of the other clock,
+  # which scan_en keeps deselected in this mode, so its paths are bounded
+  # without a hold check.
+  set_max_delay $crossing_bound -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
+}

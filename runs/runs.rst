@@ -43,6 +43,26 @@ Flow runs
      - not run
      - 33,695 cells, 48.0% utilization
      - :doc:`zone-place-1`
+   * - zone-place-2
+     - zic_zone
+     - detailed placement, scan
+     - -1.141
+     - -53.6
+     - -0.376 (before tree)
+     - not run
+     - not run
+     - 34,342 cells, 48.4% utilization
+     - :doc:`zone-place-2`
+   * - zone-place-3
+     - zic_zone
+     - detailed placement, scan, timing repair
+     - -0.076
+     - -0.235
+     - +0.015 (before tree)
+     - not run
+     - not run
+     - 48.4% utilization
+     - :doc:`zone-place-3`
    * - top-synth-1
      - zic_top
      - synthesis
@@ -63,6 +83,16 @@ Flow runs
      - not run
      - 23,697 cells, 12.5% of its own area
      - :doc:`top-place-1`
+   * - top-place-3
+     - zic_top
+     - detailed placement, scan, timing repair
+     - +0.568
+     - 0
+     - +0.031 (before tree)
+     - not run
+     - not run
+     - die 4,423.20 x 3,538.56 um
+     - :doc:`top-place-3`
 
 Bench runs
 ==========
@@ -79,3 +109,7 @@ Bench runs
      - 12 of 12 runs pass in 47 s; finish_cycles 3,260; mbist_cycles 10,254;
        mutants 22 of 30 caught (85% needed), control logic passed
      - :doc:`bench-1`
+   * - bench-2
+     - ``signoff run signoff/zic_top.toml --only design,bench,mutants``
+     - 12 of 12 runs pass; mutants 25 of 30 caught (26 needed), control 17 of 20
+     - :doc:`bench-2`

@@ -77,3 +77,7 @@ export SCAN_EXCLUDE_MODULES = zic_sync* zic_reset_sync*
 export SCAN_CHAIN_PORTS = 24 25 26 27 28 29 30 31
 export SCAN_MAX_LENGTH = 720
 export SCAN_CHAIN_FILE = $(ZIC_ROOT)/build/zic_top/scan_chains.txt
+
+# Timing repair after placement
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ZIC_FLOW)/common/read_constraints.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ZIC_FLOW)/common/connect_supplies.tcl

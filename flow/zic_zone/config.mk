@@ -69,3 +69,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Supplies of cells added in placement
 export POST_DETAIL_PLACE_TCL = $(ZIC_FLOW)/common/connect_supplies.tcl
+
+# Timing repair after placement
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ZIC_FLOW)/common/read_constraints.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ZIC_FLOW)/common/connect_supplies.tcl

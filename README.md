@@ -19,13 +19,13 @@ full size; the clock tree, routing, GDS and the whole sign-off run are open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns) | zone -0.092 ns, top +0.74 ns worst setup slack after placement, ideal clocks | zone-place-1, top-place-1 |
-| frame latency, last input to last coefficient write | at most 5,000 cycles | 3,260 cycles | bench-1 |
-| MBIST of all 17 macros | under 12,000 cycles | 10,254 cycles | bench-1 |
-| zone utilization | 52% | 48.0% after placement, before scan | zone-place-1 |
-| zone cells | 16,000 planned, 32,000 ceiling | 27,176 logic cells (29,147 with buffers) | zone-place-1 |
-| top cells | 12,000 planned, 24,000 ceiling | 22,115 logic cells (23,537 with buffers) | top-place-1 |
-| scan chains | at most 32 of at most 720 flops | zone: 6 chains of 684 to 685 flops | zone-place-2 |
+| core clock | 115.2 MHz (8.68 ns) | zone -0.076 ns, top +0.568 ns worst setup slack after placement, ideal clocks | zone-place-3, top-place-3 |
+| frame latency, last input to last coefficient write | at most 5,000 cycles | 3,260 cycles | bench-2 |
+| MBIST of all 17 macros | under 12,000 cycles | 10,254 cycles | bench-2 |
+| zone utilization | 52% | 48.4% after placement with scan | zone-place-3 |
+| zone cells | 16,000 planned, 32,000 ceiling | 27,176 logic cells (29,147 with buffers) | zone-synth-1 |
+| top cells | 12,000 planned, 24,000 ceiling | 22,115 logic cells (23,537 with buffers) | top-synth-1 |
+| scan chains | at most 32 of at most 720 flops | 32: each zone 6 of 684 or 685 flops, top 8 of 432 or 433 | zone-place-3, top-place-3 |
 | plain channels between zones | at most 30 um | 29.76 um | top-place-1 |
 | band opening track use | at most 70% per layer | Metal3 93%, Metal5 37% | top-place-1 |
 | static IR drop | 2.0% zone, 1.0% top | not run | |
