@@ -8,12 +8,16 @@ Concrete cases were worked through it step by step (area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power
 plans and the design's own hazards), and its budgets were recomputed. Only faults
 shown by a failing case were kept. A second review of the reset, ring and BIST
-rules found six more. Every fault below is fixed in the plan.
+rules found six more, and building the design found three more (DR-24 to
+DR-26). Every fault below is fixed in the plan except DR-25, which is open.
 
 The table names the run that covers each fault. Bench runs are selected with
 ``+test=NAME``, and the SRAM wrapper assertions are active in every bench run.
-All twelve bench runs pass in bench run bench-1. Where a run of the built
-design shows that a fix is not yet enough, the last column says so.
+All twelve bench runs pass in bench run bench-2. In the same run the bench
+catches 25 of the 30 mutants of the general draw, one short of the 26 needed,
+and 17 of the 20 of the control draw, and the zone's own draw passes. Where a
+run of the built design shows that a fix is not yet enough, the last column
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +39,7 @@ design shows that a fix is not yet enough, the last column says so.
        one cycle so that the write lands within 4 cycles, and a second command
        is answered BUSY until the first is acknowledged.
      - ``weights``, a 256-input burst with back-to-back weight packets and
-       every write checked (passes in bench-1)
+       every write checked (passes in bench-2)
    * - DR-2
      - With inputs about 450 cycles apart, a beam of frame n+1 is written to a
        history macro during frame n's broadcast and falls on a read cycle one
@@ -44,7 +48,7 @@ design shows that a fix is not yet enough, the last column says so.
      - serious
      - Reads take the first cycle of each slot and beam writes the other two,
        from a one-beam hold register per macro.
-     - ``paced``, wrapper assertions (passes in bench-1)
+     - ``paced``, wrapper assertions (passes in bench-2)
    * - DR-3
      - With a multiply latency of 4 and a write-back latency of 2, which the
        earlier rule (not a multiple of 3) allowed, the last three write-backs
@@ -56,7 +60,7 @@ design shows that a fix is not yet enough, the last column says so.
        pass into the next filter pass, and each wrapper asserts that it never
        receives two requests in one cycle.
      - ``adapt_all`` with every zone adapting, wrapper assertions (passes in
-       bench-1)
+       bench-2)
    * - DR-4
      - With ``rst_n`` held and the ring running, writes to ``MU`` are
        acknowledged and then lost, and a toggle crossing restores the value only
@@ -68,7 +72,7 @@ design shows that a fix is not yet enough, the last column says so.
        core is ready, and a full reload of the core's registers from the ring's
        copies after the initialization.
      - ``core_reset``, with odd and even numbers of writes and writes during
-       the initialization (passes in bench-1)
+       the initialization (passes in bench-2)
    * - DR-5
      - ``ring_rst_n`` in mid-frame resets the held values and toggles. The core
        then takes the defaults in mid-frame (bands 11 to 31 adapt with another
@@ -80,7 +84,7 @@ design shows that a fix is not yet enough, the last column says so.
        reloaded from the core.
      - ``ring_reset``, in each cycle of a configuration transfer, and
        ``resets``, with ``rst_n`` in each cycle of a status transfer (both pass
-       in bench-1)
+       in bench-2)
    * - DR-6
      - Frame 40 is cut after band 19 and a new frame starts with tag 0. Frame 40
        never completes, the new frame's band 0 waits for frame 40's U0, and
@@ -91,7 +95,7 @@ design shows that a fix is not yet enough, the last column says so.
        against the last frame processed and is off for the first frame after
        reset.
      - ``cuts``, at bands 0, 19 and 31 and with a missing last transfer,
-       ``core_reset`` in mid-frame, ``backpressure`` (all pass in bench-1)
+       ``core_reset`` in mid-frame, ``backpressure`` (all pass in bench-2)
    * - DR-7
      - The band was centred on the notch line, so only 60 um of it met the
        top's region. About 427 wires had to cross there on Metal3 and Metal5,
@@ -102,36 +106,39 @@ design shows that a fix is not yet enough, the last column says so.
      - The zones' outputs are merged at the hub, and their scan, ring and BIST
        wires run down the channel between zones 0 and 1. The band below the
        notch line is sized from the track count at no more than 70% after
-       adjustments (at least 119 um for about 260 wires, 135.2 um as built),
-       and the outline is derived from width and height with edge margins.
-     - global route of the top (flow run top-place-1): no overflow, and at the
-       opening Metal3 carries 149 nets on 160 usable tracks (93%) and Metal5
-       101 on 273 (37%). Metal3 is over the specification's 70% (open).
+       adjustments (at least 119 um for about 260 wires, 138.96 um in the
+       outline of flow run top-place-3), and the outline is derived from width
+       and height with edge margins.
+     - global route of the top on the previous outline (flow run top-place-1):
+       no overflow, and at the opening Metal3 carries 149 nets on 160 usable
+       tracks (93%) and Metal5 101 on 273 (37%). Metal3 is over the
+       specification's 70% (open), and the opening of top-place-3 is not
+       routed yet.
    * - DR-8
      - The 1,024 weight bytes do not fit the ring's 8-bit address.
      - minor
      - Indirect weight registers at the top's node. A read takes two packets,
        because the round trip across the clocks is longer than a ring cycle.
-     - ``weights``, ``registers`` (both pass in bench-1)
+     - ``weights``, ``registers`` (both pass in bench-2)
    * - DR-9
      - A rewrite between microphones 2s and 2s+1 gives a beam with one old and
        one new weight.
      - minor
      - The interface states this outcome.
-     - ``weights`` (passes in bench-1)
+     - ``weights`` (passes in bench-2)
    * - DR-10
      - The energies of frame n+1 can change while frame n's update passes run,
        which changes the adapt decision within a frame.
      - minor
      - The flags are latched when a frame's broadcast starts.
-     - ``paced`` (passes in bench-1)
+     - ``paced`` (passes in bench-2)
    * - DR-11
      - With ``bist_mode`` 1 the initialization ends and ``fb_in_ready`` rises
        while the March test owns the macros.
      - minor
      - The functional ports stay closed and the ring answers BUSY for core
        registers while ``bist_mode`` is 1.
-     - ``mbist`` (passes in bench-1)
+     - ``mbist`` (passes in bench-2)
    * - DR-12
      - Changing ``test_mode`` with the resets released can leave the reset
        synchronizers of a level split.
@@ -139,18 +146,18 @@ design shows that a fix is not yet enough, the last column says so.
      - ``test_mode`` and ``bist_mode`` change only while both resets are
        asserted.
      - operating rule, followed by ``mbist`` when it enters ``bist_mode``
-       (passes in bench-1)
+       (passes in bench-2)
    * - DR-13
      - A coefficient at its maximum plus a positive update wraps to the
        negative maximum, and the beam can leave Q1.15 with legal weights.
      - minor
      - Every sum saturates, and ``MU`` and ``DELTA`` are bounded when written.
-     - ``bounds`` (passes in bench-1)
+     - ``bounds`` (passes in bench-2)
    * - DR-14
      - A packet sent while a node's reset synchronizer still holds it is lost.
      - minor
      - The interface states the wait of 32 ``ring_clk`` periods.
-     - ``ring_reset`` (passes in bench-1)
+     - ``ring_reset`` (passes in bench-2)
    * - DR-15
      - ``VDD!`` of the 512x64 macro covers only the 38.8 um next to its pin
        edge, so a regular Metal5 pitch can miss it.
@@ -179,7 +186,7 @@ design shows that a fix is not yet enough, the last column says so.
      - Transfer data registers have no reset and change only while the receiver
        is idle. Only the request and acknowledge logic is reset.
      - ``resets``, in each cycle of a transfer between the clocks (passes in
-       bench-1)
+       bench-2)
    * - DR-19
      - When both resets overlap, each side reloads from the other, which has
        just been reset, so neither holds a defined configuration.
@@ -187,7 +194,7 @@ design shows that a fix is not yet enough, the last column says so.
      - A valid flag on each side. A side reloads only from a valid side, and if
        neither is valid both take the defaults.
      - ``resets``, alone and together from a random start state (passes in
-       bench-1)
+       bench-2)
    * - DR-20
      - After ``rst_n``, an input is accepted before the configuration reload
        and processed with the defaults.
@@ -195,27 +202,59 @@ design shows that a fix is not yet enough, the last column says so.
      - ``fb_in_ready`` waits for the initialization and the reload in the top
        and in all four zones.
      - ``core_reset``, an access in the first cycle after the reset ends
-       (passes in bench-1)
+       (passes in bench-2)
    * - DR-21
      - The ring answers BUSY for core registers in ``bist_mode``, so the
        per-macro results of the memory test cannot be read.
      - serious
      - ``BIST_RESULT`` and ``ID`` are exempt from the ``bist_mode`` rule.
-     - ``mbist`` (passes in bench-1)
+     - ``mbist`` (passes in bench-2)
    * - DR-22
      - Configuration writes sent back to back, faster than the handshake,
        replace the held data of an open request, so a write answered OK is lost.
      - serious
      - A write while a request is open is answered BUSY and leaves the ring copy
        and the held data unchanged.
-     - ``registers`` (passes in bench-1)
+     - ``registers`` (passes in bench-2)
    * - DR-23
      - A ring weight read finds no free cycle in the weight SRAM during an input
        burst.
      - serious
      - ``fb_in_ready`` drops for one cycle for a read as for a write, and the
        node answers BUSY until the read data is held.
-     - ``weights`` (passes in bench-1)
+     - ``weights`` (passes in bench-2)
+   * - DR-24
+     - After placement with scan, the lane's first stage, the multiplier,
+       misses the 8.68 ns period by 1.14 ns (flow run zone-place-2), beyond the
+       target of 5% of the period.
+     - serious
+     - The flow's timing repair after placement. A deeper lane is not used,
+       because six cycles add about 500 flops and the zone's 4,590 scan flops
+       no longer fit six chains of 720.
+     - flow run zone-place-3: -0.076 ns, within the target
+   * - DR-25
+     - A packet whose first byte enters in the last ``ring_clk`` cycle of a
+       lone ``ring_rst_n`` is answered OK at ring clock phases of 3.3, 5.5, 32.5
+       and 37.4 ns, although a packet that reaches a node in reset must be
+       lost.
+     - serious
+     - Open. The cause, a race in the ring node's reload or the run's
+       expectation, is not found yet, and the case stands in the sign-off's
+       pending items.
+     - ``resets`` at seed 7 and other ring clock phases (fails), found by
+       running it away from the bench's phase of 29.5 ns, where it passes
+   * - DR-26
+     - A six-cycle lane needs W three cycles after the issue cycle. An
+       update read moved there makes the last update read of U_b meet the
+       first filter read of F_(b+2) on the same macro, because only one power
+       slot lies between them.
+     - serious
+     - None needed in the built design, which reads W for an update in the
+       issue cycle. Any change of the lane's latency keeps the update read in
+       the issue cycle and holds the word until the product leaves the lane.
+     - the access table of *Torpoint-ZIC Specification*, section "Memories".
+       With the built lane, ``adapt_all`` and the wrapper assertions pass in
+       bench-2
 
 The budgets that the review recomputed and found closed are the zone's
 utilization at 16,000 cells (51.7% on the estimate), the margin on ``A_DOUT``

@@ -344,8 +344,8 @@ The latency of a frame runs from the cycle its last transfer is accepted to the
 cycle in which the last zone finishes that frame's processing. The
 specification's limit is 5,000 ``clk`` cycles. ``LATENCY_HI`` and
 ``LATENCY_LO`` hold the largest latency since ``rst_n``. The latency is 3,260
-cycles, and with inputs sent back to back one frame is processed every 3,254
-cycles (bench run bench-1, +test=workload).
+cycles (bench run bench-2). With inputs sent back to back one frame is
+processed every 3,254 cycles (bench run bench-1, +test=workload).
 
 
 Configuration ring
@@ -740,7 +740,7 @@ macro skips addresses 256 to 511. Each controller makes its first operation one
 cycle after it samples the synchronized start. ``bist_done`` rises when the
 controllers of the top and of all four zones have finished, and stays 1 until
 ``rst_n``. It rises 10,254 ``clk`` cycles after ``bist_start`` (bench run
-bench-1, +test=mbist), within the specification's limit of 12,000. An operation
+bench-2, +test=mbist), within the specification's limit of 12,000. An operation
 that a collar issues in cycle c reaches the macro's BIST pins in c+1 and is
 compared in c+3, and a mismatch shows on ``bist_fail`` from c+4. ``bist_fail``
 is the OR of the sticky fail flags of all 17 macros and is final when
@@ -764,9 +764,32 @@ both clocks run at 40 ns, and with ``scan_en`` 1 each chain shifts one place at
 every edge of its clock. Bits 6z to
 6z+5 feed the six chains of zone z, which are identical in the four zones, and
 bits 24 to 31 feed the top's eight chains. No chain is longer than 720 flops.
-After synthesis a zone has 4,126 flops and the top 3,476 (flow runs
-zone-synth-1 and top-synth-1). The chain lengths are fixed when scan is
-inserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan flops
+     - flops per chain
+     - chain through ``ring_clk``
+     - run
+   * - each zone
+     - 6, bits 6z to 6z+5
+     - 4,108
+     - 684 or 685
+     - bit 6z+5
+     - zone-place-3
+   * - top
+     - 8, bits 24 to 31
+     - 3,458
+     - 432 or 433
+     - bit 31
+     - top-place-3
+
+The chain through ``ring_clk`` passes through a lockup latch from the ``clk``
+flops into the ``ring_clk`` flops, and through a second one back. The 18
+synchronizer flops of each level are not scan flops and belong to no chain.
 
 
 Zone ports
@@ -774,7 +797,7 @@ Zone ports
 
 The functional ports lie on the zone's north edge, 20 to 400 um from its
 north-east corner, and the ring, scan, test and BIST ports on its east edge,
-from y = 20 to 220 um (R0 view, flow run zone-place-1). All zone outputs come
+from y = 20 to 220 um (R0 view, flow run zone-place-3). All zone outputs come
 straight from flops. Every zone input except the clocks, the resets,
 ``zone_id`` and the static test inputs goes first into a port register with no
 logic ahead of it, and the top drives each of them from a flop at the hub with

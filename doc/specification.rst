@@ -104,21 +104,22 @@ the top, the five 16x16 multipliers of the beamformer and the energy unit and th
      - 16,000
      - 27,176 (29,147 with buffers and ties)
      - 4,126
-     - 33,695
+     - 34,342 with scan
    * - top's own logic
      - 12,000
      - 22,115 (23,537 with buffers and ties)
      - 3,476
-     - 23,697
+     - 23,697 before scan
    * - design, placed
      - 76,000
      -
      -
-     - about 158,000
+     - about 161,000
 
 Synthesis counts logic cells without buffers and ties, mapped for area (flow
-runs zone-synth-1 and top-synth-1). The placed counts are from flow runs
-zone-place-1 and top-place-1, with the top's movable cells only. The zone's
+runs zone-synth-1 and top-synth-1). The zone's placed count is from flow run
+zone-place-2, with scan, and the top's from flow run top-place-1, before scan
+and with the top's movable cells only. The zone's
 synthesized area is 891,274 um2, of which 450,307 um2 are macros (flow run
 zone-synth-1). Both synthesized counts are within the specification's
 ceilings of 32,000 cells per zone and 24,000 at the top, which a synthesis may
@@ -212,10 +213,10 @@ runs through the seats and band groups one step per cycle.
    * - last zone's ``zs_done``
      - A+3,260
 
-A frame finishes 3,260 cycles after its last input (bench run bench-1,
-+test=workload), against the specification's 5,000, which leaves 1,740 cycles
-(35%). With inputs sent back to back, one frame is processed every 3,254 cycles
-(bench run bench-1, +test=workload).
+A frame finishes 3,260 cycles after its last input (bench run bench-2), against
+the specification's 5,000, which leaves 1,740 cycles (35%). With inputs sent
+back to back, one frame is processed every 3,254 cycles (bench run bench-1,
++test=workload).
 
 Inside a zone, T is the cycle in which ``bc_valid`` is 1 at its port. The error
 of band b is in the error buffer at T+13 for the F_b slot of tap 15, and the
@@ -352,6 +353,10 @@ product is ready in I+3.
 
 A write-back comes 5 cycles after its read, which is never a multiple of 3, and
 slots follow each other every 3 cycles, so a write-back never meets a read.
+The update read is made in the issue cycle, and it must stay there if the
+lane's latency ever changes. A read 3 cycles later, where a longer lane would
+need W, meets the filter read of the first F_(b+2) slot, because that slot
+follows the last U_b slot after a single power slot.
 Because reads use port a and writes port b, the wrapper's assertion that both
 ports never request in one cycle checks this table in every bench run. Between
 frames the phase can change, so a zone keeps ``zs_drained`` at 0 from a frame's
@@ -509,24 +514,43 @@ a lockup latch.
    * - level
      - chains
      - capacity (flops)
-     - flops
+     - scan flops
+     - flops per chain
+     - lockup latches
    * - each zone
      - 6
      - 4,320
-     - 4,126 after synthesis, 688 per chain (flow run zone-synth-1)
+     - 4,108
+     - 684 or 685
+     - 2
    * - top
      - 8
      - 5,760
-     - 3,476 after synthesis, 435 per chain (flow run top-synth-1)
+     - 3,458
+     - 432 or 433
+     - 2
    * - design
      - 32
      - 23,040
-     - 19,980
+     - 19,890
+     -
+     - 10
+
+The zone's figures are from flow run zone-place-3 and the top's from flow run
+top-place-3. The design has 32 chains, 24 in the zones and 8 at the top, and
+none is longer than 720 flops. The flops take their scan versions after the
+floorplan, and the chains are stitched by location after global placement.
+The 18 synchronizer flops of each level stay plain and belong to no chain.
+One chain at each level (chain 5 of a zone, chain 7 of the top) passes through
+a lockup latch into the ``ring_clk`` flops and through a second one back into
+the ``clk`` flops.
 
 The plan estimated about 3,700 flops per zone. Six chains of 720 flops hold
-4,320, which is 194 flops (4.7%) more than the zone's count after synthesis,
-and the top's eight chains have ample room. The chain lengths are fixed when
-scan is inserted.
+4,320, which leaves 212 flops (4.9%) of room in each zone. This room decided
+the lane's depth. A six-cycle lane would have added about 500 flops and taken
+the zone to 4,590 scan flops, and a seventh chain per zone would take the design
+to 28 zone chains plus at least 5 for the top's 3,458 scan flops, over the 32
+allowed (flow run zone-place-3). The top's eight chains have ample room.
 
 MBIST runs March C- with two data backgrounds, solid and then checkerboard, on
 all 17 macros in parallel through their BIST ports, at one operation per ``clk``
@@ -535,8 +559,13 @@ cycle. March C- makes 10 operations per address, so one background of a
 256-word macro skips addresses 256 to 511 and finishes with the others. Setup
 adds the start synchronizer, the compare pipeline of the collars and the
 combination of the five controllers' done flags. The top's ``bist_done`` rises
-10,254 cycles after ``bist_start`` (bench run bench-1, +test=mbist), against
-the specification's 12,000, a margin of 1,746 cycles. ``bist_done`` and
+10,254 cycles after ``bist_start`` (bench run bench-2, +test=mbist), against
+the specification's 12,000, a margin of 1,746 cycles. The MBIST run checks
+each node's start and end. It waits 12,500 cycles before ``bist_start`` and
+requires that no node reports done in that time, polls every node's
+``BIST_RESULT`` during the March, and requires ``bist_done`` between 10,240 and
+12,000 cycles after the start. It also cuts a March with ``rst_n`` and then
+runs a whole one of the same length. ``bist_done`` and
 ``bist_fail`` summarize the test, and the per-macro results are read over the
 ring.
 
@@ -601,17 +630,26 @@ synthesis instead. Its core area is
    (cell area after synthesis, without buffers, x g + 450,307) / 0.52,
 
 where g is the growth of the cells through scan, clock tree and repair, and
-0.52 is the specification's utilization. With g = 1.30 and an aspect of 0.8
-this gave a die of 1,257.12 x 1,566.18 um and a core of 1,236.96 x 1,546.02 um.
-After placement the cells take 465,793 um2 before scan and clock tree, a
-utilization of 48% (flow run zone-place-1).
+0.52 is the specification's utilization. The first outline used g = 1.30
+(flow run zone-place-1). Scan and the placement repair alone then grew the
+cells by a factor of 1.24 (flow run zone-place-2), and the clock tree and the
+repairs after it add more, so g is 1.45. With 416,717 um2 of synthesized cells
+and an aspect of 0.8 this gives a die of 1,296.48 x 1,615.32 um. The floorplan
+snaps the core's lower edge to the row grid, which leaves 421 rows and a core
+of 1,276.32 x 1,591.38 um (flow run zone-place-3).
+
+After placement with scan and the timing repair, the utilization is 48.4%
+(flow run zone-place-3), with 532,341 um2 of cells (flow run zone-place-2).
+The remaining 3.6 points of the specification's 52% are left for the clock
+tree and the repairs after it, and the figure is judged on the routed zone.
 
 Inside a zone (R0 view) the three macros stand in a column against the west
 edge. The lowest, ``u_coef0``, is in MX with its pins facing up, and
 ``u_coef1`` above it is in R0 with its pins facing down, so the two face one
-collar channel of 469 um. The top one, ``u_coef2``, is in MX with its pins
-facing up into a channel of 472 um under the north edge. Macros are placed in
-R0 or MX only. Halos are 15 um, and 20 um along pin edges. The functional ports
+collar channel. The top one, ``u_coef2``, is in MX with its pins facing up into
+a second channel under the north edge. The free height is split equally, so
+both channels are 493.7 um (flow run zone-place-3). Macros are placed in R0 or
+MX only. Halos are 15 um, and 20 um along pin edges. The functional ports
 lie on the north edge, 20 to 400 um from the north-east corner, which is the
 zone's port corner. The ring, scan, test and BIST ports lie on the east edge,
 from y = 20 to 220 um.
@@ -624,15 +662,20 @@ of top logic, with 15 um margins at the die edges and plain channels of 30 um
 between zones 0 and 1 and between zones 2 and 3. The side s is the larger of
 the width need and the height need. The width need is
 
-   1.5 s = 15 + 1,257.12 + 30 + 1,257.12 + 15 = 2,574.24 um, so s = 1,716.16 um.
+   1.5 s = 15 + 1,296.48 + 30 + 1,296.48 + 15 = 2,652.96 um, so s = 1,768.64 um.
 
 The height need is one zone, its margin and the band below the notch line
-(see below), s = 15 + 1,566.18 + 118.86 = 1,700.04 um. The width sets s, which
-is rounded up to 1,716.48 um so that 1.5 s and 2.5 s fall on the site grid.
-The bounding box is W = 2.5 s = 4,291.20 um by H = 2 s = 3,432.96 um, and the
-die area is 14.732 - 2.946 = 11.785 mm2 (flow run top-place-1). The die and its
+(see below), s = 15 + 1,615.32 + 118.86 = 1,749.18 um. The width sets s, which
+is rounded up to 1,769.28 um so that 1.5 s and 2.5 s fall on the site grid.
+The bounding box is W = 2.5 s = 4,423.20 um by H = 2 s = 3,538.56 um, and the
+die area is 15.652 - 3.130 = 12.521 mm2 (flow run top-place-3). The die and its
 core are polygons. Snapped to the grid, the margins are 14.88 and 15.12 um and
 the channel is 29.76 um.
+
+The zones are placed by rule from the zone's size and the die. The west
+column starts at the west margin and the east column one zone width and one
+channel further east. The south row starts at the south margin, and the north
+row ends at the north margin.
 
 .. list-table:: Zone placement (die origin at the south-west corner)
    :header-rows: 1
@@ -650,34 +693,35 @@ the channel is 29.76 um.
    * - ``u_zone1``
      - south, east of zone 0
      - MY
-     - (1,301.76, 15.12)
+     - (1,341.12, 15.12)
      - north-west
    * - ``u_zone2``
      - north-west
      - MX
-     - (14.88, 1,851.78)
+     - (14.88, 1,908.06)
      - south-east
    * - ``u_zone3``
      - north, east of zone 2
      - R180
-     - (1,301.76, 1,851.78)
+     - (1,341.12, 1,908.06)
      - south-west
 
-The places are those of flow run top-place-1. The four orientations bring every
+The places are those of flow run top-place-3. The four orientations bring every
 port corner to one point at the middle of the band, where the hub sits. The
-top's main region is the square under the notch, from x = 2,574.72 to
-4,291.20 um and y = 0 to 1,716.48 um.
+top's main region is the square under the notch, from x = 2,653.92 to
+4,423.20 um and y = 0 to 1,769.28 um.
 
 Band
 ----
 
-The band runs from y = 1,581.30 to 1,851.78 um across the west block and holds
+The band runs from y = 1,630.44 to 1,908.06 um across the west block and holds
 the hub's R2 registers, the merge of the four error streams, ring hops and
 repeaters. It meets the top's region only below the notch line
-(y = 1,716.48 um), because above that line it ends against the notch. The band
-is 135.2 um high below the notch line and 135.3 um above it. Every wire between
-the hub and the top's region crosses this opening horizontally on Metal3 or
-Metal5.
+(y = 1,769.28 um), because above that line it ends against the notch. The
+outline gives the band 138.96 um below the notch line and 138.96 um above it
+(flow run top-place-3), and snapping the zones to the grid trims each part by
+less than 0.2 um. Every wire between the hub and the top's region crosses this
+opening horizontally on Metal3 or Metal5.
 
 .. list-table:: Wires that cross the opening (estimate)
    :header-rows: 1
@@ -712,9 +756,14 @@ the crossing wires at no more than 70% of the rest. With a track pitch of
    h = 260 x 0.48 / (2 x 0.75 x 0.70) = 119 um.
 
 The horizontal tracks of both layers are in fact at 0.42 um, so this height
-keeps some margin, and the outline gives the band 135.2 um. Above the notch line
-the band needs about 60 um for the ``fb_in``, ``clk`` and ``rst_n`` pins on the
-notch's west edge, and it has 135.3 um.
+keeps some margin, and the outline gives the band 138.96 um. Above the notch
+line the band needs about 60 um for the ``fb_in``, ``clk`` and ``rst_n`` pins on
+the notch's west edge, and it has 138.96 um.
+
+The opening was routed only in flow run top-place-1, on the previous outline,
+whose band was 135.2 um high below the notch line. The table gives that run's
+track use. The opening has not been routed again on the outline of flow run
+top-place-3.
 
 .. list-table:: Opening after global routing (flow run top-place-1)
    :header-rows: 1
@@ -740,11 +789,13 @@ notch's west edge, and it has 135.3 um.
      - 250
      - 58%
 
-Global routing has no overflow. The router's adjustment takes half of the
-Metal3 tracks and 15% of Metal5, not a quarter of each, so the two layers
-together are at 58% but Metal3 alone is at 93%. The specification's 70% per
-layer is not met on Metal3 yet, and wires must move from Metal3 to Metal5
-(open).
+Global routing had no overflow in flow run top-place-1. The router's
+adjustment takes half of the Metal3 tracks and 15% of Metal5, not a quarter of
+each, so the two layers together were at 58% but Metal3 alone was at 93%. The
+band of the present outline is about 3.7 um higher, which adds only about 4
+usable Metal3 tracks after the adjustment (estimate). The specification's 70%
+per layer is therefore not met on Metal3 yet, and wires must move from Metal3
+to Metal5 (open).
 
 Macros and pins of the top
 --------------------------
@@ -752,11 +803,13 @@ Macros and pins of the top
 The notch's square is larger than the top's logic needs, and after placement
 the top's cells fill 12.5% of its own areas (flow run top-place-1), so the top's
 macros get wide pin channels. The four history macros stand near the band's
-entrance in two rows of two, the lower row in MX at y = 1,173.9 um and the upper
-in R0 at y = 1,485.1 um, with their lower-left corners at x = 2,775.3 and
-3,231.8 um. All four pin edges face one collar channel of 120 um that holds the
-R1 registers and leads west to the opening. The weight macro is in MX at
-(2,775.3, 905.1) um, close to the ingress and beside the path from the
+entrance in two rows of two, 200 um east of the notch's west edge, 40 um apart,
+with the upper row 40 um below the notch line. The lower row is in MX at
+y = 1,226.82 um and the upper in R0 at y = 1,538.04 um, with their lower-left
+corners at x = 2,854.08 and 3,310.56 um (flow run top-place-3). All four pin
+edges face one collar channel of 120 um that holds the R1 registers and leads
+west to the opening. The weight macro is in MX 150 um below the lower row, at
+(2,854.08, 958.02) um, close to the ingress and beside the path from the
 ``fb_in`` pins.
 
 .. list-table:: Pin edges of the top (flow run top-place-1)
@@ -846,11 +899,39 @@ scan ports take 40% of the 40 ns shift period by the same rule. ``rst_n``,
 synchronizers, ``zone_id`` is tied, and ``scan_en``, ``test_mode`` and
 ``bist_mode`` are fixed by the case analysis of each mode.
 
-After placement the zone's worst setup slack is -0.092 ns at the slow corner,
-with ideal clocks, before scan and with the first constraint set (flow run
-zone-place-1). The path lies in the lane's multiplier, from
-``g_lane[0].u_lane/b_im_q[0]`` to ``re_low_q[23]``, and it is within the target
-of 5% of the period (-0.43 ns) at this stage. The top's worst setup slack inside
-``clk`` is +0.74 ns under the same conditions (flow run top-place-1). Both
-figures are estimates, because the paths through the SRAMs rest on the macro's
-Liberty model.
+The timing repair after detailed placement is part of the flow at both levels.
+The mode's constraint file is read again after the chains are stitched, so that
+the exceptions of the lockup latches hold. The figures below are at the slow corner with ideal
+clocks, after scan and this repair.
+
+.. list-table:: Slack after placement
+   :header-rows: 1
+
+   * - level
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold (ns)
+     - worst path
+     - run
+   * - ``zic_zone``
+     - -0.076
+     - -0.235
+     - +0.015
+     - the lane's multiplier stage, ``g_lane[0].u_lane/a_im_q[4]`` to
+       ``im_low_q[26]``
+     - zone-place-3
+   * - ``zic_top``
+     - +0.568
+     - 0
+     - +0.031
+     - a zone's ``bist_fail`` arc into the top's ``bist_fail`` flop
+     - top-place-3
+
+The lane's multiplier stage is the zone's worst path. It has about 40 gate
+levels, because the kit has no full-adder cell. Without the repair it missed
+8.68 ns by 1.14 ns (flow run zone-place-2). The repair resized 36 cells and
+added 10 buffers in that stage, which brings it within the target of 5% of the
+period (-0.43 ns). The lane keeps its three cycles, because a six-cycle lane
+would not fit the scan budget (see "Test"). The figures are estimates, because
+the paths through the SRAMs rest on the macro's Liberty model and the clock
+trees are not built yet.

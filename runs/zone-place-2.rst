@@ -36,8 +36,8 @@ PARTIAL with every exception matched.
 The lane's multiplier stage misses by 1.14 ns, beyond the 5% target. The path
 has about 40 gate levels, since the kit has no full-adder cell. A trial of
 the flow's timing repair after placement cut the total negative slack from
--56.0 to -2.4 ns but left the stage's worst path, so the lane's latency goes
-from three to six cycles in the RTL, which keeps every SRAM phase rule.
+-56.0 to -2.4 ns, and what remained was the two lockup latches' paths below,
+so the repair joined the flow (zone-place-3).
 
 A first reading of this database's own constraint file showed the two lockup
 latches' paths as the worst (-1.22 ns). The file was written before the

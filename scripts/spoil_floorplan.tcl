@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 # Turn the first macro
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
     $inst setOrient R90
     puts "Turned [$inst getName] to R90"
     break
