@@ -109,11 +109,10 @@ says so.
        adjustments (at least 119 um for about 260 wires, 138.96 um in the
        outline of flow run top-place-3), and the outline is derived from width
        and height with edge margins.
-     - global route of the top on the previous outline (flow run top-place-1):
-       no overflow, and at the opening Metal3 carries 149 nets on 160 usable
-       tracks (93%) and Metal5 101 on 273 (37%). Metal3 is over the
-       specification's 70% (open), and the opening of top-place-3 is not
-       routed yet.
+     - global route of the top (flow run top-place-4): no overflow, and at
+       the opening Metal3 carries 135 nets on 165 usable tracks (82%) and
+       Metal5 113 on 280 (40%). Metal3 is over the specification's 70%
+       (open).
    * - DR-8
      - The 1,024 weight bytes do not fit the ring's 8-bit address.
      - minor

@@ -760,42 +760,40 @@ keeps some margin, and the outline gives the band 138.96 um. Above the notch
 line the band needs about 60 um for the ``fb_in``, ``clk`` and ``rst_n`` pins on
 the notch's west edge, and it has 138.96 um.
 
-The opening was routed only in flow run top-place-1, on the previous outline,
-whose band was 135.2 um high below the notch line. The table gives that run's
-track use. The opening has not been routed again on the outline of flow run
-top-place-3.
+The opening was routed again in flow run top-place-4 on the present outline,
+whose band is 138.8 um high below the notch line at the opening. The table
+gives that run's track use.
 
-.. list-table:: Opening after global routing (flow run top-place-1)
+.. list-table:: Opening after global routing (flow run top-place-4)
    :header-rows: 1
 
    * - layer
-     - tracks over 135.2 um
+     - tracks over 138.8 um
      - usable after adjustment
      - nets that cross
      - use
    * - Metal3
-     - 321
-     - 160
-     - 149
-     - 93%
+     - 330
+     - 165
+     - 135
+     - 82%
    * - Metal5
-     - 321
-     - 273
-     - 101
-     - 37%
+     - 330
+     - 280
+     - 113
+     - 40%
    * - both
-     - 642
-     - 433
-     - 250
-     - 58%
+     - 660
+     - 445
+     - 248
+     - 55%
 
-Global routing had no overflow in flow run top-place-1. The router's
+Global routing had no overflow in flow run top-place-4. The router's
 adjustment takes half of the Metal3 tracks and 15% of Metal5, not a quarter of
-each, so the two layers together were at 58% but Metal3 alone was at 93%. The
-band of the present outline is about 3.7 um higher, which adds only about 4
-usable Metal3 tracks after the adjustment (estimate). The specification's 70%
-per layer is therefore not met on Metal3 yet, and wires must move from Metal3
-to Metal5 (open).
+each, so the two layers together are at 55% but Metal3 alone is at 82%. The
+specification's 70% per layer is therefore not met on Metal3 yet, and wires
+must move from Metal3 to Metal5 (open). On the previous outline (flow run
+top-place-1) Metal3 was at 93%.
 
 Macros and pins of the top
 --------------------------

@@ -93,6 +93,16 @@ Flow runs
      - not run
      - die 4,423.20 x 3,538.56 um
      - :doc:`top-place-3`
+   * - top-place-4
+     - zic_top
+     - detailed placement, global route
+     - +0.568
+     - 0
+     - +0.031 (before tree)
+     - 0
+     - not run
+     - band opening: Metal3 82%, Metal5 40%
+     - :doc:`top-place-4`
 
 Bench runs
 ==========

@@ -27,7 +27,7 @@ full size; the clock tree, routing, GDS and the whole sign-off run are open.
 | top cells | 12,000 planned, 24,000 ceiling | 22,115 logic cells (23,537 with buffers) | top-synth-1 |
 | scan chains | at most 32 of at most 720 flops | 32: each zone 6 of 684 or 685 flops, top 8 of 432 or 433 | zone-place-3, top-place-3 |
 | plain channels between zones | at most 30 um | 29.76 um | top-place-1 |
-| band opening track use | at most 70% per layer | Metal3 93%, Metal5 37% | top-place-1 |
+| band opening track use | at most 70% per layer | Metal3 82%, Metal5 40% | top-place-4 |
 | static IR drop | 2.0% zone, 1.0% top | not run | |
 | setup and hold in every mode, DRC, LVS | sign-off | not run | |
 
