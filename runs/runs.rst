@@ -63,6 +63,16 @@ Flow runs
      - not run
      - 48.4% utilization
      - :doc:`zone-place-3`
+   * - zone-route-1
+     - zic_zone
+     - clock tree, global route (failed)
+     - -2.895 (false lockup paths)
+     - -28.5
+     - not read
+     - 0 before repair, GRT-0116 after
+     - not run
+     - 37,345 cells
+     - :doc:`zone-route-1`
    * - top-synth-1
      - zic_top
      - synthesis
