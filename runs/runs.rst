@@ -73,6 +73,16 @@ Flow runs
      - not run
      - 37,345 cells
      - :doc:`zone-route-1`
+   * - zone-route-2
+     - zic_zone
+     - clock tree, global route, antenna repair (not finished)
+     - +0.006 after the tree, -0.876 at global route
+     - -24.2 at global route
+     - +0.030 after the tree
+     - 0
+     - not run
+     - 23.39% of the routing resources used
+     - :doc:`zone-route-2`
    * - top-synth-1
      - zic_top
      - synthesis

@@ -81,3 +81,8 @@ export SCAN_CHAIN_FILE = $(ZIC_ROOT)/build/zic_top/scan_chains.txt
 # Timing repair after placement
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ZIC_FLOW)/common/read_constraints.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ZIC_FLOW)/common/connect_supplies.tcl
+
+# Clock tree and routing: repair after the constraints are read with the tree built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ZIC_FLOW)/common/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ZIC_FLOW)/common/read_constraints_built.tcl
