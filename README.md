@@ -13,7 +13,8 @@ block, and every SRAM has a BIST port driven by a March C- controller.
 ![Placed zic_top](runs/images/zic_top_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size; the clock tree, routing, GDS and the whole sign-off run are open.
+full size with scan, and the zone has a clock tree and a global route; detailed
+routing, GDS and the whole sign-off run are open.
 
 ## Targets and results
 
