@@ -75,7 +75,7 @@ Flow runs
      - :doc:`zone-route-1`
    * - zone-route-2
      - zic_zone
-     - clock tree, global route, antenna repair (not finished)
+     - clock tree, global route, antenna repair
      - +0.006 after the tree, -0.876 at global route
      - -24.2 at global route
      - +0.030 after the tree

@@ -31,10 +31,12 @@ could not close it::
   [INFO RSZ-0032] Inserted 110 hold buffers.
 
 The incremental route after the repair succeeded this time (zone-route-1
-failed there with GRT-0116). Antenna repair then ran in rounds (84, then 38,
-then 3 violations, with jumpers and 54 diodes) and had not finished when this
-record was written, so the stage's database and its final figures are not
-recorded here.
+failed there with GRT-0116). Antenna repair then ran in rounds (84, 38, 3 and
+then 0 violations, with jumpers and diodes), and the stage wrote its database
+after 51 minutes (3,102 s, 3.4 GB), most of it in the timing repair and the
+antenna rounds::
+
+  5_1_grt                         3102           3447 d9f62215cfc501898496
 
 The -0.88 ns in the lane at global route is the multiplier stage that
 zone-place-3 closed with 76 ps to spare before the tree. Global-route
