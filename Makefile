@@ -19,12 +19,13 @@ zic_top_VERILOG = $(TOP_VERILOG)
 zic_top_SDC = $(TOP_SDC)
 
 # Inputs of each stage, beside those of the stages before it
-STAGES := synth floorplan place cts route final
+STAGES := synth floorplan place cts route eco final
 synth_INPUTS = $($(1)_VERILOG) $($(1)_SDC) flow/$(1)/config.mk
-floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl,$(wildcard flow/common/*.tcl)) $(wildcard flow/$(1)/*.tcl)
+floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl,$(wildcard flow/common/*.tcl)) $(wildcard flow/$(1)/*.tcl)
 place_INPUTS =
 cts_INPUTS =
 route_INPUTS =
+eco_INPUTS = flow/common/eco.tcl
 final_INPUTS =
 zic_top_EXTRA = $(wildcard $(BUILD)/zic_zone/views/*)
 
@@ -34,13 +35,23 @@ floorplan_CLEAN = clean_floorplan
 place_CLEAN = clean_place
 cts_CLEAN = clean_cts
 route_CLEAN = clean_route
+eco_CLEAN =
 final_CLEAN = clean_finish
 synth_RUN = synth
 floorplan_RUN = do-floorplan
 place_RUN = do-place place_repair_timing
 cts_RUN = do-cts
 route_RUN = do-route
-final_RUN = do-finish
+# The ECO repairs the routed and filled database into 5_route.odb, which the
+# final stage reads. It fills again without decap cells, whose Metal1 breaks
+# the kit's spacing rules next to routed wires.
+results_of = $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base
+eco_RUN = run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+  ECO_ODB=$(results_of)/5_3_fillcell.odb ECO_OUT=$(results_of)/5_route.odb \
+  ECO_DIR=$(BUILD)/$(1)/flow/reports/ihp-sg13g2/$(1)/base \
+  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.05 \
+  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+final_RUN = do-finish do-gds
 
 # Run ORFS for one level
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -59,18 +70,21 @@ floorplan_UPTO = synth floorplan
 place_UPTO = synth floorplan place
 cts_UPTO = synth floorplan place cts
 route_UPTO = synth floorplan place cts route
-final_UPTO = synth floorplan place cts route final
-synth_FROM = synth floorplan place cts route final
-floorplan_FROM = floorplan place cts route final
-place_FROM = place cts route final
-cts_FROM = cts route final
-route_FROM = route final
+eco_UPTO = synth floorplan place cts route eco
+final_UPTO = synth floorplan place cts route eco final
+synth_FROM = synth floorplan place cts route eco final
+floorplan_FROM = floorplan place cts route eco final
+place_FROM = place cts route eco final
+cts_FROM = cts route eco final
+route_FROM = route eco final
+eco_FROM = eco final
 final_FROM = final
 floorplan_PREVIOUS = synth
 place_PREVIOUS = floorplan
 cts_PREVIOUS = place
 route_PREVIOUS = cts
-final_PREVIOUS = route
+eco_PREVIOUS = route
+final_PREVIOUS = eco
 
 # A stage's stamp carries the hash of its inputs and of every earlier stage,
 # so a stage reruns when the content of any input changes, not its date.
@@ -93,21 +107,33 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,zic_zone,zone,$(stage))))
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,zic_top,top,$(stage))))
 
-# Zone abstract for the top: LEF and one Liberty view per corner
+# The top is built on the zone's views
+$(call stamp,zic_top,synth): | zone-views
+
+# Zone abstract for the top: LEF, GDS and one Liberty view per corner.
+# Views come from the final database and its extracted parasitics; the CI
+# builds early ones from the placement with ZONE_VIEW_STAGE=3_place.
 ZONE_RESULTS = $(BUILD)/zic_zone/flow/results/ihp-sg13g2/zic_zone/base
 ZONE_VIEWS = $(BUILD)/zic_zone/views
-ZONE_VIEW_STAGE ?= 3_place
+ZONE_VIEW_STAGE ?= 6_final
 VIEW_CORNERS = slow typ fast
+view_stage_target = $(if $(filter 6_final,$(2)),$(1)-final,$(1)-place)
 
-zone-views: zone-place
-	@mkdir -p $(ZONE_VIEWS)
+# Write the views of one level, one corner a session
+define write_views
+	@mkdir -p $(3)
 	for corner in $(VIEW_CORNERS); do \
-	  $(call orfs,zic_zone) run \
+	  $(call orfs,$(1)) run \
 	    RUN_SCRIPT=$(ROOT)/flow/common/views.tcl \
-	    VIEW_ODB=$(ZONE_RESULTS)/$(ZONE_VIEW_STAGE).odb \
-	    VIEW_SDC=$(ZONE_RESULTS)/$(ZONE_VIEW_STAGE).sdc \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(ZONE_VIEWS) || exit 1; \
+	    VIEW_ODB=$(2).odb VIEW_SDC=$(2).sdc \
+	    VIEW_SPEF=$(if $(filter %6_final,$(2)),$(2).spef) \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(3) || exit 1; \
 	done
+	$(if $(filter %6_final,$(2)),cp $(2).gds $(3)/$(1).gds)
+endef
+
+zone-views: $(call view_stage_target,zone,$(ZONE_VIEW_STAGE))
+	$(call write_views,zic_zone,$(ZONE_RESULTS)/$(ZONE_VIEW_STAGE),$(ZONE_VIEWS))
 
 # Layout pictures
 IMAGE_STAGE ?= 3_place
@@ -138,3 +164,103 @@ zone-scan-sim: zone-place
 	python3 scripts/scan_shift.py
 
 .PHONY: zone-scan-sim
+
+# Hand-off views of each routed level: GDS, LEF, Liberty per corner,
+# netlist, SPEF and the SDC of every mode
+HANDOFF = $(BUILD)/handoff
+handoff-zone handoff-top: handoff-%: %-final
+	$(call write_views,zic_$*,$(BUILD)/zic_$*/flow/results/ihp-sg13g2/zic_$*/base/6_final,$(HANDOFF)/zic_$*)
+	cp $(BUILD)/zic_$*/flow/results/ihp-sg13g2/zic_$*/base/6_final.v $(HANDOFF)/zic_$*/zic_$*.v
+	cp $(BUILD)/zic_$*/flow/results/ihp-sg13g2/zic_$*/base/6_final.spef $(HANDOFF)/zic_$*/zic_$*.spef
+	cp constraints/zic_$*_*.sdc $(HANDOFF)/zic_$*/
+	cp $(BUILD)/zic_$*/scan_chains.txt $(HANDOFF)/zic_$*/zic_$*_scan_chains.txt
+	ls -l $(HANDOFF)/zic_$*
+
+handoff: handoff-zone handoff-top
+
+.PHONY: handoff handoff-zone handoff-top
+
+# Floorplan, utilization and scan checks on the newest database of each level
+zone-check top-check: %-check:
+	bash scripts/check_layout.sh $*
+
+# The same checks on a spoiled copy, which must fail every item
+zone-check-spoiled top-check-spoiled: %-check-spoiled:
+	bash scripts/check_layout.sh $* spoiled
+
+.PHONY: zone-check top-check zone-check-spoiled top-check-spoiled
+
+# Four-state reset check of the RTL and the synthesized netlists, and of a
+# copy of the RTL with one control register's reset removed (must fail)
+xcheck:
+	python3 scripts/xcheck.py
+
+xcheck-spoiled:
+	python3 scripts/xcheck.py --spoil
+
+# History broadcast stages on the top's netlist, and on a copy with one leg
+# changed (extra or remove, must fail)
+BROADCAST_SPOIL ?= extra
+
+broadcast-check:
+	python3 scripts/broadcast_check.py
+
+broadcast-check-spoiled:
+	python3 scripts/broadcast_check.py --spoil $(BROADCAST_SPOIL)
+
+# Scan shift through all 32 chains of the placed top and zones, and with a
+# wrong chain length or two swapped scan inputs (length or swap, must fail)
+SCAN_SPOIL ?= length
+
+scan-sim:
+	python3 scripts/scan_shift_top.py
+
+scan-sim-spoiled:
+	python3 scripts/scan_shift_top.py --spoil $(SCAN_SPOIL)
+
+.PHONY: xcheck xcheck-spoiled broadcast-check broadcast-check-spoiled scan-sim scan-sim-spoiled
+
+# Sign-off of each level, and of each level's power in MBIST mode
+signoff-zone:
+	signoff run signoff/zic_zone.toml -j $(NUM_CORES)
+
+signoff-top: signoff-zone
+	signoff run signoff/zic_top.toml -j $(NUM_CORES)
+
+signoff-mbist: signoff-top
+	signoff run signoff/zic_zone_mbist.toml -j $(NUM_CORES) --only power,ir
+	signoff run signoff/zic_top_mbist.toml -j $(NUM_CORES) --only power,ir
+
+# Every result from a clean checkout: both levels to GDS, the hand-off views
+# and the sign-off runs. The zone's views are written first, in a make of
+# their own, because the top's stage stamps carry their content.
+all:
+	$(MAKE) --no-print-directory zone-views
+	$(MAKE) --no-print-directory handoff signoff-mbist
+
+.PHONY: signoff-zone signoff-top signoff-mbist all
+
+# Flat timing of the top with its four zones, from the sign-off outputs:
+# slack in every mode and corner, the zone port budgets, the SRAM margin
+FLAT_TOP ?= $(BUILD)/signoff/zic_top
+FLAT_ZONE ?= $(BUILD)/signoff/zic_zone
+FLAT_JOBS ?= 2
+flat_timing = python3 scripts/flat_timing.py --top $(FLAT_TOP) --zone $(FLAT_ZONE) --jobs $(FLAT_JOBS)
+
+flat-timing:
+	$(flat_timing) --out $(BUILD)/flat/run
+
+# Each flat check on a spoiled input must fail: a halved clock period
+# (slack and SRAM margin) and zero port budgets exit 1, a truncated SPEF
+# exits 2 because the session can't read it.
+flat-timing-spoiled:
+	@for case in period:1 budget:1 spef:2; do \
+	  kind=$${case%:*}; expected=$${case#*:}; \
+	  $(flat_timing) --spoil $$kind --out $(BUILD)/flat/spoiled-$$kind; status=$$?; \
+	  if [ $$status -ne $$expected ]; then \
+	    echo "flat-timing-spoiled: $$kind exited $$status, not $$expected"; exit 1; \
+	  fi; \
+	done; \
+	echo "flat-timing-spoiled: every spoiled input failed"
+
+.PHONY: flat-timing flat-timing-spoiled

@@ -143,3 +143,8 @@ Bench runs
      - ``signoff run signoff/zic_top.toml --only design,bench,mutants``
      - 12 of 12 runs pass; mutants 25 of 30 caught (26 needed), control 17 of 20
      - :doc:`bench-2`
+   * - bench-3
+     - ``signoff run signoff/zic_top.toml --only lock,design,bench,coverage,mutants``
+     - 12 of 12 runs pass; coverage 99.8% of lines and branches; mutants 26 of
+       30 caught, control 17 of 20
+     - :doc:`bench-3`

@@ -72,8 +72,8 @@ run "model self-checks" python3 model/test_model.py
 run "cases equal the generator's output" bash -c "python3 model/gen_cases.py >/dev/null && git diff --exit-code --stat tests/cases"
 
 # Function at both levels
-run "zone: lock, design, bench, mutants" signoff_check build/ci/zone_function signoff/zic_zone.toml --only lock,design,bench,mutants
-run "top: lock, design, bench, mutants" signoff_check build/ci/top_function signoff/zic_top.toml --only lock,design,bench,mutants
+run "zone: lock, design, bench, coverage, mutants" signoff_check build/ci/zone_function signoff/zic_zone.toml --only lock,design,bench,coverage,mutants
+run "top: lock, design, bench, coverage, mutants" signoff_check build/ci/top_function signoff/zic_top.toml --only lock,design,bench,coverage,mutants
 
 # Zone flow through placement
 run "zone: synthesis, floorplan, placement" make --no-print-directory NUM_CORES="$THREADS" zone-place
@@ -87,10 +87,17 @@ run_failing "floorplan check on the spoiled floorplan" "FAIL  coefficient macro"
   env CHECK_LEVEL=zic_zone CHECK_ODB=build/ci/spoiled.odb CHECK_CONFIG=flow/zic_zone/config.mk \
   CHECK_CHAINS=build/zic_zone/scan_chains.txt openroad -exit -no_splash scripts/check_floorplan.tcl
 
+run "zone: layout checks on a spoiled copy" make --no-print-directory zone-check-spoiled
+
 # Top constraints on its synthesized netlist, with the zone as a hard macro
-run "zone: abstract views" make --no-print-directory NUM_CORES="$THREADS" zone-views
-run "top: synthesis" make --no-print-directory NUM_CORES="$THREADS" top-synth
+run "zone: abstract views from the placement" make --no-print-directory NUM_CORES="$THREADS" ZONE_VIEW_STAGE=3_place zone-views
+run "top: synthesis" make --no-print-directory NUM_CORES="$THREADS" ZONE_VIEW_STAGE=3_place top-synth
 run "top: early sign-off on the synthesized netlist" signoff_check build/ci/top_early signoff/zic_top.toml --early "$TOP_RESULTS/1_2_yosys.v"
+
+# Four-state reset check of the RTL and both synthesized netlists, and of a
+# copy of the RTL with a reset removed
+run "four-state reset check" make --no-print-directory xcheck
+run_failing "four-state reset check on a spoiled RTL copy" "FAIL" make --no-print-directory xcheck-spoiled
 
 echo
 echo "== summary"

@@ -15,9 +15,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# Hardened partition; its views join after the zone is routed
+# Hardened partition, from the zone's routed views
 [[macro]]
 name = "zic_zone"
+lef = "build/zic_zone/views/zic_zone.lef"
+gds = "build/zic_zone/views/zic_zone.gds"
+lib = { slow = "build/zic_zone/views/zic_zone_slow.lib", typical = "build/zic_zone/views/zic_zone_typ.lib", fast = "build/zic_zone/views/zic_zone_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -305,6 +305,9 @@ module zic_tb;
 
   expect_t out_expect[4][$];
   bit out_compare = 1'b1;
+  bit out_mirror = 1'b0;
+  expect_t mirror_queue[4][$];
+  longint mirror_matched = 0;
   int out_next_band[4] = '{0, 0, 0, 0};
   longint out_count[4] = '{0, 0, 0, 0};
   longint out_total = 0;
@@ -321,6 +324,24 @@ module zic_tb;
   bit bist_done_seen = 1'b0;
   longint bist_start_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
   longint bist_done_cycle = -1;
+
+  // Compare the four zone streams, which must agree on identical beams
+  function automatic void mirror_taken(int zone, int band, logic [31:0] data);
+    expect_t heads[4];
+    mirror_queue[zone].push_back('{5'(band), data, 0});
+    while (mirror_queue[0].size() > 0 && mirror_queue[1].size() > 0 && mirror_queue[2].size() > 0 && mirror_queue[3].size() > 0) begin
+      for (int other = 0; other < 4; other++) begin
+        heads[other] = mirror_queue[other].pop_front();
+      end
+      if (heads[1].band != heads[0].band || heads[2].band != heads[0].band || heads[3].band != heads[0].band
+          || heads[1].data !== heads[0].data || heads[2].data !== heads[0].data || heads[3].data !== heads[0].data) begin
+        fail($sformatf("zones differ on identical beams: band %0d %08h, band %0d %08h, band %0d %08h, band %0d %08h",
+                       heads[0].band, heads[0].data, heads[1].band, heads[1].data, heads[2].band, heads[2].data, heads[3].band, heads[3].data));
+      end else begin
+        mirror_matched++;
+      end
+    end
+  endfunction
 
   function automatic void output_taken(logic [6:0] tag, logic [31:0] data);
     int zone;
@@ -343,7 +364,11 @@ module zic_tb;
       return;
     end
     if (out_expect[zone].size() == 0) begin
-      fail($sformatf("unexpected output zone %0d band %0d data %08h", zone, band, data));
+      if (out_mirror) begin
+        mirror_taken(zone, band, data);
+      end else begin
+        fail($sformatf("unexpected output zone %0d band %0d data %08h", zone, band, data));
+      end
       return;
     end
     entry = out_expect[zone].pop_front();
@@ -456,6 +481,7 @@ module zic_tb;
   longint ring_release_cycle = 0;
   longint ring_reset_cycle = -1000;
   longint ring_packets = 0;
+  bit ring_hold = 1'b0;
 
   // Answer of a packet whose last byte has left ring_out
   function automatic void ring_finish(flight_t packet);
@@ -522,7 +548,7 @@ module zic_tb;
 
     // drive the next byte
     ring_tx_first[index] = 1'b0;
-    if (ring_queue.size() > 0) begin
+    if (ring_queue.size() > 0 && !(ring_hold && ring_byte == 0)) begin
       ring_in_frame = (ring_byte == 0);
       case (ring_byte)
         0: ring_in_data = ring_queue[0].command;
@@ -552,6 +578,15 @@ module zic_tb;
     id = ring_next_id;
     ring_next_id++;
     ring_queue.push_back('{id, {3'(node), 3'b000, 2'(op)}, 8'(addr), 8'(data)});
+    return id;
+  endfunction
+
+  // Post a packet ahead of the queue, between two packets
+  function automatic int ring_post_first(int node, int op, int addr, int data);
+    int id;
+    id = ring_next_id;
+    ring_next_id++;
+    ring_queue.push_front('{id, {3'(node), 3'b000, 2'(op)}, 8'(addr), 8'(data)});
     return id;
   endfunction
 
@@ -948,14 +983,28 @@ module zic_tb;
   task automatic ring_reset_pulse(input int length, input bit probe, output int probe_id);
     probe_id = -1;
     ring_reset_assert();
+
+    // Start no packet during the reset, so the probe gets the last cycle
+    // even when other packets are queued.
+    ring_hold = probe;
     repeat (length - 1) @(negedge ring_clk);
     #1.0;
     if (probe) begin
-      probe_id = ring_post(1, OP_WRITE, ADDR_MU, 8'h1D);
+      if (ring_byte == 0) begin
+        probe_id = ring_post_first(1, OP_WRITE, ADDR_MU, 8'h1D);
+      end else begin
+        probe_id = ring_post(1, OP_WRITE, ADDR_MU, 8'h1D);
+      end
+      ring_hold = 1'b0;
     end
     @(negedge ring_clk);
     #5.0;
     ring_reset_release();
+
+    // check that the probe entered in the last cycle
+    if (probe && !(ring_sent_cycle.exists(probe_id) && ring_sent_cycle[probe_id] == ring_release_cycle)) begin
+      fail($sformatf("the probe packet missed the last cycle of the ring reset (ring cycle %0d)", ring_release_cycle));
+    end
   endtask
 
   // A probe packet must never be applied in the first ring cycle after a reset
@@ -1023,8 +1072,8 @@ module zic_tb;
   endtask
 
   // Both resets, modes set while both are asserted
-  task automatic power_up(input bit bist);
-    progress($sformatf("power up, bist_mode %0d", bist));
+  task automatic power_up(input bit bist, input bit test = 1'b0);
+    progress($sformatf("power up, bist_mode %0d, test_mode %0d", bist, test));
     if (rst_n) begin
       core_reset_assert();
     end
@@ -1035,7 +1084,7 @@ module zic_tb;
     wait_ring(2);
     bist_mode = bist;
     bist_start = 1'b0;
-    test_mode = 1'b0;
+    test_mode = test;
     scan_en = 1'b0;
     scan_in = '0;
     wait_ring(4);
@@ -2590,6 +2639,84 @@ module zic_tb;
       end
     end
     progress($sformatf("resets: %0d random packets", random_packets));
+    run_test_mode(4);
+  endtask
+
+  // Queue frames in which every microphone of a band carries one sample, so
+  // every seat forms the same beam. Bands alternate between full scale and
+  // near silence, swapping each frame, so the power normalizer steps widely.
+  task automatic queue_symmetric_frames(input int frames, output logic [31:0] first_frame[256]);
+    logic [31:0] samples[256];
+    logic [15:0] sample_re;
+    logic [15:0] sample_im;
+    int amplitude;
+    transfer_t item;
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int band = 0; band < 32; band++) begin
+        amplitude = ((band + frame) % 2 == 0) ? 30000 : 100;
+        sample_re = 16'($urandom_range(0, 1) ? amplitude : -amplitude);
+        sample_im = 16'($urandom_range(0, 2 * amplitude) - amplitude);
+        for (int mic = 0; mic < 8; mic++) begin
+          samples[band * 8 + mic] = {sample_re, sample_im};
+        end
+      end
+      if (frame == 0) begin
+        first_frame = samples;
+      end
+      for (int tag = 0; tag < 256; tag++) begin
+        item.tag = 8'(tag);
+        item.data = samples[tag];
+        item.gap = 0;
+        in_queue.push_back(item);
+      end
+    end
+  endtask
+
+  // Under test_mode the resets act directly and every clock gate is open, so
+  // the normalizer power no longer follows the model. The first frame meets
+  // zero coefficients and is compared with the own beams, later frames only
+  // between the zones.
+  task automatic run_test_mode(input int frames);
+    logic [31:0] first_frame[256];
+    longint wanted;
+    power_up(1'b0, 1'b1);
+    progress($sformatf("test mode: fb_in_ready rose %0d cycles after rst_n release", core_ready_cycle - core_release_cycle));
+
+    // the same settings in every zone, always adapting
+    for (int zone = 0; zone < 4; zone++) begin
+      reg_write_retry(zone + 1, ADDR_MU, 16);
+      reg_write_retry(zone + 1, ADDR_DELTA, 1);
+      reg_write_retry(zone + 1, ADDR_ADAPT, 1);
+    end
+    check_config("test mode configuration");
+
+    // symmetric frames
+    out_ready_mode = 0;
+    out_compare = 1'b1;
+    out_mirror = 1'b1;
+    mirror_matched = 0;
+    wanted = out_total + 128 * frames;
+    queue_symmetric_frames(frames, first_frame);
+    for (int zone = 0; zone < 4; zone++) begin
+      for (int band = 0; band < 32; band++) begin
+        out_expect[zone].push_back('{5'(band), own_beam(first_frame, zone, band), 0});
+      end
+    end
+    wait_outputs(wanted, "test mode");
+    wait_clk(40);
+    if (expected_left() != 0 || mirror_queue[0].size() + mirror_queue[1].size() + mirror_queue[2].size() + mirror_queue[3].size() != 0) begin
+      fail("test mode: the zones gave different numbers of outputs");
+    end
+    progress($sformatf("test mode: %0d frames, %0d outputs of each zone equal after the first frame", frames, mirror_matched));
+    if (mirror_matched != 32 * (frames - 1)) begin
+      fail($sformatf("test mode: %0d outputs compared between zones, expected %0d", mirror_matched, 32 * (frames - 1)));
+    end
+    out_mirror = 1'b0;
+
+    // back to function
+    power_up(1'b0);
+    setup_case("workload");
+    run_frames(1, 0, "after test mode");
   endtask
 
   // ---------------------------------------------------------------------

@@ -22,9 +22,13 @@ foreach line [split $sdc_text "\n"] {
 close $sdc_out
 read_sdc $view_sdc
 
-# Estimate wires from the placement
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Read the extracted wires, or estimate them from the placement
+if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib

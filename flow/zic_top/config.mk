@@ -55,8 +55,13 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Macro clusters stay within 100 um. With the default diameter, two zones'
+# clock pins shared one buffer across 1,600 um and saw 1.2 ns of slew; a
+# cluster size of 1 crashed the tree builder. The flags repeat the fanout
+# limit of 8, which CTS_ARGS would otherwise drop.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers 100 -sink_clustering_size 8 \
+  -macro_clustering_max_diameter 100
 
 # Routing
 # TopMetal1 carries signals over the top's own areas, TopMetal2 only power

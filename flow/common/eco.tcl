@@ -1,0 +1,118 @@
+# Timing ECO on a routed database
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+# Read the mode's constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(SCAN_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Route globally so that repairs can mark nets for rerouting
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30
+
+# Extract the routed wires and annotate every corner. Nets that the repair
+# changes fall back to placement estimates.
+estimate_parasitics -placement
+set spef $::env(ECO_DIR)/eco_before.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Report the starting point
+puts "ECO start"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Note each instance's master before repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair setup, then hold, with margins for the extraction corners.
+# Sign-off extracts the slow corner with maximum and the fast one with
+# minimum RC, about 11% from the nominal rules used here.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Collect new and resized instances
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] } {
+    lappend changed $inst
+  } elseif { [dict get $masters $name] != [[$inst getMaster] getName] } {
+    lappend changed $inst
+  }
+}
+puts "ECO changed [llength $changed] instances"
+
+# Legalize only the changed cells
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute every net on a changed cell
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "ECO reroutes [dict size $nets] nets"
+global_route -end_incremental
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set route_args [list -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas on the new wires
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+
+# Fill and connect supplies
+filler_placement $::env(ECO_FILL_CELLS)
+check_placement
+global_connect
+
+# Report the result on fresh parasitics
+set spef $::env(ECO_DIR)/eco_after.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+puts "ECO end"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+write_db $::env(ECO_OUT)
