@@ -8,14 +8,14 @@ Concrete cases were worked through it step by step (area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power
 plans and the design's own hazards), and its budgets were recomputed. Only faults
 shown by a failing case were kept. A second review of the reset, ring and BIST
-rules found six more, and building the design found three more (DR-24 to
-DR-26). Every fault below is fixed in the plan except DR-25, which is open.
+rules found six more, and building the design found four more (DR-24 to
+DR-27). Every fault below is fixed in the plan except DR-24, which is open.
 
 The table names the run that covers each fault. Bench runs are selected with
 ``+test=NAME``, and the SRAM wrapper assertions are active in every bench run.
-All twelve bench runs pass in bench run bench-2. In the same run the bench
-catches 25 of the 30 mutants of the general draw, one short of the 26 needed,
-and 17 of the 20 of the control draw, and the zone's own draw passes. Where a
+All twelve bench runs pass in bench run bench-3. In the same run the bench
+catches 26 of the 30 mutants of the general draw (26 needed) and 17 of the 20
+of the control draw, and the zone's own draw passes. Where a
 run of the built design shows that a fix is not yet enough, the last column
 says so.
 
@@ -230,18 +230,21 @@ says so.
      - The flow's timing repair after placement. A deeper lane is not used,
        because six cycles add about 500 flops and the zone's 4,590 scan flops
        no longer fit six chains of 720.
-     - flow run zone-place-3: -0.076 ns, within the target
+     - flow run zone-place-3: -0.076 ns, within the target. Not enough after
+       routing: the extracted zone reads -1.25 ns (flow run zone-route-3),
+       because the lane's cells split between the two collar channels. Open.
    * - DR-25
      - A packet whose first byte enters in the last ``ring_clk`` cycle of a
        lone ``ring_rst_n`` is answered OK at ring clock phases of 3.3, 5.5, 32.5
        and 37.4 ns, although a packet that reaches a node in reset must be
        lost.
-     - serious
-     - Open. The cause, a race in the ring node's reload or the run's
-       expectation, is not found yet, and the case stands in the sign-off's
-       pending items.
-     - ``resets`` at seed 7 and other ring clock phases (fails), found by
-       running it away from the bench's phase of 29.5 ns, where it passes
+     - minor
+     - None in the design. The probe entered behind a queued random packet,
+       three or four ring cycles after the release, when answering OK is
+       correct. The bench now holds its random traffic during the probe and
+       fails if the probe misses the last reset cycle.
+     - ``resets`` at seeds 3, 7 and 11 and ring phases 0.5 to 39.5 ns (42 of 42
+       pass each, bench-3)
    * - DR-26
      - A six-cycle lane needs W three cycles after the issue cycle. An
        update read moved there makes the last update read of U_b meet the
@@ -254,6 +257,19 @@ says so.
      - the access table of *Torpoint-ZIC Specification*, section "Memories".
        With the built lane, ``adapt_all`` and the wrapper assertions pass in
        bench-2
+   * - DR-27
+     - With the zones' scan, ring, test and BIST pins at the south end of the
+       channel between zones 0 and 1, as DR-7 placed them, about 70 pins of
+       two zones face each other across the 30 um channel, 1,400 um from the
+       band, and the top's global route overflows in 125 gcells there (flow
+       run top-route-1).
+     - serious
+     - Those pins move to the north end of the zone's east edge, so that in
+       every orientation they face the end of the channel at the band. The
+       wires then cross the band's opening with the rest.
+     - flow run top-route-2: no overflow on any layer; at the opening 135 nets
+       on Metal3 (82% of the usable tracks, over the 70% of DR-7) and 138 on
+       Metal5 (49%)
 
 The budgets that the review recomputed and found closed are the zone's
 utilization at 16,000 cells (51.7% on the estimate), the margin on ``A_DOUT``

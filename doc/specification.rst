@@ -652,7 +652,11 @@ both channels are 493.7 um (flow run zone-place-3). Macros are placed in R0 or
 MX only. Halos are 15 um, and 20 um along pin edges. The functional ports
 lie on the north edge, 20 to 400 um from the north-east corner, which is the
 zone's port corner. The ring, scan, test and BIST ports lie on the east edge,
-from y = 20 to 220 um.
+from 20 to 220 um below the north-east corner. In every orientation they then
+face the end of the channel between zones at the band. At the far end of the
+channel, 1,400 um from the band, the pins of two zones faced each other
+across the 30 um channel and the top's global route overflowed there (flow
+run top-route-1).
 
 Outline
 -------

@@ -23,7 +23,8 @@ export SYNTH_BLACKBOXES = zic_zone
 # Macros from the kit and the zone's views
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
   $(ZONE_VIEWS)/zic_zone.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
+  $(ZONE_VIEWS)/zic_zone.gds
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
   $(ZONE_VIEWS)/zic_zone_typ.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
