@@ -21,12 +21,12 @@ zic_top_SDC = $(TOP_SDC)
 # Inputs of each stage, beside those of the stages before it
 STAGES := synth floorplan place cts route eco final
 synth_INPUTS = $($(1)_VERILOG) $($(1)_SDC) flow/$(1)/config.mk
-floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl,$(wildcard flow/common/*.tcl)) $(wildcard flow/$(1)/*.tcl)
+floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/final.tcl %/opening.tcl,$(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl))
 place_INPUTS =
 cts_INPUTS =
 route_INPUTS =
 eco_INPUTS = flow/common/eco.tcl
-final_INPUTS =
+final_INPUTS = flow/common/final.tcl
 zic_top_EXTRA = $(wildcard $(BUILD)/zic_zone/views/*)
 
 # ORFS targets that clean and run each stage
@@ -51,7 +51,10 @@ eco_RUN = run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
   ECO_DIR=$(BUILD)/$(1)/flow/reports/ihp-sg13g2/$(1)/base \
   ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.05 \
   ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
-final_RUN = do-finish do-gds
+# The final report is the project's own: the flow's stops on the polygon
+# die's reserved obstructions (ODB-1111).
+final_RUN = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+  run RUN_SCRIPT=$(ROOT)/flow/common/final.tcl RUN_LOG_NAME_STEM=6_report do-gds
 
 # Run ORFS for one level
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

@@ -640,8 +640,32 @@ of 1,276.32 x 1,591.38 um (flow run zone-place-3).
 
 After placement with scan and the timing repair, the utilization is 48.4%
 (flow run zone-place-3), with 532,341 um2 of cells (flow run zone-place-2).
-The remaining 3.6 points of the specification's 52% are left for the clock
-tree and the repairs after it, and the figure is judged on the routed zone.
+The routed zone holds 615,299 um2 of cells, buffers, clock tree, hold cells
+and ties included and fillers left out, so it reaches 52.5% (flow run
+zone-route-4), half a point over the specification.
+
+Outline for 52%
+---------------
+
+The routed zone gives the growth that the outline needs. Its cells are 1.477
+times the synthesized 416,717 um2, so g = 1.48. The core is then
+
+   (615,299 + 450,307) / 0.52 = 2,049,242 um2.
+
+At the aspect of 0.8 this is 1,600.5 um high. Rounded up to whole rows of
+3.78 um (424 rows) and to sites of 0.48 um, the core is 1,282.56 x 1,602.72 um,
+and the routed cells fill 51.8% of it. With the 10.08 um margins the zone's
+die is 1,302.72 x 1,622.88 um, 2,114,158 um2.
+
+The top follows from the zone by the rules in the next section. The width
+need is 1.5 s = 15 + 1,302.72 + 30 + 1,302.72 + 15 = 2,665.44 um, so
+s = 1,776.96 um, which already falls on the grid. The height need,
+15 + 1,622.88 + 118.86 = 1,756.74 um, is smaller. The bounding box is then
+4,442.40 x 3,553.92 um, and the die area is 15,787,934 - 3,157,587 =
+12,630,347 um2. These two die areas are the goals for the specification's
+``die_area_um2`` of each level. The built outline, from g = 1.45, is
+19,928 um2 smaller for the zone and 108,940 um2 smaller for the top, which is
+why the routed zone is at 52.5%.
 
 Inside a zone (R0 view) the three macros stand in a column against the west
 edge. The lowest, ``u_coef0``, is in MX with its pins facing up, and

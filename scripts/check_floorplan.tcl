@@ -270,8 +270,8 @@ proc check_side { patterns side low high what } {
 if { $level == "zic_zone" } {
   check_side {clk rst_n zone_id* bc_* zo_* zs_*} north [expr {$die_ux - 400.0}] $die_ux \
     "functional ports on the north edge within 400 um of the north-east corner"
-  check_side {ring_* scan_* test_mode bist_*} east 0.0 400.0 \
-    "ring, scan, test and BIST ports on the east edge within 400 um of the south-east corner"
+  check_side {ring_* scan_* test_mode bist_*} east [expr {$die_uy - 400.0}] $die_uy \
+    "ring, scan, test and BIST ports on the east edge within 400 um of the north-east corner"
 }
 
 # Macro orientation and collar channels

@@ -41,7 +41,11 @@ foreach inst [$block getInsts] {
 # minimum RC, about 11% from the nominal rules used here.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Setup is repaired by sizing and pin swaps alone: new buffer trees on the
+# routed database stop with RSZ-0074, and buffer removal crashed in
+# stitchTrees (zone-route-4).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Collect new and resized instances
@@ -70,24 +74,19 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Reroute every net on a changed cell
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-puts "ECO reroutes [dict size $nets] nets"
+# Route every net again from its guides. Read back from the database, some
+# stored wires end in a short diagonal step at a pin, which the router
+# rejects (DRT-1010), so no stored wire is kept.
 global_route -end_incremental
-foreach net [dict values $nets] {
+set rerouted 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if { $wire != "NULL" } {
+  if { $wire != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
+puts "ECO reroutes $rerouted nets"
 set route_args [list -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
