@@ -123,6 +123,56 @@ Flow runs
      - not run
      - band opening: Metal3 82%, Metal5 40%
      - :doc:`top-place-4`
+   * - zone-route-3
+     - zic_zone
+     - detailed route (database lost, see record)
+     - -1.247 (extracted, nominal RC)
+     - -18.17
+     - -0.035
+     - 0
+     - 0
+     - routed clean, 235,067 vias
+     - :doc:`zone-route-3`
+   * - zone-route-4
+     - zic_zone
+     - detailed route, GDS; ECO tried
+     - -1.304 (extracted, nominal RC); -1.690 at sign-off
+     - -16.87
+     - -0.073; -0.066 at sign-off
+     - 0
+     - 0 router, DRC deck clean
+     - die 1,296.48 x 1,615.32 um, 52.5% utilization
+     - :doc:`zone-route-4`
+   * - top-route-1
+     - zic_top
+     - clock tree, global route
+     - -0.42 after the tree
+     - -1.1
+     - +0.031
+     - 130
+     - not run
+     - stopped with GRT-0116
+     - :doc:`top-route-1`
+   * - top-route-2
+     - zic_top
+     - detailed route, GDS
+     - +0.132 (extracted)
+     - 0
+     - -0.344; -0.560 at sign-off
+     - 0
+     - 0 router; DRC at sign-off
+     - die area 12.521 mm2; opening Metal3 82%, Metal5 49%
+     - :doc:`top-route-2`
+   * - zone-lane-1
+     - zic_zone
+     - global route, experiment
+     - -0.018 (global route, after repair)
+     - -0.0
+     - +0.034 (after the tree)
+     - 0
+     - not run
+     - lane 7,563 cells instead of 10,201
+     - :doc:`zone-lane-1`
 
 Bench runs
 ==========
@@ -148,3 +198,28 @@ Bench runs
      - 12 of 12 runs pass; coverage 99.8% of lines and branches; mutants 26 of
        30 caught, control 17 of 20
      - :doc:`bench-3`
+
+Checks and sign-off
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+     - record
+   * - checks-1
+     - the project's own layout, broadcast, reset and scan checks
+     - all pass but the zone's 52.5% utilization
+     - :doc:`checks-1`
+   * - flat-1
+     - ``make flat-timing`` on both levels' final netlists and parasitics
+     - setup -1.965 ns, hold -0.862 ns, port budgets and three SRAM margins
+       miss
+     - :doc:`flat-1`
+   * - signoff-1
+     - ``signoff run`` of both levels, every mode and corner, and the zone's
+       MBIST power
+     - both FAIL; every miss stands in ``signoff/pending``
+     - :doc:`signoff-1`

@@ -42,3 +42,22 @@ The ECO
 The ECO stage first stopped with RSZ-0074 in the setup repair, which builds
 buffer trees from the global route. The setup repair now sizes cells only
 (no buffering or cloning), and hold repair inserts its buffers as before.
+
+With setup repaired by sizing and pin swaps (58 cells changed), the repair
+itself estimated +0.055 ns against its 0.1 ns margin, and hold +0.051 ns.
+Because stored wires with a diagonal step at a pin stop the router's ECO
+mode (DRT-1010, seen on the top), this run destroyed every wire and routed
+the whole zone again from the ECO's global route, in a copy outside the
+flow's results. The new route was clean (no violations, no antenna
+violation after one repair round), but extracted again it reads::
+
+  ECO end
+  worst slack max -1.094
+  worst slack min 0.005
+  tns max -10.895
+
+so the gain of the sizing was lost to the new wires of the lane's long nets,
+while the hold misses were fixed. The flow's final database of this run is
+therefore the routed one without the ECO, and the ECO stage is open: it must
+keep the stored wires of unchanged nets and repair the diagonal steps, or
+the lane must stop needing it (zone-lane-1).
