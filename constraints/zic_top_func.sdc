@@ -13,7 +13,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 # Functional mode: scan, test bypasses and the BIST ports of the macros are
 # off, as they are whenever the block processes frames.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that its repair buffers the enable's net,
+# which reaches every scan flop; with the constant the repair skips the net.
+if { ![info exists ::env(ZIC_FLOW)] } {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports bist_mode]
 
 # Derate cells and nets

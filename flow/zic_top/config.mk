@@ -72,6 +72,15 @@ export HOLD_SLACK_MARGIN = 0.03
 
 export SKIP_REPORT_METRICS = 1
 
+# Repair with room for the extraction corners: sign-off's maximum RC is 12%
+# over the rules the flow estimates with, and the routed zone broke the
+# 300 fF and 2.5 ns limits at 97 pins (zone-route-4).
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# Tell the constraints that the flow reads them (scan_en is left free)
+export ZIC_FLOW = 1
+
 # Supplies of cells added in placement
 export POST_DETAIL_PLACE_TCL = $(ZIC_FLOW)/common/connect_supplies.tcl
 
