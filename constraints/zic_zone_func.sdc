@@ -15,7 +15,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 set_case_analysis 0 [get_ports test_mode]
 # The flow leaves scan_en free, so that its repair buffers the enable's net,
 # which reaches every scan flop; with the constant the repair skips the net.
-if { ![info exists ::env(ZIC_FLOW)] } {
+if { ![info exists ::env(ZIC_IN_FLOW)] } {
   set_case_analysis 0 [get_ports scan_en]
 }
 set_case_analysis 0 [get_ports bist_mode]

@@ -74,7 +74,7 @@ export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # Tell the constraints that the flow reads them (scan_en is left free)
-export ZIC_FLOW = 1
+export ZIC_IN_FLOW = 1
 
 # Supplies of cells added in placement
 export POST_DETAIL_PLACE_TCL = $(ZIC_FLOW)/common/connect_supplies.tcl
