@@ -218,6 +218,11 @@ Checks and sign-off
      - setup -1.965 ns, hold -0.862 ns, port budgets and three SRAM margins
        miss
      - :doc:`flat-1`
+   * - gatesim-1
+     - cause of the zone's failing random-start gate-level runs
+     - clock-gated energy entries keep random values through a reset that
+       never falls; fix kept as a patch
+     - :doc:`gatesim-1`
    * - signoff-1
      - ``signoff run`` of both levels, every mode and corner, and the zone's
        MBIST power

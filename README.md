@@ -116,7 +116,11 @@ the setup it had won, so the stage is open (see `runs/zone-route-4.rst`).
 * The scan enable's net is unbuffered at both levels, because the flow read
   it as a constant. The constraints now leave it free in the flow.
 * One of three random-start gate-level runs of the zone fails in zone 0's
-  second frame; the cause is under investigation.
+  second frame. The top's seat-energy entries sit behind clock gates that
+  stay closed during a reset that never falls, so they keep random values.
+  Opening the gates during reset fixes it without a flop
+  (`runs/gatesim-1.rst`, `runs/gatesim-1.patch`), and joins the RTL with the
+  lane at the next full build, which is the commit proposed as RTL freeze.
 * The top's grid leaves the two north zones unconnected, and the top's LVS
   sees top wires touching a zone's Metal2 at its edge.
 * Hold at the zones' boundary (-0.56 ns), the port budgets and the SRAM
