@@ -41,3 +41,37 @@ mutants and drc.
 
 In MBIST mode the zone takes 42.3 mW (15.7 mW in its macros) and drops
 0.12%, against 40.0 mW in the functional workload.
+
+zic_top
+=======
+
+The top is timed on the zone's Liberty views, so its slack leaves out the
+paths inside the zones (flat-1 covers them).
+
+Passed: lock, design, size, equiv, structure, routing, placement, antenna,
+parasitics, corners, power, coverage, bench, constrained, clocks and sdc.
+Setup meets in every mode at every corner, worst +0.078 ns at the slow
+corner. The antenna check could not judge the nets into the zones, whose
+abstract LEF has no ANTENNAGATEAREA; neither antenna cells at the zones'
+pins nor a stricter antenna deck on the top's GDS were run.
+
+* crossings: ``rst_n`` and ``ring_rst_n`` reach the zones' reset pins, which
+  the reset scheme reads as no flip-flop. The zones synchronize them
+  themselves; the configuration needs an entry for those pins.
+* grid and lvs: the two north zones' supply pins are cut off. The top's
+  TopMetal2 straps do not reach the north half of the west block of the
+  L-shaped core. LVS also finds 11 top wires touching ``u_zone1``'s inner
+  Metal2 at its east edge (x 2,630.40 um).
+* ir: no drop is computed, because the supplies are not in one piece.
+* slack: hold -0.560 ns at the slow corner from ``u_zone2/zs_drained`` into
+  ``u_broadcast/drained_hub[2]``, and -0.142 ns of output hold on
+  ``scan_out[13]``. With the zone's final views the extracted hold moved
+  from -0.344 to -0.615 ns against the clock-tree views the top was built
+  on.
+* electrical: ``scan_en`` unbuffered (480 ns of slew), as in the zone, and
+  135 pins over 300 fF, worst two long-wire repeaters at 796 fF.
+* exceptions: the run reported five exceptions without a reason and 18
+  matching no path, at line numbers of the functional constraints. That
+  file was edited while the run was in progress (the ``scan_en`` change),
+  so the check read two versions of it. The CI's early run of the top on
+  the committed file passes exceptions, 3 of 3.

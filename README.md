@@ -31,7 +31,7 @@ not include that change.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone -1.690 ns (lane), top +0.132 ns by its views; flat -1.965 ns | signoff-1, flat-1 |
+| core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone -1.690 ns (lane), top +0.078 ns (on the zone views); flat -1.965 ns | signoff-1, flat-1 |
 | hold, every corner | at least 0 | zone -0.066 ns, top -0.560 ns (zone outputs into the hub); flat -0.862 ns | signoff-1, flat-1 |
 | frame latency, last input to last coefficient write | at most 5,000 cycles | 3,260 cycles | bench-3 |
 | MBIST of all 17 macros | under 12,000 cycles | 10,254 cycles | bench-3 |
@@ -126,3 +126,5 @@ the setup it had won, so the stage is open (see `runs/zone-route-4.rst`).
 * Hold at the zones' boundary (-0.56 ns), the port budgets and the SRAM
   margin of three history macros miss in the flat run.
 * Metal3 at the band's opening is at 82% against 70%.
+* The nets into the zones are not judged for antennas: the zone's abstract
+  LEF has no gate areas, and no antenna cells stand at the zone pins yet.
