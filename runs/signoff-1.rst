@@ -75,3 +75,14 @@ pins nor a stricter antenna deck on the top's GDS were run.
   file was edited while the run was in progress (the ``scan_en`` change),
   so the check read two versions of it. The CI's early run of the top on
   the committed file passes exceptions, 3 of 3.
+* macros: the north zones' supply (as grid), and the zone's final LEF
+  differs in its Metal1 to Metal5 obstructions from the LEF of the zone's
+  clock-tree stage that the top was built on.
+* gatesim: every run stops at the start on the SRAM wrapper's one-request
+  assertion, checked before the reset acts (gatesim-1).
+* rtl: 11 registers of ``u_broadcast`` (``stage1_band``, ``read_address``)
+  differ in their next state from the RTL, and 10 RTL registers
+  (``u_broadcast.band``) have no partner in the final netlist. Synthesis
+  appears to have merged ``band`` with ``read_address`` bits of equal value;
+  this is not confirmed yet. The comparison of the final netlist with the
+  synthesized one (equiv) passes.
