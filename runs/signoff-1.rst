@@ -82,7 +82,8 @@ pins nor a stricter antenna deck on the top's GDS were run.
   assertion, checked before the reset acts (gatesim-1).
 * rtl: 11 registers of ``u_broadcast`` (``stage1_band``, ``read_address``)
   differ in their next state from the RTL, and 10 RTL registers
-  (``u_broadcast.band``) have no partner in the final netlist. Synthesis
-  appears to have merged ``band`` with ``read_address`` bits of equal value;
-  this is not confirmed yet. The comparison of the final netlist with the
+  (``u_broadcast.band``) have no partner in the final netlist. In
+  ``zic_broadcast.sv`` ``read_address[4:0]`` is loaded with the same value
+  as ``band`` in every branch, so synthesis merged the two registers; the
+  RTL needs only one. The comparison of the final netlist with the
   synthesized one (equiv) passes.

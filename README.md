@@ -125,7 +125,7 @@ the setup it had won, so the stage is open (see `runs/zone-route-4.rst`).
   sees top wires touching a zone's Metal2 at its edge.
 * The top's gate-level runs stop on the SRAM wrapper's assertion before the
   reset acts, and the RTL comparison finds merged registers in the
-  broadcast unit that it cannot pair.
+  broadcast unit that it cannot pair (the RTL keeps two equal registers).
 * Hold at the zones' boundary (-0.56 ns), the port budgets and the SRAM
   margin of three history macros miss in the flat run.
 * Metal3 at the band's opening is at 82% against 70%.
