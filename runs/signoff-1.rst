@@ -49,7 +49,8 @@ The top is timed on the zone's Liberty views, so its slack leaves out the
 paths inside the zones (flat-1 covers them).
 
 Passed: lock, design, size, equiv, structure, routing, placement, antenna,
-parasitics, corners, power, coverage, bench, constrained, clocks and sdc.
+parasitics, corners, power, coverage, bench, constrained, clocks, sdc and
+mutants.
 Setup meets in every mode at every corner, worst +0.078 ns at the slow
 corner. The antenna check could not judge the nets into the zones, whose
 abstract LEF has no ANTENNAGATEAREA; neither antenna cells at the zones'
@@ -87,3 +88,6 @@ pins nor a stricter antenna deck on the top's GDS were run.
   as ``band`` in every branch, so synthesis merged the two registers; the
   RTL needs only one. The comparison of the final netlist with the
   synthesized one (equiv) passes.
+* mutants pass. The top's DRC had been running for over an hour when this
+  record was written and had not finished; drc, levels, goals, faults and
+  record were not reached, so the top's DRC is not judged in this run.

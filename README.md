@@ -45,7 +45,7 @@ not include that change.
 | zone power | | 40.0 mW func, 42.3 mW mbist | signoff-1 |
 | broadcast latency | 3 cycles, equal for all zones | 3 for all four, final netlists | checks-1 |
 | SRAM setup margin | at least 0.3 ns | three history macros under (+0.001 to +0.259 ns); the rest +0.66 to +1.37 ns | flat-1 |
-| DRC, LVS | clean | zone clean; top LVS fails (north zones' supply, wires at a zone's edge) | signoff-1 |
+| DRC, LVS | clean | zone clean; top LVS fails (north zones' supply, wires at a zone's edge), top DRC not finished | signoff-1 |
 | coverage | 90% of lines and branches | 99.8% and 99.8% (top), 99.7% and 99.7% (zone) | bench-3 |
 | mutants | 26 of 30 and 14 of 20 | top 26 and 17, zone 28 and 15 | bench-3 |
 
