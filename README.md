@@ -18,8 +18,9 @@ corners. The zone passes DRC, LVS, antenna, IR drop, equivalence and the
 bench, and misses setup in its multiplier lane, a few hold paths, the slew
 of its scan enable and one random-start gate-level run. The top meets setup
 everywhere and misses hold at the zones' boundary, the scan enable's slew,
-and the supply of the two north zones. Every miss stands in
-`signoff/pending` with its figure and cause.
+the supply of the two north zones, its gate-level runs and the RTL
+comparison of one unit; its DRC did not finish in that run. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
