@@ -25,7 +25,7 @@ floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/final.tcl %/
 place_INPUTS =
 cts_INPUTS =
 route_INPUTS =
-eco_INPUTS = flow/common/eco.tcl
+eco_INPUTS = flow/common/eco.tcl signoff/$(1).toml signoff/$(1).limits.toml
 final_INPUTS = flow/common/final.tcl
 zic_top_EXTRA = $(wildcard $(BUILD)/zic_zone/views/*)
 
@@ -43,14 +43,31 @@ place_RUN = do-place place_repair_timing
 cts_RUN = do-cts
 route_RUN = do-route
 # The ECO repairs the routed and filled database into 5_route.odb, which the
-# final stage reads. It fills again without decap cells, whose Metal1 breaks
-# the kit's spacing rules next to routed wires.
+# final stage reads, in two rounds. Each round times on the parasitics that
+# sign-off extracts from its input database (its parasitics check alone,
+# into a folder of its own), splits heavy nets and buffers nets over the
+# limits, then repairs setup and hold. On zone-route-7 one round left one
+# endpoint at -0.183 ns and four split buffers over 300 fF; the second
+# round starts from sign-off's view of the first one's result. The top's
+# rounds leave repair_design out (see flow/common/eco.tcl). Each round
+# fills again without decap cells, whose Metal1 breaks the kit's spacing
+# rules next to routed wires.
 results_of = $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base
-eco_RUN = run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-  ECO_ODB=$(results_of)/5_3_fillcell.odb ECO_OUT=$(results_of)/5_route.odb \
+eco_signoff = signoff run signoff/$(1).toml -j $(NUM_CORES) --only parasitics \
+  -D results=$(patsubst $(ROOT)/%,%,$(results_of)) -D stage=$(2) \
+  --out $(BUILD)/$(1)/eco_parasitics_$(2)
+eco_args = RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(4) \
+  ECO_ODB=$(results_of)/$(2).odb ECO_OUT=$(results_of)/$(3).odb \
   ECO_DIR=$(BUILD)/$(1)/flow/reports/ihp-sg13g2/$(1)/base \
-  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.05 \
+  ECO_SPEF_DIR=$(BUILD)/$(1)/eco_parasitics_$(2)/parasitics ECO_REPAIR_DESIGN=1 \
+  ECO_CAP_TARGET_PF=0.25 ECO_CLOCK_CAP_LIMIT_PF=0.3 ECO_SPLIT_BUFFER=sg13g2_buf_8 \
+  $(if $(filter zic_top,$(1)),ECO_SKIP_REPAIR_DESIGN=1) \
+  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
   ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+eco_PRE = $(call eco_signoff,$(1),5_3_fillcell) \
+  && $(call orfs,$(1)) run $(call eco_args,$(1),5_3_fillcell,5_4_eco1,5_4_eco1) \
+  && $(call eco_signoff,$(1),5_4_eco1)
+eco_RUN = run $(call eco_args,$(1),5_4_eco1,5_route,5_4_eco2)
 # The final report is the project's own: the flow's stops on the polygon
 # die's reserved obstructions (ODB-1111).
 final_RUN = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
@@ -102,6 +119,7 @@ $(call stamp,$(1),$(3)): $(if $($(3)_PREVIOUS),$(call stamp,$(1),$($(3)_PREVIOUS
 	@mkdir -p $(BUILD)/$(1)/stamps
 	rm -f $(foreach stage,$($(3)_FROM),$(BUILD)/$(1)/stamps/$(stage).*)
 	$(call orfs,$(1)) $(foreach stage,$($(3)_FROM),$($(stage)_CLEAN))
+	$(if $($(3)_PRE),$(call $(3)_PRE,$(1)))
 	/usr/bin/time -f "$(1) $(3): %e s" -a -o $(BUILD)/$(1)/times.log $(call orfs,$(1)) $($(3)_RUN)
 	$(if $(filter place,$(3)),cp $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base/3_6_place_repair_timing.odb $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base/3_place.odb)
 	@touch $$@
@@ -122,14 +140,22 @@ ZONE_VIEW_STAGE ?= 6_final
 VIEW_CORNERS = slow typ fast
 view_stage_target = $(if $(filter 6_final,$(2)),$(1)-final,$(1)-place)
 
-# Write the views of one level, one corner a session
+# Write the views of one level, one corner a session. Views of a final
+# database time on the parasitics that sign-off extracts from it, one file a
+# corner (its parasitics check alone, into a folder of its own).
+view_spef_slow = slow_1p08V_125C
+view_spef_typ = typ_1p20V_25C
+view_spef_fast = fast_1p32V_m40C
 define write_views
 	@mkdir -p $(3)
+	$(if $(filter %6_final,$(2)),signoff run signoff/$(1).toml -j $(NUM_CORES) --only parasitics \
+	  -D results=$(patsubst $(ROOT)/%/,%,$(dir $(2))) -D stage=6_final --out $(3)/parasitics)
 	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) spef=$(view_spef_slow);; typ) spef=$(view_spef_typ);; fast) spef=$(view_spef_fast);; esac; \
 	  $(call orfs,$(1)) run \
 	    RUN_SCRIPT=$(ROOT)/flow/common/views.tcl \
 	    VIEW_ODB=$(2).odb VIEW_SDC=$(2).sdc \
-	    VIEW_SPEF=$(if $(filter %6_final,$(2)),$(2).spef) \
+	    VIEW_SPEF=$(if $(filter %6_final,$(2)),$(3)/parasitics/parasitics/$$spef.spef) \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(3) || exit 1; \
 	done
 	$(if $(filter %6_final,$(2)),cp $(2).gds $(3)/$(1).gds)

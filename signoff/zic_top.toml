@@ -1,10 +1,16 @@
 include = "signoff/zic_top.limits.toml"
 design = "design.json"
 
+# The flow's results; the ECO sets stage to judge the parasitics of a
+# routed database before its final stage
+[vars]
+results = "build/zic_top/flow/results/ihp-sg13g2/zic_top/base"
+stage = "6_final"
+
 [files]
-synth = "build/zic_top/flow/results/ihp-sg13g2/zic_top/base/1_2_yosys.v"
-odb = "build/zic_top/flow/results/ihp-sg13g2/zic_top/base/6_final.odb"
-gds = "build/zic_top/flow/results/ihp-sg13g2/zic_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

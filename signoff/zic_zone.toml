@@ -1,10 +1,16 @@
 include = "signoff/zic_zone.limits.toml"
 design = "designs/zic_zone.json"
 
+# The flow's results; the ECO sets results to judge the parasitics of a
+# routed database before its final stage
+[vars]
+results = "build/zic_zone/flow/results/ihp-sg13g2/zic_zone/base"
+stage = "6_final"
+
 [files]
-synth = "build/zic_zone/flow/results/ihp-sg13g2/zic_zone/base/1_2_yosys.v"
-odb = "build/zic_zone/flow/results/ihp-sg13g2/zic_zone/base/6_final.odb"
-gds = "build/zic_zone/flow/results/ihp-sg13g2/zic_zone/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

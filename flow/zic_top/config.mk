@@ -77,11 +77,13 @@ export SETUP_SLACK_MARGIN = 0.15
 
 export SKIP_REPORT_METRICS = 1
 
-# Repair with room for the extraction corners: sign-off's maximum RC is 12%
-# over the rules the flow estimates with, and the routed zone broke the
-# 300 fF and 2.5 ns limits at 97 pins (zone-route-4).
-export CAP_MARGIN = 20
-export SLEW_MARGIN = 20
+# Repair with room for sign-off's extraction. On zone-route-6 the nets that
+# the global router's estimate put over 100 fF came out 1.38 times larger
+# in sign-off's slow extraction (detours and coupling), and the routed zone
+# broke the 300 fF limit at 65 pins. A margin of 45% repairs every net whose
+# estimate exceeds 165 fF.
+export CAP_MARGIN = 45
+export SLEW_MARGIN = 35
 
 # Tell the constraints that the flow reads them (scan_en is left free)
 export ZIC_IN_FLOW = 1
@@ -105,6 +107,6 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ZIC_FLOW)/common/connect_supplies.t
 
 # Clock tree and routing: repair after the constraints are read with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ZIC_FLOW)/common/post_cts.tcl
+export POST_CTS_TCL = $(ZIC_FLOW)/zic_top/post_cts.tcl
 # Antenna diodes at the zones' edges are placed before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(ZIC_FLOW)/zic_top/pre_global_route.tcl
