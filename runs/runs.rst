@@ -213,6 +213,36 @@ Flow runs
      - 0 router
      - die 1,302.72 x 1,622.88 um, 51.2% utilization
      - :doc:`zone-route-6`
+   * - zone-route-7
+     - zic_zone
+     - detailed route, two ECO rounds on sign-off's parasitics, GDS
+     - +0.068 (sign-off, signoff-3)
+     - 0.0
+     - +0.045
+     - 0
+     - 0 (sign-off DRC clean)
+     - 51.4% utilization, 603,333 um2 of cells
+     - :doc:`zone-route-7`
+   * - top-route-5
+     - zic_top
+     - GDS on zone-route-7's first-round views (trial, one ECO round)
+     - -1.882 (extracted, nominal RC, after the ECO)
+     - -5.443
+     - +0.033
+     - 0
+     - not run
+     - replaced by top-route-6
+     - :doc:`top-route-5`
+   * - top-route-6
+     - zic_top
+     - detailed route, two ECO rounds on sign-off's parasitics, GDS
+     - +0.155 (sign-off, signoff-3)
+     - 0.0
+     - +0.034
+     - 0
+     - 0 router; sign-off DRC see signoff-3
+     - 554,152 um2 of top cells, 60.1% with macros
+     - :doc:`top-route-6`
 
 Bench runs
 ==========
@@ -281,3 +311,9 @@ Checks and sign-off
      - setup -0.750 ns, hold -0.332 ns, port budgets and the four history
        macros' SRAM margin miss
      - :doc:`flat-2`
+   * - signoff-3
+     - ``signoff run --record`` of zone-route-7 and top-route-6, the zone's
+       MBIST power configuration
+     - zone SIGNOFF PASS; the top meets setup (+0.155 ns) and hold
+       (+0.034 ns) and misses cap and slew limits at 32 and 13 pins
+     - :doc:`signoff-3`

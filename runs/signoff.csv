@@ -1,0 +1,16 @@
+name,figure,value
+zic_zone,bench_finish_cycles,3260
+zic_zone,bench_mbist_cycles,10254
+zic_zone,cell_area_um2,603723
+zic_zone,core_area_um2,2.05074e+06
+zic_zone,die_area_um2,2.11416e+06
+zic_zone,excepted_endpoints,3874
+zic_zone,exceptions,49
+zic_zone,hold_slack_ns,0.044978
+zic_zone,max_delays_ns,8.68
+zic_zone,period_ns,8.68
+zic_zone,power_mw,38.5773
+zic_zone,setup_slack_ns,0.068161
+zic_zone,synth_cells,26579
+zic_zone,timed_endpoints,30191
+zic_zone,wire_length_um,1.82876e+06
