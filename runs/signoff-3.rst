@@ -43,3 +43,10 @@ the slow corner 32 pins are over 300 fF, the top's scan_in ports (up to
 the ECO leaves nets on ports alone; 13 pins are over the slew limit (the
 reset nets into ``u_node``, ``u_core_reset`` and ``u_ring_reset``, worst
 3.988 ns against 2.507 ns, and four zone antenna diodes).
+
+DRC of the top was still running when this record was written. Of its nine
+deck runs, front, back, wells and extra1, extra2 and extra3 reported
+nothing. extra5 reported two Metal3 minimum-area misses (M3.d, 0.144 um2)
+at (1700.16, 1916.78) and (1587.84, 1918.04) um. extra0 and extra4 had run
+for 107 minutes at 2.2 and 4.4 GB. The top's verdict, levels and record
+were therefore not yet known; ``signoff/pending`` carries the DRC row.

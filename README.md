@@ -23,8 +23,9 @@ zone's final views. The top meets setup (+0.155 ns) and hold (+0.034 ns)
 on those views and passes clocks, grid, IR drop, LVS, gate-level
 simulation, the RTL comparison, crossings and antenna; it misses the
 300 fF limit at 32 pins and the slew limit at 13 (its own scan ports and
-reset nets). Every miss stands in `signoff/pending` with its figure and
-cause.
+reset nets), and its DRC found two Metal3 minimum-area misses in the deck
+runs that had finished at landing. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ run again on this pass, and their figures are those of commit 4ed8412
 | power | | zone 38.6 mW func, 41.4 mW mbist (signoff-3); top 41.2 mW func, 49.9 mW mbist (signoff-2) | signoff-3, signoff-2 |
 | broadcast latency | 3 cycles, equal for all zones | 3 for all four, final netlists | top-route-4 |
 | SRAM setup margin | at least 0.3 ns | the four history macros under (+0.165 to +0.281 ns) on top-route-4; their clocks are on the register tree since top-route-6, not measured flat since | flat-2 |
-| DRC, LVS | clean | zone clean; top LVS passes, top DRC see `runs/signoff-3.rst` | signoff-3 |
+| DRC, LVS | clean | zone clean; top LVS passes; top DRC: two Metal3 minimum-area misses so far, two of nine deck runs unfinished at landing | signoff-3 |
 | coverage | 90% of lines and branches | passes at both levels | signoff-2 |
 | mutants | the specification's shares | pass at both levels | signoff-2 |
 
@@ -127,6 +128,9 @@ the final database, one SPEF a corner.
   531.8 fF), and 13 pins over the slew limit on the reset nets into the
   ring node and the reset units. The ECO splits heavy nets but leaves nets
   on ports alone.
+* The top's DRC (signoff-3): two Metal3 minimum-area misses (M3.d) near
+  (1700, 1917) and (1588, 1918) um; two of the nine deck runs had not
+  finished at landing.
 * The nets into the zones are not judged for antennas by the sign-off
   command (the zone's abstract has no gate areas); 885 diodes stand beside
   the zones' pins. The kit's antenna deck made stricter, run on
