@@ -21,11 +21,12 @@ zic_top_SDC = $(TOP_SDC)
 # Inputs of each stage, beside those of the stages before it
 STAGES := synth floorplan place cts route eco final
 synth_INPUTS = $($(1)_VERILOG) $($(1)_SDC) flow/$(1)/config.mk
-floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/final.tcl %/opening.tcl,$(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl))
+floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/eco_split.tcl %/final.tcl %/opening.tcl,$(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl))
 place_INPUTS =
 cts_INPUTS =
 route_INPUTS =
-eco_INPUTS = flow/common/eco.tcl signoff/$(1).toml signoff/$(1).limits.toml
+eco_INPUTS = flow/common/eco.tcl $(if $(filter zic_top,$(1)),flow/common/eco_split.tcl) \
+  signoff/$(1).toml signoff/$(1).limits.toml
 final_INPUTS = flow/common/final.tcl
 zic_top_EXTRA = $(wildcard $(BUILD)/zic_zone/views/*)
 
@@ -49,7 +50,9 @@ route_RUN = do-route
 # limits, then repairs setup and hold. On zone-route-7 one round left one
 # endpoint at -0.183 ns and four split buffers over 300 fF; the second
 # round starts from sign-off's view of the first one's result. The top's
-# rounds leave repair_design out (see flow/common/eco.tcl). Each round
+# rounds leave repair_design out (see flow/common/eco.tcl) and split nets
+# into buffer trees that take ports and pin loads into account
+# (flow/common/eco_split.tcl). Each round
 # fills again without decap cells, whose Metal1 breaks the kit's spacing
 # rules next to routed wires.
 results_of = $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base
@@ -61,7 +64,7 @@ eco_args = RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(4) \
   ECO_DIR=$(BUILD)/$(1)/flow/reports/ihp-sg13g2/$(1)/base \
   ECO_SPEF_DIR=$(BUILD)/$(1)/eco_parasitics_$(2)/parasitics ECO_REPAIR_DESIGN=1 \
   ECO_CAP_TARGET_PF=0.25 ECO_CLOCK_CAP_LIMIT_PF=0.3 ECO_SPLIT_BUFFER=sg13g2_buf_8 \
-  $(if $(filter zic_top,$(1)),ECO_SKIP_REPAIR_DESIGN=1) \
+  $(if $(filter zic_top,$(1)),ECO_SKIP_REPAIR_DESIGN=1 ECO_SPLIT_MODE=tree) \
   ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
   ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 eco_PRE = $(call eco_signoff,$(1),5_3_fillcell) \
@@ -218,6 +221,17 @@ zone-check-spoiled top-check-spoiled: %-check-spoiled:
 	bash scripts/check_layout.sh $* spoiled
 
 .PHONY: zone-check top-check zone-check-spoiled top-check-spoiled
+
+# Metal minimum area at the zones' edges of the top's GDS, read flat, and on a
+# copy with one small Metal3 square added (must fail). It stands in for the
+# sign-off DRC's reading of those edges, which is open in signoff/pending.
+top-edge-area:
+	$(PYTHON_EXE) scripts/check_edge_area.py
+
+top-edge-area-spoiled:
+	$(PYTHON_EXE) scripts/check_edge_area.py --spoil
+
+.PHONY: top-edge-area top-edge-area-spoiled
 
 # Four-state reset check of the RTL and the synthesized netlists, and of a
 # copy of the RTL with one control register's reset removed (must fail)

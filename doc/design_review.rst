@@ -8,8 +8,8 @@ Concrete cases were worked through it step by step (area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power
 plans and the design's own hazards), and its budgets were recomputed. Only faults
 shown by a failing case were kept. A second review of the reset, ring and BIST
-rules found six more, and building the design found four more (DR-24 to
-DR-27). Every fault below is fixed in the plan except DR-24, which is open.
+rules found six more, and building the design found five more (DR-24 to
+DR-28). Every fault below is fixed in the plan except DR-24, which is open.
 
 The table names the run that covers each fault. Bench runs are selected with
 ``+test=NAME``, and the SRAM wrapper assertions are active in every bench run.
@@ -274,6 +274,19 @@ says so.
      - flow run top-route-2: no overflow on any layer; at the opening 135 nets
        on Metal3 (82% of the usable tracks, over the 70% of DR-7) and 138 on
        Metal5 (49%)
+   * - DR-28
+     - The zones' scan, ring and BIST wires run about 1,650 um down the plain
+       channel between zones 0 and 1 to their pins at its south end, with no
+       site for a repeater on the way. Extracted, they carry up to 460 fF
+       against the 300 fF limit on every driver, and the port buffers were
+       placed 1,360 um east in the top's region, so some nets ran out and
+       back along the die edge (sign-off run signoff-3 on top-route-6, 32
+       pins over the limit).
+     - serious
+     - A repeater yard of 400 um at the channel's mid-height holds the port
+       buffers and the ECO's repeaters, fed by a TopMetal1 strap pair in the
+       channel. The rest of the channel stays plain.
+     - flow run top-route-7 and sign-off run signoff-4
 
 The budgets that the review recomputed and found closed are the zone's
 utilization at 16,000 cells (51.7% on the estimate), the margin on ``A_DOUT``

@@ -123,3 +123,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# The kit's extra DRC rules run flat on one thread. On this die two of their
+# decks had not finished after 107 minutes (signoff-3), so the top runs the
+# main rules only, as a release does for a block of over 10,000 cells.
+[decks]
+extra_rules = false

@@ -1,4 +1,5 @@
 # Timing ECO on a routed database
+set ::zic_eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
@@ -191,7 +192,13 @@ global_route -start_incremental
 # routed database stop with RSZ-0074, and buffer removal crashed in
 # stitchTrees (zone-route-4).
 if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) == 1 } {
-  ::zic_split_nets $::zic_heavy $::env(ECO_CAP_TARGET_PF) $::env(ECO_SPLIT_BUFFER)
+  if { [info exists ::env(ECO_SPLIT_MODE)] && $::env(ECO_SPLIT_MODE) == "tree" } {
+    source $::zic_eco_dir/eco_split.tcl
+    ::zic_split_trees $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef $::env(ECO_CAP_TARGET_PF) \
+      $::env(ECO_CLOCK_CAP_LIMIT_PF)
+  } else {
+    ::zic_split_nets $::zic_heavy $::env(ECO_CAP_TARGET_PF) $::env(ECO_SPLIT_BUFFER)
+  }
   # repair_design sees the nets that a repair touches through wire load
   # models: on the top (top-route-5) it put an sg13g2_buf_1 on a 560 fF
   # scan-input wire and setup fell from +0.166 to -1.882 ns.

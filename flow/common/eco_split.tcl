@@ -1,0 +1,443 @@
+# Buffer trees for heavy nets
+# Loads that spread over more than 500 um, or whose pins alone pass half the
+# target, are parted into groups, and each group gets a buffer near it. Long
+# runs get repeaters on the nearest placeable site of a Manhattan path from
+# driver to loads. Ports count as a net's driver or load. Clock nets feed
+# their groups side by side, other nets one after the other.
+set ::zic_cap_per_um 0.00025
+set ::zic_group_span_um 500.0
+set ::zic_site_merge_um 10.0
+set ::zic_buffer_count 0
+set ::zic_buffer_input_pf 0.01
+
+# Map the placeable rows and the obstacles
+proc ::zic_read_rows { block } {
+  set ::zic_dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set ::zic_rows [dict create]
+  set bottom 1e18
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::zic_rows [$box yMin] [list [$box xMin] [$box xMax]]
+    set ::zic_row_height [expr {[$box yMax] - [$box yMin]}]
+    set bottom [expr {min($bottom, [$box yMin])}]
+  }
+  set ::zic_row_bottom $bottom
+  set ::zic_obstacles {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend ::zic_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend ::zic_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Test a point in um for a free row site, with room for a buffer
+proc ::zic_placeable { x y } {
+  set margin [expr {round(4.0 * $::zic_dbu)}]
+  set xd [expr {round($x * $::zic_dbu)}]
+  set yd [expr {round($y * $::zic_dbu)}]
+  set index [expr {int(floor(double($yd - $::zic_row_bottom) / $::zic_row_height))}]
+  set key [expr {$::zic_row_bottom + $index * $::zic_row_height}]
+  if { ![dict exists $::zic_rows $key] } {
+    return 0
+  }
+  set inside 0
+  foreach span [dict get $::zic_rows $key] {
+    lassign $span low high
+    if { $xd >= $low + $margin && $xd <= $high - $margin } {
+      set inside 1
+      break
+    }
+  }
+  if { !$inside } {
+    return 0
+  }
+  foreach box $::zic_obstacles {
+    lassign $box lx ly ux uy
+    if { $xd > $lx - $margin && $xd < $ux + $margin && $yd > $ly - $margin && $yd < $uy + $margin } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Find the nearest placeable point in the plane
+proc ::zic_nearest_placeable { x y } {
+  if { [::zic_placeable $x $y] } {
+    return [list $x $y]
+  }
+  for { set radius 2.0 } { $radius < 5000.0 } { set radius [expr {$radius * 1.2}] } {
+    for { set step 0 } { $step < 48 } { incr step } {
+      set angle [expr {$step * 3.14159265 / 24}]
+      set px [expr {$x + $radius * cos($angle)}]
+      set py [expr {$y + $radius * sin($angle)}]
+      if { [::zic_placeable $px $py] } {
+        return [list $px $py]
+      }
+    }
+  }
+  error "ECO: no placeable site near ($x, $y)"
+}
+
+# Walk a path of points to a distance along it
+proc ::zic_path_point { path distance } {
+  set left $distance
+  for { set k 1 } { $k < [llength $path] } { incr k } {
+    lassign [lindex $path [expr {$k - 1}]] x0 y0
+    lassign [lindex $path $k] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if { $left <= $length && $length > 0 } {
+      set fraction [expr {$left / $length}]
+      return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    set left [expr {$left - $length}]
+  }
+  return [lindex $path end]
+}
+
+# Choose repeater points from one point towards another
+# Either Manhattan path may serve. Each point moves along its path to the
+# nearest placeable site, by at most a quarter of the path; where neither
+# path has one, the point goes to the nearest placeable site in the plane.
+proc ::zic_repeater_points { from to count } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set best {}
+  set best_shift 1e18
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    set path [list $from $corner $to]
+    set points {}
+    set worst 0.0
+    for { set k 1 } { $k <= $count } { incr k } {
+      set ideal [expr {$length * $k / ($count + 1.0)}]
+      set found {}
+      for { set shift 0.0 } { $shift <= $length / 4 } { set shift [expr {$shift + 5.0}] } {
+        foreach distance [list [expr {$ideal - $shift}] [expr {$ideal + $shift}]] {
+          if { $distance < 0 || $distance > $length } {
+            continue
+          }
+          set point [::zic_path_point $path $distance]
+          if { [::zic_placeable {*}$point] } {
+            set found $point
+            break
+          }
+        }
+        if { $found != {} } {
+          break
+        }
+      }
+      if { $found == {} } {
+        set points {}
+        break
+      }
+      lappend points $found
+      set worst [expr {max($worst, $shift)}]
+    }
+    if { [llength $points] == $count && $worst < $best_shift } {
+      set best $points
+      set best_shift $worst
+    }
+  }
+  if { $best == {} } {
+    for { set k 1 } { $k <= $count } { incr k } {
+      set fraction [expr {$k / ($count + 1.0)}]
+      lappend best [::zic_nearest_placeable \
+        [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+  }
+  return $best
+}
+
+# Read a net's capacitance, driver and loads from report_net
+# A terminal is {pin x y capacitance name}, in um and pF.
+proc ::zic_terminals { name } {
+  sta::redirect_string_begin
+  report_net -corner slow -digits 4 $name
+  set text [sta::redirect_string_end]
+  set section ""
+  set total ""
+  set driver {}
+  set loads {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $line -> low high] } {
+      set total [expr {$high != "" ? $high : $low}]
+      continue
+    }
+    if { [regexp {^Driver pins} $line] } {
+      set section driver
+      continue
+    }
+    if { [regexp {^Load pins} $line] } {
+      set section load
+      continue
+    }
+    if { [regexp {^\S} $line] } {
+      set section other
+      continue
+    }
+    if { ($section != "driver" && $section != "load") || [string trim $line] == "" } {
+      continue
+    }
+    if { ![regexp {^\s*(\S+)\s+(.*)\((-?[0-9.]+), (-?[0-9.]+)\)\s*$} $line -> pin_name middle x y] } {
+      error "ECO: unparsed report_net line of $name: $line"
+    }
+    set capacitance 0.0
+    regexp {([0-9.]+)$} [string trim $middle] -> capacitance
+    if { [regexp {\mport\M} $middle] } {
+      set pin [sta::get_port_pin [get_ports $pin_name]]
+    } else {
+      set pin [sta::find_pin $pin_name]
+    }
+
+    # Match escaped names, such as a tree buffer named after a hierarchical clock
+    if { $pin == "NULL" || $pin == "" } {
+      foreach candidate [get_pins -of_objects [sta::find_net $name]] {
+        if { [string map {"\\" ""} [get_full_name $candidate]] == $pin_name } {
+          set pin $candidate
+        }
+      }
+    }
+    if { $pin == "NULL" || $pin == "" } {
+      error "ECO: no pin $pin_name on net $name"
+    }
+    set terminal [list $pin $x $y $capacitance $pin_name]
+    if { $section == "driver" } {
+      set driver $terminal
+    } else {
+      lappend loads $terminal
+    }
+  }
+  if { $total == "" } {
+    error "ECO: report_net gave no capacitance for $name"
+  }
+  return [list $total $driver $loads]
+}
+
+# Sum the pins and estimate the wire of a driver and its loads
+proc ::zic_estimate { driver loads } {
+  set xs [list [lindex $driver 1]]
+  set ys [list [lindex $driver 2]]
+  set pins 0.0
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+    set pins [expr {$pins + [lindex $load 3]}]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set wire [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if { [llength $loads] > 2 } {
+    set wire [expr {1.2 * $wire}]
+  }
+  return [expr {$wire * $::zic_cap_per_um + $pins}]
+}
+
+proc ::zic_centre { terminals } {
+  set sx 0.0
+  set sy 0.0
+  foreach terminal $terminals {
+    set sx [expr {$sx + [lindex $terminal 1]}]
+    set sy [expr {$sy + [lindex $terminal 2]}]
+  }
+  return [list [expr {$sx / [llength $terminals]}] [expr {$sy / [llength $terminals]}]]
+}
+
+# Part loads into groups
+# Loads within a few um of each other stay together, so that a zone's pin
+# keeps its antenna diode.
+proc ::zic_groups { loads target } {
+  set sites {}
+  foreach load $loads {
+    set placed 0
+    for { set k 0 } { $k < [llength $sites] } { incr k } {
+      set site [lindex $sites $k]
+      lassign [::zic_centre $site] cx cy
+      if { abs([lindex $load 1] - $cx) + abs([lindex $load 2] - $cy) <= $::zic_site_merge_um } {
+        lset sites $k [concat $site [list $load]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend sites [list $load]
+    }
+  }
+  set pending [list $sites]
+  set groups {}
+  while { [llength $pending] > 0 } {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set members [concat {*}$group]
+    set xs {}
+    set ys {}
+    set pins 0.0
+    foreach load $members {
+      lappend xs [lindex $load 1]
+      lappend ys [lindex $load 2]
+      set pins [expr {$pins + [lindex $load 3]}]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if { [llength $group] > 1 && ($width + $height > $::zic_group_span_um || $pins > 0.5 * $target) } {
+      set axis [expr {$width >= $height ? 1 : 2}]
+      set sorted [lsort -real -command [list apply {{axis a b} {
+        set ca [lindex [::zic_centre $a] [expr {$axis - 1}]]
+        set cb [lindex [::zic_centre $b] [expr {$axis - 1}]]
+        expr {$ca < $cb ? -1 : ($ca > $cb ? 1 : 0)}
+      }} $axis] $group]
+      set half [expr {[llength $sorted] / 2}]
+      lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    } else {
+      lappend groups $members
+    }
+  }
+  return $groups
+}
+
+# Insert one buffer before a set of loads
+# Returns the buffer's input terminal and the net that it drives.
+proc ::zic_buffer { net_name loads x y } {
+  set pins {}
+  foreach load $loads {
+    lappend pins [lindex $load 0]
+  }
+  set name "eco_tree_$::zic_buffer_count"
+  incr ::zic_buffer_count
+  set inst [insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net [sta::find_net $net_name] \
+    -load_pins $pins -location [list $x $y] -buffer_name $name -net_name "${name}_net"]
+  set inst_name [get_full_name $inst]
+  set input [sta::find_pin $inst_name/A]
+  set output_net [get_full_name [get_nets -of_objects [sta::find_pin $inst_name/X]]]
+  return [list [list $input $x $y $::zic_buffer_input_pf $inst_name/A] $output_net]
+}
+
+# Put repeaters between a driver and its loads
+proc ::zic_chain { net_name driver loads estimate target } {
+  set count [expr {int(ceil($estimate / $target)) - 1}]
+  if { $count < 1 } {
+    return
+  }
+  set points [::zic_repeater_points [lrange $driver 1 2] [::zic_centre $loads] $count]
+  set current $net_name
+  foreach point $points {
+    lassign [::zic_buffer $current $loads {*}$point] input current
+  }
+  puts [format "ECO: %d repeaters on %s towards %s" $count $net_name [lindex [lindex $loads 0] 4]]
+}
+
+# Split one net into a tree
+proc ::zic_split_tree { net_name driver loads estimate target is_clock } {
+  if { $estimate <= $target } {
+    return
+  }
+  set groups [::zic_groups $loads $target]
+  if { [llength $groups] == 1 } {
+    ::zic_chain $net_name $driver $loads $estimate $target
+    return
+  }
+
+  # Buffer each group near its centre
+  # On a clock a lone light load stays on the trunk, to add no level there.
+  set feeds {}
+  foreach group $groups {
+    if { $is_clock && [llength $group] == 1 && [lindex $group 0 3] < 0.2 * $target } {
+      lappend feeds [lindex $group 0]
+      continue
+    }
+    lassign [::zic_nearest_placeable {*}[::zic_centre $group]] x y
+    lassign [::zic_buffer $net_name $group $x $y] input output_net
+    set buffer [list [lindex $input 0] $x $y 0.0 [lindex $input 4]]
+    ::zic_split_tree $output_net $buffer $group [::zic_estimate $buffer $group] $target $is_clock
+    lappend feeds $input
+  }
+  puts [format "ECO: %d groups on %s" [llength $groups] $net_name]
+
+  # Feed the groups side by side on a clock
+  if { $is_clock } {
+    set estimate [::zic_estimate $driver $feeds]
+    if { $estimate > $target } {
+      puts [format "ECO: clock net %s still carries about %.1f fF" $net_name [expr {$estimate * 1000}]]
+    }
+    return
+  }
+
+  # Otherwise chain them, nearest first
+  set previous_net $net_name
+  set previous $driver
+  set left $feeds
+  while { [llength $left] > 0 } {
+    set best 0
+    set best_distance 1e18
+    for { set k 0 } { $k < [llength $left] } { incr k } {
+      set feed [lindex $left $k]
+      set distance [expr {abs([lindex $feed 1] - [lindex $previous 1]) + abs([lindex $feed 2] - [lindex $previous 2])}]
+      if { $distance < $best_distance } {
+        set best $k
+        set best_distance $distance
+      }
+    }
+    set feed [lindex $left $best]
+    set left [lreplace $left $best $best]
+    if { $previous_net != $net_name } {
+      set iterm [sta::sta_to_db_pin [lindex $feed 0]]
+      $iterm disconnect
+      $iterm connect [sta::sta_to_db_net [sta::find_net $previous_net]]
+    }
+    set hop [expr {$best_distance * $::zic_cap_per_um + [lindex $feed 3]}]
+    ::zic_chain $previous_net $previous [list $feed] $hop $target
+    set buffer_name [file dirname [lindex $feed 4]]
+    set previous_net [get_full_name [get_nets -of_objects [sta::find_pin $buffer_name/X]]]
+    set previous [list [sta::find_pin $buffer_name/X] [lindex $feed 1] [lindex $feed 2] 0.0 $buffer_name/X]
+  }
+}
+
+# Split every heavy net of a SPEF file
+proc ::zic_split_trees { spef target_pf clock_limit_pf } {
+  ::zic_read_rows [ord::get_db_block]
+  set before $::zic_buffer_count
+  set heavy 0
+  set wires [::zic_heavy_nets $spef [expr {0.2 * $target_pf}]]
+  dict for {name wire} $wires {
+    if { [sta::find_net $name] == "NULL" || [sta::find_net $name] == "" } {
+      puts "ECO: net $name of the SPEF is not in the design; left alone"
+      continue
+    }
+    lassign [::zic_terminals $name] total driver loads
+    if { $total <= $target_pf } {
+      continue
+    }
+    incr heavy
+    set db_net [sta::sta_to_db_net [sta::find_net $name]]
+    set is_clock [expr {[$db_net getSigType] == "CLOCK"}]
+    if { $is_clock && $total <= $clock_limit_pf } {
+      puts [format "ECO: clock net %s (%.1f fF) is under the limit; left alone" $name [expr {$total * 1000}]]
+      continue
+    }
+
+    # Leave a clock net whose wire outweighs its pins to the tree builder
+    # Groups would add a level on one branch of the tree and leave the trunk.
+    set pins 0.0
+    foreach load $loads {
+      set pins [expr {$pins + [lindex $load 3]}]
+    }
+    if { $is_clock && $pins <= 0.5 * $target_pf } {
+      puts [format "ECO: clock net %s (%.1f fF, pins %.1f fF) is mostly wire; left alone" \
+        $name [expr {$total * 1000}] [expr {$pins * 1000}]]
+      continue
+    }
+    if { $driver == {} || [llength $loads] == 0 } {
+      puts "ECO: net $name has no driver or no load; left alone"
+      continue
+    }
+    puts [format "ECO: net %s carries %.1f fF on %d loads" $name [expr {$total * 1000}] [llength $loads]]
+    ::zic_split_tree $name $driver $loads $total $target_pf $is_clock
+  }
+  puts "ECO: inserted [expr {$::zic_buffer_count - $before}] buffers on $heavy nets over $target_pf pF"
+}
