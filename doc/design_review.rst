@@ -9,7 +9,8 @@ the floorplan, timing budgets across boundaries and corners, the clock and power
 plans and the design's own hazards), and its budgets were recomputed. Only faults
 shown by a failing case were kept. A second review of the reset, ring and BIST
 rules found six more, and building the design found five more (DR-24 to
-DR-28). Every fault below is fixed in the plan except DR-24, which is open.
+DR-28). Every fault below is fixed in the plan except DR-24 and DR-28, which
+are open.
 
 The table names the run that covers each fault. Bench runs are selected with
 ``+test=NAME``, and the SRAM wrapper assertions are active in every bench run.
@@ -283,10 +284,14 @@ says so.
        back along the die edge (sign-off run signoff-3 on top-route-6, 32
        pins over the limit).
      - serious
-     - A repeater yard of 400 um at the channel's mid-height holds the port
-       buffers and the ECO's repeaters, fed by a TopMetal1 strap pair in the
-       channel. The rest of the channel stays plain.
-     - flow run top-route-7 and sign-off run signoff-4
+     - Open. A repeater yard of 400 um at the channel's mid-height, fed by
+       a TopMetal1 strap pair in the channel, was tried in five flow runs
+       (top-route-7). With the port buffers in the yard or at the band,
+       global routing overflowed in 63 to 884 gcells at the channel's north
+       end, where the zones' pins face each other, so the built design keeps
+       the plain channel and the limit is missed on these wires.
+     - flow run top-route-7 (the trials); the misses stand in
+       ``signoff/pending``
 
 The budgets that the review recomputed and found closed are the zone's
 utilization at 16,000 cells (51.7% on the estimate), the margin on ``A_DOUT``

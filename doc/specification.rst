@@ -710,9 +710,8 @@ Outline
 
 The west block holds the four zones in a 2 by 2 array around a horizontal band
 of top logic, with 15 um margins at the die edges and plain channels of 30 um
-between zones 0 and 1 and between zones 2 and 3. The first holds a repeater
-yard (see Band). The side s is the larger of the width need and the height
-need. The width need is
+between zones 0 and 1 and between zones 2 and 3. The side s is the larger of
+the width need and the height need. The width need is
 
    1.5 s = 15 + 1,296.48 + 30 + 1,296.48 + 15 = 2,652.96 um, so s = 1,768.64 um.
 
@@ -797,14 +796,10 @@ opening horizontally on Metal3 or Metal5.
 
 The zones' outputs are merged at the hub, so only the 41 output wires go east.
 The zones' scan, ring and BIST wires run from the hub down the channel between
-zones 0 and 1 to pins at its south end, so they do not use the opening. Each
-of them is about 1,650 um long. Extracted, such a wire carries up to 460 fF
-(flow run top-route-6), over the 300 fF limit on every driver, so the channel
-holds a repeater yard at its mid-height, 400 um long, with rows 21.6 um wide
-that keep 4 um from each zone. Every port buffer of these pins stands in the
-yard, and the ECO adds repeaters there. A VDD and VSS pair of TopMetal1 straps
-runs along the middle of the channel and feeds the yard's rails. The rest of
-the channel stays plain.
+zones 0 and 1 to pins at its south end, so they do not use the opening. The
+channel stays plain. Each of these wires is about 1,650 um long and carries up
+to 460 fF extracted (flow run top-route-6), over the 300 fF limit on every
+driver, which is open (DR-28 in *Torpoint-ZIC Design Review*).
 
 The plan counts a quarter of the tracks of Metal3 and Metal5 as taken by the
 global router's adjustment and by the hub's own cells and repeaters, and keeps

@@ -319,14 +319,6 @@ if { $level == "zic_top" } {
   }
   set zones [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $zones]
   report [expr {[llength $zones] == 4}] "zone instances: [llength $zones] (four)"
-  # Collect the repeater yard's rows
-  set yard_boxes {}
-  foreach row [$block getRows] {
-    if { [string match *_yard [$row getName]] } {
-      set box [$row getBBox]
-      lappend yard_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-    }
-  }
   set channels 0
   for { set i 0 } { $i < [llength $zones] } { incr i } {
     for { set j [expr {$i + 1}] } { $j < [llength $zones] } { incr j } {
@@ -340,27 +332,15 @@ if { $level == "zic_top" } {
       if { $y_high > $y_low } {
         incr channels
         set inside 0
-        set repeaters 0
         foreach inst $cells {
           set cell [$inst getBBox]
           if { [um [$cell xMax]] > $x_low && [um [$cell xMin]] < $x_high && [um [$cell yMax]] > $y_low && [um [$cell yMin]] < $y_high } {
-            set in_yard 0
-            foreach yard $yard_boxes {
-              lassign $yard lx ly ux uy
-              if { [um [$cell xMin]] >= $lx && [um [$cell xMax]] <= $ux && [um [$cell yMin]] >= $ly && [um [$cell yMax]] <= $uy } {
-                set in_yard 1
-              }
-            }
-            if { $in_yard && [regexp {^sg13g2_(buf|fill|decap|antennanp|tiehi|tielo)} [[$inst getMaster] getName]] } {
-              incr repeaters
-            } else {
-              incr inside
-            }
+            incr inside
           }
         }
         set width [expr {$x_high - $x_low}]
         report [expr {$width > 0.0 && $width <= 30.0}] [format "channel between %s is %.2f um wide (at most the specification's 30 um)" $pair $width]
-        report [expr {$inside == 0}] "channel between $pair is plain outside its repeater yard ($inside other cells inside, $repeaters in the yard)"
+        report [expr {$inside == 0}] "channel between $pair is plain ($inside cells inside)"
       } elseif { [um [expr {min([$a xMax], [$b xMax])}]] > [um [expr {max([$a xMin], [$b xMin])}]] } {
         set gap [um [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]]
         puts [format "Band between %s: %.2f um high" $pair $gap]

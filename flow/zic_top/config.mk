@@ -46,7 +46,6 @@ export PRE_FLOORPLAN_TCL = $(ZIC_FLOW)/zic_top/outline.tcl
 export MACRO_PLACEMENT_TCL = $(ZIC_FLOW)/zic_top/floorplan.tcl
 export IO_CONSTRAINTS = $(ZIC_FLOW)/zic_top/pins.tcl
 export PDN_TCL = $(ZIC_FLOW)/zic_top/pdn.tcl
-export POST_PDN_TCL = $(ZIC_FLOW)/zic_top/post_pdn.tcl
 export MAKE_TRACKS = $(ZIC_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL = $(ZIC_FLOW)/zic_top/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1

@@ -76,28 +76,12 @@ proc block_cells { block dbu lx ly ux uy } {
     [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
     [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
 }
-
-# Leave a repeater yard halfway up the channel between zones 0 and 1
-# The zones' ring, scan and BIST wires run 1,640 um down this channel to the
-# pins at its south end. Unbuffered they reached 532 fF against the 300 fF
-# limit at sign-off (signoff-3), so each gets a repeater here.
-set repeater_height 400.0
-set repeater_middle [expr {($y_south + $band_south) / 2}]
-set repeater_south [expr {$repeater_middle - $repeater_height / 2}]
-set repeater_north [expr {$repeater_middle + $repeater_height / 2}]
-set repeater_west [expr {$x_west + $zone_width}]
-set repeater_east $x_east
-puts [format "Repeater yard from (%.2f, %.2f) to (%.2f, %.2f) um" \
-  $repeater_west $repeater_south $repeater_east $repeater_north]
-
 foreach row [list [list 0 $band_south] [list $band_north $height]] {
   lassign $row row_low row_high
   block_cells $block $dbu 0 $row_low $x_west $row_high
+  block_cells $block $dbu [expr {$x_west + $zone_width}] $row_low $x_east $row_high
   block_cells $block $dbu [expr {$x_east + $zone_width}] $row_low $notch_x $row_high
 }
-block_cells $block $dbu $repeater_west 0 $repeater_east $repeater_south
-block_cells $block $dbu $repeater_west $repeater_north $repeater_east $band_south
-block_cells $block $dbu $repeater_west $band_north $repeater_east $height
 block_cells $block $dbu 0 0 $notch_x $y_south
 block_cells $block $dbu 0 [expr {$y_north + $zone_height}] $notch_x $height
 
@@ -108,7 +92,6 @@ block_cells $block $dbu 0 [expr {$y_north + $zone_height}] $notch_x $height
 # via stack and was fed along 2,600 um of Metal1 (VDD drop 1.85% at
 # sign-off, top-route-3).
 set rail_margin 4.0
-set repeater_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_low [expr {[$box yMin] / double($dbu)}]
@@ -116,19 +99,6 @@ foreach row [$block getRows] {
   if { $row_low >= $band_south + $rail_margin && $row_high <= $band_north - $rail_margin } {
     continue
   }
-
-  # Add the repeater yard's piece of a row
-  if { $row_low >= $repeater_south && $row_high <= $repeater_north } {
-    lassign [$row getOrigin] origin_x origin_y
-    set spacing [$row getSpacing]
-    set first [expr {int(ceil((($repeater_west + $rail_margin) * $dbu - $origin_x) / double($spacing)))}]
-    set last [expr {int(floor((($repeater_east - $rail_margin) * $dbu - $origin_x) / double($spacing)))}]
-    odb::dbRow_create $block "[$row getName]_yard" [$row getSite] \
-      [expr {$origin_x + $first * $spacing}] $origin_y \
-      [$row getOrient] [$row getDirection] [expr {$last - $first}] $spacing
-    incr repeater_rows
-  }
-
   set notch_dbu [expr {round($notch_x * $dbu)}]
   if { [$box xMax] <= $notch_dbu } {
     odb::dbRow_destroy $row
@@ -148,10 +118,6 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site [expr {$origin_x + $shift * $spacing}] $origin_y \
     $orient $direction $count $spacing
-}
-puts "Added $repeater_rows row pieces in the repeater yard"
-if { $repeater_rows == 0 } {
-  error "no rows in the repeater yard"
 }
 
 # Place the history macros around the collar channel

@@ -73,28 +73,6 @@ foreach {net low high side} [list VSS $core_west $zone_west -1 VDD $zone_east $c
     -offset [expr {$centre - $core_west}] -number_of_straps 1 -nets $net
 }
 
-# Feed the repeater yard in the channel between zones 0 and 1
-# A VDD and VSS pair in the channel's middle crosses every rail of the yard.
-# The pair is narrow and close, because its via stacks take Metal2 and
-# Metal4 tracks from the wires that run along the channel.
-set channel_west 1e9
-set channel_east 0.0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "zic_zone" } {
-    set box [$inst getBBox]
-    set channel_west [expr {min($channel_west, [$box xMax] / double($dbu))}]
-    set channel_east [expr {max($channel_east, [$box xMin] / double($dbu))}]
-  }
-}
-set channel_middle [expr {($channel_west + $channel_east) / 2}]
-set yard_width 1.8
-foreach {net shift} {VDD -1.9 VSS 1.9} {
-  set centre [expr {0.01 * round(100 * ($channel_middle + $shift))}]
-  puts [format "Yard strap %s at %.2f um, between %.2f and %.2f um" $net $centre $channel_west $channel_east]
-  add_pdn_stripe -grid core -layer TopMetal1 -width $yard_width -pitch 75.6 \
-    -offset [expr {$centre - $core_west}] -number_of_straps 1 -nets $net
-}
-
 # Join the zones' TopMetal1 pins from the TopMetal2 straps above
 define_pdn_grid -name zone -macro -cells zic_zone -voltage_domains CORE
 add_pdn_connect -grid zone -layers {TopMetal1 TopMetal2}
