@@ -317,3 +317,23 @@ Checks and sign-off
      - zone SIGNOFF PASS; the top meets setup (+0.155 ns) and hold
        (+0.034 ns) and misses cap and slew limits at 32 and 13 pins
      - :doc:`signoff-3`
+   * - top-route-7
+     - seven trials of a repeater yard in the channel between zones 0 and 1
+     - none passes global routing (6 to 884 overflows); the plain channel stays
+     - :doc:`top-route-7`
+   * - top-route-8
+     - top-route-6's routed database with the ECO's buffer trees
+     - setup +0.213 ns and hold +0.037 ns on the flow's extraction; no
+       routing or antenna violation
+     - :doc:`top-route-8`
+   * - signoff-4
+     - ``signoff run --record`` of top-route-8, the top's MBIST power
+       configuration
+     - FAIL only on a stale DRC row (removed); setup +0.074 ns, hold
+       +0.032 ns, no slew miss, 31 pins over 300 fF open
+     - :doc:`signoff-4`
+   * - flat-3
+     - ``make flat-timing`` on top-route-8 and zone-route-7
+     - setup -0.205 ns, hold -0.684 ns; port budgets and three history
+       macros' SRAM margin miss
+     - :doc:`flat-3`

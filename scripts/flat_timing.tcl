@@ -165,9 +165,9 @@ proc read_all_parasitics {} {
 read_all_parasitics
 emit parasitics_read [expr {([clock milliseconds] - $started) / 1000.0}]
 
-# Record the top's derates and uncertainties for the comparison with the zone
+# Record the top's derates, uncertainties and limit for the comparison with the zone
 set top_settings {}
-foreach command {set_timing_derate set_clock_uncertainty} {
+foreach command {set_timing_derate set_clock_uncertainty set_max_capacitance} {
   rename $command real_$command
   proc $command {args} [format {
     lappend ::top_settings [list %1$s $args]
@@ -181,7 +181,7 @@ foreach sdc [setting TOP_SDC] {
   require_file $sdc
   source $sdc
 }
-foreach command {set_timing_derate set_clock_uncertainty} {
+foreach command {set_timing_derate set_clock_uncertainty set_max_capacitance} {
   rename $command {}
   rename real_$command $command
 }

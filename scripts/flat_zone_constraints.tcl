@@ -201,6 +201,19 @@ namespace eval zone_constraints {
     fail $command "[join $wanted { }] differs from the top"
   }
 
+  # A design-wide limit must equal the top's, since the flat design has one
+  proc same_limit {command arguments} {
+    variable top_settings
+    foreach entry $top_settings {
+      lassign $entry top_command top_arguments
+      if {$top_command eq $command && [lindex $top_arguments 0] == [lindex $arguments 0]} {
+        note dropped $command "the top sets the same limit on every driver"
+        return
+      }
+    }
+    fail $command "[lindex $arguments 0] differs from the top"
+  }
+
   proc normalize {arguments} {
     return [lmap word $arguments {
       if {[regexp {^_[0-9a-f]+_p_} [lindex $word 0]]} {
@@ -221,6 +234,12 @@ namespace eval zone_constraints {
       }
       all_inputs - all_outputs {
         return {}
+      }
+      current_design {
+        return current_design
+      }
+      set_max_capacitance {
+        same_limit $command $args
       }
       at_mean_arrival {
         return [list -clock [lindex $args 0]]
@@ -257,6 +276,7 @@ namespace eval zone_constraints {
 
   variable commands {
     get_ports get_pins get_cells get_nets get_clocks get_property all_inputs all_outputs
+    current_design set_max_capacitance
     at_mean_arrival source create_clock set_clock_uncertainty set_timing_derate
     set_case_analysis set_driving_cell set_load set_input_delay set_output_delay
     set_max_delay set_min_delay set_false_path set_multicycle_path

@@ -17,45 +17,45 @@ PASS on zone-route-7 (signoff-3). The top is **not signed off**. The RTL
 proposed as freeze is commit 61284a8 (a Booth and carry-save multiply lane,
 clock gates that open during reset, one band register in the broadcast
 unit, and the SRAM wrapper's assertion from its first idle cycle). Both
-levels were built from it to GDS with the flow of commit 4123951, whose ECO
-times on the sign-off command's own parasitics, and the top stands on the
-zone's final views. The top meets setup (+0.155 ns) and hold (+0.034 ns)
-on those views and passes clocks, grid, IR drop, LVS, gate-level
-simulation, the RTL comparison, crossings and antenna; it misses the
-300 fF limit at 32 pins and the slew limit at 13 (its own scan ports and
-reset nets), and its DRC found two Metal3 minimum-area misses in the deck
-runs that had finished at landing. Every miss stands in `signoff/pending`
-with its figure and cause.
+levels were built from it to GDS, and the top stands on the zone's final
+views. The top's last build, top-route-8, is top-route-6's routed database
+with the ECO's buffer trees (flow of commit d2d2301). It meets setup
+(+0.074 ns) and hold (+0.032 ns), every slew limit, and passes clocks,
+grid, IR drop, LVS, gate-level simulation, the RTL comparison, crossings
+and antenna (signoff-4). It misses the 300 fF limit at 31 pins, on the
+zones' scan, ring and BIST port wires, which run about 1,650 um down the
+plain channel between zones 0 and 1 with no site for a repeater, and on one
+clock net (DR-28 in the design review). A repeater yard in that channel was
+tried and did not pass global routing (top-route-7). Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Layout and sign-off figures come from the sources and flow of commit
-4123951 (runs zone-route-7, top-route-6, signoff-3) unless the run column
-names an older run; flat timing, the port budgets, the SRAM margin, the
-band opening, the scan shift simulation and the broadcast check were not
-run again on this pass, and their figures are those of commit 4ed8412
-(zone-route-5, top-route-4, signoff-2, flat-2).
+Layout and sign-off figures of the zone come from commit 4123951
+(zone-route-7, signoff-3); those of the top from commit d2d2301
+(top-route-8, signoff-4, flat-3), unless the run column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone +0.068 ns, top +0.155 ns (on the zone views) | signoff-3 |
-| hold, every corner | at least 0 | zone +0.045 ns, top +0.034 ns | signoff-3 |
-| flat timing, both levels | setup and hold at least 0 | setup -0.750 ns (zones' power normalizer), hold -0.332 ns (top inputs); not run on this pass | flat-2 |
-| frame latency, last input to last coefficient write | at most 5,000 cycles | 3,260 cycles | signoff-2 |
-| MBIST of all 17 macros | under 12,000 cycles | 10,254 cycles | signoff-2 |
+| core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone +0.068 ns, top +0.074 ns (on the zone views) | signoff-3, signoff-4 |
+| hold, every corner | at least 0 | zone +0.045 ns, top +0.032 ns | signoff-3, signoff-4 |
+| flat timing, both levels | setup and hold at least 0 | setup -0.205 ns (a zone's NLMS lane), hold -0.684 ns slow, -0.340 ns fast | flat-3 |
+| frame latency, last input to last coefficient write | at most 5,000 cycles | 3,260 cycles | signoff-4 |
+| MBIST of all 17 macros | under 12,000 cycles | 10,254 cycles | signoff-4 |
 | zone utilization | 52% | 51.4% on the specification's outline | zone-route-7 |
 | zone die | 1,302.72 x 1,622.88 um (specification's outline) | 1,302.72 x 1,622.88 um | zone-route-7 |
 | zone cells | 16,000 planned, 32,000 ceiling | 26,579 after synthesis | signoff-2 |
 | top cells | 12,000 planned, 24,000 ceiling | 23,620 after synthesis | signoff-2 |
-| scan chains | at most 32 of at most 720 flops | 32: each zone 6 of 689 or 690, top 8 of 432 or 433; all 32 shifted in simulation on the final databases (25,170 bits, 20,014 flops in place) | signoff-2 |
-| plain channels between zones | at most 30 um | 29.76 um | top-route-6 |
-| band opening track use | at most 70% per layer | Metal3 78%, Metal5 56%, no overflow | top-route-4 |
-| static IR drop, func | 2.0% zone, 1.0% top | both within (signoff-3); top 0.53% in signoff-2 | signoff-3, signoff-2 |
-| static IR drop, mbist | 2.0% zone, 1.0% top | zone 0.12% (signoff-3); top 0.56% (signoff-2, not run on this pass) | signoff-3, signoff-2 |
-| power | | zone 38.6 mW func, 41.4 mW mbist (signoff-3); top 41.2 mW func, 49.9 mW mbist (signoff-2) | signoff-3, signoff-2 |
-| broadcast latency | 3 cycles, equal for all zones | 3 for all four, final netlists | top-route-4 |
-| SRAM setup margin | at least 0.3 ns | the four history macros under (+0.165 to +0.281 ns) on top-route-4; their clocks are on the register tree since top-route-6, not measured flat since | flat-2 |
-| DRC, LVS | clean | zone clean; top LVS passes; top DRC: two Metal3 minimum-area misses so far, two of nine deck runs unfinished at landing | signoff-3 |
+| scan chains | at most 32 of at most 720 flops | 32: each zone 6 of 689 or 690, top 8 of 432 or 433; all 32 shifted in simulation on the final databases | top-route-8 |
+| plain channels between zones | at most 30 um | 29.76 um, no cells | top-route-8 |
+| band opening track use | at most 70% per layer | Metal3 91%, Metal5 47%, no overflow (top-route-6's placement) | top-route-8 |
+| static IR drop, func | 2.0% zone, 1.0% top | zone within (signoff-3); top 0.946% | signoff-3, signoff-4 |
+| static IR drop, mbist | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | signoff-3, signoff-4 |
+| power | | zone 38.6 mW func, 41.4 mW mbist; top with four zones 196.4 mW func, 204.9 mW mbist | signoff-3, signoff-4 |
+| broadcast latency | 3 cycles, equal for all zones | 3 for all four, final netlists | top-route-8 |
+| SRAM setup margin | at least 0.3 ns | three history macros under (+0.124 to +0.265 ns) | flat-3 |
+| DRC, LVS | clean | zone clean; top LVS passes, top DRC main rules clean (extra rules not run at the top) | signoff-3, signoff-4 |
+| slew and 300 fF limits | every pin | zone passes; top: slew passes, 31 pins over 300 fF (channel port wires, one clock net) | signoff-4 |
 | coverage | 90% of lines and branches | passes at both levels | signoff-2 |
 | mutants | the specification's shares | pass at both levels | signoff-2 |
 
@@ -94,7 +94,7 @@ of both levels and their MBIST power. The flow stages are
 `make LEVEL-STAGE` for `zone` and `top` and the stages `synth`, `floorplan`,
 `place`, `cts`, `route`, `eco` and `final`. A stage reruns when the content
 of its inputs changes. The project's own checks are `make zone-check`,
-`top-check`, `xcheck`, `broadcast-check`, `scan-sim`, `flat-timing` and
+`top-check`, `top-edge-area`, `xcheck`, `broadcast-check`, `scan-sim`, `flat-timing` and
 `top-opening`, each with a `-spoiled` twin that must fail, where it has one.
 
 The ECO stage runs in two rounds. Each round runs the sign-off command's
