@@ -456,7 +456,10 @@ open during shift.
 serves the hub, the top's own region and the ``clk`` pins of the four zones.
 Each zone builds its own tree from its pin, and the top's tree is balanced with
 each zone's mean insertion delay, taken from the zone's timing model, so that
-hub registers and zone registers see the edge at the same mean time.
+hub registers and zone registers see the edge at the same mean time. The built
+design does not meet this yet. At the slow corner the zones' registers see the
+edge at 3.11 to 3.55 ns on average in flat timing (flat-4), and the top's own
+registers at 4.27 ns (signoff-5).
 ``ring_clk`` enters on the south edge and serves the ring side of the five
 nodes.
 

@@ -337,3 +337,21 @@ Checks and sign-off
      - setup -0.205 ns, hold -0.684 ns; port budgets and three history
        macros' SRAM margin miss
      - :doc:`flat-3`
+   * - rebuild-1
+     - both levels from an empty build folder with the flow of commit
+       585170f, and the own layout, scan, broadcast and opening checks
+     - every logged figure as in zone-route-7 and top-route-8; every check
+       passes but the opening (Metal3 91%)
+     - :doc:`rebuild-1`
+   * - signoff-5
+     - ``signoff run --record`` of both rebuilt levels and both MBIST power
+       configurations
+     - zone SIGNOFF PASS, top SIGNOFF OPEN (electrical: 30 pins over
+       300 fF, three scan_out ports without a buffer)
+     - :doc:`signoff-5`
+   * - flat-4
+     - ``make flat-timing`` on the rebuilt levels, then with the top's port
+       reference taken from the top's registers alone
+     - setup -0.205 ns, hold +0.058 ns slow and -0.023 ns fast; port
+       budgets and three history macros' SRAM margin miss
+     - :doc:`flat-4`

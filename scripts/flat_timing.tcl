@@ -175,12 +175,54 @@ foreach command {set_timing_derate set_clock_uncertainty set_max_capacitance} {
   } $command]
 }
 
+# Count the top's port delays from the top's own registers
+# The top's sign-off reads each zone and SRAM as a macro, so at_mean_arrival
+# there averages over the top's registers alone. Flat, the zones' registers
+# would count too and move every top port's reference to a zone register,
+# whose clock arrives about 1 ns before the top's (flat-4). The helper is
+# wrapped each time an SDC sources it.
+proc top_registers_only {} {
+  if {[info commands ::clock_arrival::latencies_flat] ne ""} {
+    rename ::clock_arrival::latencies_flat {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_flat
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept {}
+    dict for {clock pins} [::clock_arrival::latencies_flat $skip] {
+      dict for {pin corners} $pins {
+        set full [sta::get_full_name $pin]
+        set inside 0
+        foreach zone $::zones {
+          if {[string match $zone/* $full]} {
+            set inside 1
+          }
+        }
+        if {$inside || [[[$pin instance] cell] name] in $::macros} {
+          continue
+        }
+        dict set kept $clock $pin $corners
+      }
+    }
+    return $kept
+  }
+}
+rename source source_unwrapped
+proc source {args} {
+  set result [uplevel 1 [list source_unwrapped {*}$args]]
+  if {[file normalize [lindex $args end]] eq "/opt/signoff/sdc.tcl"} {
+    top_registers_only
+  }
+  return $result
+}
+
 # Read the top's constraints with the tree built
 set ::clock_tree_built 1
 foreach sdc [setting TOP_SDC] {
   require_file $sdc
   source $sdc
 }
+rename source {}
+rename source_unwrapped source
 foreach command {set_timing_derate set_clock_uncertainty set_max_capacitance} {
   rename $command {}
   rename real_$command $command
