@@ -398,9 +398,51 @@ proc ::zic_split_tree { net_name driver loads estimate target is_clock } {
   }
 }
 
+# Buffer each output port that logic drives directly
+# Scan stitching joins the last register of some of the top's own chains to
+# its scan_out port with no buffer between, which sign-off's electrical
+# check fails (scan_out[28] to [30] in rebuild-1). The buffer is placed on
+# the nearest free site to the port.
+proc ::zic_buffer_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set driven_by_buffer 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+        set driven_by_buffer 1
+      }
+    }
+    if { $driven_by_buffer } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::zic_dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::zic_dbu}]
+    lassign [::zic_nearest_placeable $x $y] x y
+    set port [$bterm getName]
+    set name "eco_port_[regsub -all {[^A-Za-z0-9]+} $port _]"
+    set name [string trimright $name _]
+    set port_pin [sta::get_port_pin [get_ports $port]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $port_pin] -location [list $x $y] \
+      -buffer_name $name -net_name "${name}_net"
+    puts [format "ECO: buffer %s on the port %s at (%.1f, %.1f)" $name $port $x $y]
+    incr count
+  }
+  puts "ECO: buffered $count output ports"
+}
+
 # Split every heavy net of a SPEF file
 proc ::zic_split_trees { spef target_pf clock_limit_pf } {
   ::zic_read_rows [ord::get_db_block]
+  ::zic_buffer_ports
   set before $::zic_buffer_count
   set heavy 0
   set wires [::zic_heavy_nets $spef [expr {0.2 * $target_pf}]]
