@@ -289,7 +289,8 @@ says so.
        (top-route-7). With the port buffers in the yard or at the band,
        global routing overflowed in 63 to 884 gcells at the channel's north
        end, where the zones' pins face each other, so the built design keeps
-       the plain channel and the limit is missed on these wires.
+       the plain channel and the limit is missed on these wires (29 pins in
+       sign-off run signoff-6 on top-route-9).
      - flow run top-route-7 (the trials); the misses stand in
        ``signoff/pending``
 

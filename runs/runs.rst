@@ -355,3 +355,20 @@ Checks and sign-off
      - setup -0.205 ns, hold +0.058 ns slow and -0.023 ns fast; port
        budgets and three history macros' SRAM margin miss
      - :doc:`flat-4`
+   * - top-route-9
+     - rebuilt top-route-8 with a buffer on each output port that a register
+       drives directly
+     - three port buffers; setup +0.224 ns and hold +0.036 ns on the flow's
+       extraction; no routing or antenna violation
+     - :doc:`top-route-9`
+   * - signoff-6
+     - ``signoff run --record`` of top-route-9 and its MBIST power
+       configuration
+     - SIGNOFF OPEN (electrical: 30 pins over 300 fF); setup +0.130 ns,
+       hold +0.031 ns
+     - :doc:`signoff-6`
+   * - flat-5
+     - ``make flat-timing`` on top-route-9 and the rebuilt zone-route-7
+     - setup -0.205 ns, hold +0.056 ns slow and -0.024 ns fast; port
+       budgets and three history macros' SRAM margin miss
+     - :doc:`flat-5`

@@ -13,51 +13,55 @@ block, and every SRAM has a BIST port driven by a March C- controller.
 ![Routed zic_top](runs/images/zic_top_final.png)
 
 The zone, `zic_zone`, is **signed off**: the sign-off command gave SIGNOFF
-PASS on zone-route-7 (signoff-3). The top is **not signed off**. The RTL
-proposed as freeze is commit 61284a8 (a Booth and carry-save multiply lane,
-clock gates that open during reset, one band register in the broadcast
-unit, and the SRAM wrapper's assertion from its first idle cycle). Both
-levels were built from it to GDS, and the top stands on the zone's final
-views. The top's last build, top-route-8, is top-route-6's routed database
-with the ECO's buffer trees (flow of commit d2d2301). It meets setup
-(+0.074 ns) and hold (+0.032 ns), every slew limit, and passes clocks,
-grid, IR drop, LVS, gate-level simulation, the RTL comparison, crossings
-and antenna (signoff-4). It misses the 300 fF limit at 31 pins, on the
-zones' scan, ring and BIST port wires, which run about 1,650 um down the
-plain channel between zones 0 and 1 with no site for a repeater, and on one
-clock net (DR-28 in the design review). A repeater yard in that channel was
-tried and did not pass global routing (top-route-7). Every miss stands in
-`signoff/pending` with its figure and cause.
+PASS on zone-route-7 (signoff-3, and again on its rebuild in signoff-5).
+The top is **not signed off**: its whole sign-off run gives SIGNOFF OPEN,
+with every miss on the pending list (signoff-6). The RTL proposed as freeze
+is commit 61284a8 (a Booth and carry-save multiply lane, clock gates that
+open during reset, one band register in the broadcast unit, and the SRAM
+wrapper's assertion from its first idle cycle). Both levels were built from
+it to GDS, and the top stands on the zone's final views. Both were rebuilt
+from an empty build folder with the same figures (rebuild-1). The top's
+last build, top-route-9, meets setup and hold on the zone's views, every
+slew limit, and passes clocks, grid, IR drop, DRC on the kit's main rules,
+LVS, gate-level simulation, the RTL comparison, crossings and antenna. It
+misses the 300 fF limit at 30 pins: 29 on the zones' scan, ring and BIST
+port wires, which run about 1,650 um down the plain channel between zones
+0 and 1 with no site for a repeater, and one clock buffer (DR-28 in the
+design review). A repeater yard in that channel was tried and did not pass
+global routing (top-route-7). Every miss stands in `signoff/pending` with
+its figure and cause.
 
 ## Targets and results
 
 Layout and sign-off figures of the zone come from commit 4123951
-(zone-route-7, signoff-3); those of the top from commit d2d2301
-(top-route-8, signoff-4, flat-3), unless the run column names another run.
+(zone-route-7, signoff-3), rebuilt with the same figures on commit 585170f
+(rebuild-1, signoff-5); those of the top from commit 2b01d2f (top-route-9,
+signoff-6, flat-5), unless the run column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone +0.068 ns, top +0.074 ns (on the zone views) | signoff-3, signoff-4 |
-| hold, every corner | at least 0 | zone +0.045 ns, top +0.032 ns | signoff-3, signoff-4 |
-| flat timing, both levels | setup and hold at least 0 | setup -0.205 ns (a zone's NLMS lane), hold -0.684 ns slow, -0.340 ns fast | flat-3 |
-| frame latency, last input to last coefficient write | at most 5,000 cycles | 3,260 cycles | signoff-4 |
-| MBIST of all 17 macros | under 12,000 cycles | 10,254 cycles | signoff-4 |
-| zone utilization | 52% | 51.4% on the specification's outline | zone-route-7 |
+| core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone +0.068 ns, top +0.130 ns (on the zone views) | signoff-5, signoff-6 |
+| hold, every corner | at least 0 | zone +0.045 ns, top +0.031 ns | signoff-5, signoff-6 |
+| flat timing, both levels | setup and hold at least 0 | setup -0.205 ns (each zone's NLMS accumulator), hold +0.056 ns slow, -0.024 ns fast (the top's scan paths) | flat-5 |
+| clock balance, top and zones | zone and hub registers at the same mean arrival | zones' registers 3.11 to 3.55 ns, the top's 4.27 ns (slow corner) | flat-4, signoff-5 |
+| frame latency, last input to last coefficient write | at most 5,000 cycles | 3,260 cycles | signoff-6 |
+| MBIST of all 17 macros | under 12,000 cycles | 10,254 cycles | signoff-6 |
+| zone utilization | 52% | 51.4% on the specification's outline | rebuild-1 |
 | zone die | 1,302.72 x 1,622.88 um (specification's outline) | 1,302.72 x 1,622.88 um | zone-route-7 |
-| zone cells | 16,000 planned, 32,000 ceiling | 26,579 after synthesis | signoff-2 |
-| top cells | 12,000 planned, 24,000 ceiling | 23,620 after synthesis | signoff-2 |
-| scan chains | at most 32 of at most 720 flops | 32: each zone 6 of 689 or 690, top 8 of 432 or 433; all 32 shifted in simulation on the final databases | top-route-8 |
-| plain channels between zones | at most 30 um | 29.76 um, no cells | top-route-8 |
-| band opening track use | at most 70% per layer | Metal3 91%, Metal5 47%, no overflow (top-route-6's placement) | top-route-8 |
-| static IR drop, func | 2.0% zone, 1.0% top | zone within (signoff-3); top 0.946% | signoff-3, signoff-4 |
-| static IR drop, mbist | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | signoff-3, signoff-4 |
-| power | | zone 38.6 mW func, 41.4 mW mbist; top with four zones 196.4 mW func, 204.9 mW mbist | signoff-3, signoff-4 |
-| broadcast latency | 3 cycles, equal for all zones | 3 for all four, final netlists | top-route-8 |
-| SRAM setup margin | at least 0.3 ns | three history macros under (+0.124 to +0.265 ns) | flat-3 |
-| DRC, LVS | clean | zone clean; top LVS passes, top DRC main rules clean (extra rules not run at the top) | signoff-3, signoff-4 |
-| slew and 300 fF limits | every pin | zone passes; top: slew passes, 31 pins over 300 fF (channel port wires, one clock net) | signoff-4 |
-| coverage | 90% of lines and branches | passes at both levels | signoff-2 |
-| mutants | the specification's shares | pass at both levels | signoff-2 |
+| zone cells | 16,000 planned, 32,000 ceiling | 26,579 after synthesis | signoff-5 |
+| top cells | 12,000 planned, 24,000 ceiling | 23,620 after synthesis | signoff-6 |
+| scan chains | at most 32 of at most 720 flops | 32: each zone 6 of 689 or 690, top 8 of 432 or 433; all 32 shifted in simulation on the rebuilt final databases | rebuild-1 |
+| plain channels between zones | at most 30 um | 29.76 um, no cells | rebuild-1 |
+| band opening track use | at most 70% per layer | Metal3 91%, Metal5 47%, no overflow (top-route-6's placement) | rebuild-1 |
+| static IR drop, func | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | signoff-5, signoff-6 |
+| static IR drop, mbist | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | signoff-5 |
+| power | | zone 38.6 mW func, 41.4 mW mbist; top with four zones 196.4 mW func, 204.9 mW mbist | signoff-5, signoff-6 |
+| broadcast latency | 3 cycles, equal for all zones | 3 for all four, final netlists | rebuild-1 |
+| SRAM setup margin | at least 0.3 ns | three history macros under (+0.124 to +0.265 ns) | flat-5 |
+| DRC, LVS | clean | zone clean; top LVS passes, top DRC main rules clean (extra rules not run at the top) | signoff-5, signoff-6 |
+| slew and 300 fF limits | every pin | zone passes; top: slew passes, 30 pins over 300 fF (29 channel port wires, one clock buffer) | signoff-6 |
+| coverage | 90% of lines and branches | zone 99.7%, top 99.8% of lines and branches | signoff-5, signoff-6 |
+| mutants | the specification's shares | pass at both levels | signoff-5, signoff-6 |
 
 Figures come from the runs recorded in `runs/`; the commit that added each
 record holds the sources that made it. `runs/runs.rst` lists the state of
@@ -123,23 +127,27 @@ the final database, one SPEF a corner.
 
 `signoff/pending` lists every open item with its figure. The main ones:
 
-* The top's cap and slew limits (top-route-6): 32 pins over 300 fF, its
-  own scan_in ports (up to 445.6 fF) and port-side wire buffers (worst
-  531.8 fF), and 13 pins over the slew limit on the reset nets into the
-  ring node and the reset units. The ECO splits heavy nets but leaves nets
-  on ports alone.
-* The top's DRC (signoff-3): two Metal3 minimum-area misses (M3.d) near
-  (1700, 1917) and (1588, 1918) um; two of the nine deck runs had not
-  finished at landing.
+* The top's 300 fF limit (signoff-6 on top-route-9): 30 pins at the slow
+  corner. Twenty-nine are the port wires of the zones' scan, ring and BIST
+  pins, which run about 1,650 um down the plain channel between zones 0
+  and 1, or 1,360 um along the die edge, with no site for a repeater on
+  the way (DR-28). The last is the clock buffer `clkbuf_2_0_1_clk`, whose
+  net is mostly wire. No pin is over the slew limit. Closing it needs a
+  change of the floorplan: a channel with a row for repeaters, the zones'
+  pins spread along their edge, or the ports moved.
+* Flat timing (flat-5): setup -0.205 ns on each zone's NLMS accumulator
+  path, which the zone alone meets by +0.087 ns, and hold -0.024 ns at the
+  fast corner on the top's own scan paths. Every zone misses its port
+  budgets, and three history macros are under the 0.3 ns SRAM margin
+  (+0.124 to +0.265 ns).
+* The top's clock tree is not balanced with the zones' insertion: the
+  top's registers see `clk` 0.7 to 1.2 ns after the zones' registers.
+* Metal3 at the band's opening carries 91% of its tracks against 70%
+  (global route of top-route-6's placement).
+* The top runs the kit's main DRC rules only; two decks of the extra rules
+  had not finished after 107 minutes (signoff-3).
 * The nets into the zones are not judged for antennas by the sign-off
-  command (the zone's abstract has no gate areas); 885 diodes stand beside
-  the zones' pins. The kit's antenna deck made stricter, run on
-  top-route-4's GDS (not a sign-off check), found 7 gates over the ratio of
-  200 (273 to 453, each reported for Metal4 to TopMetal2, 56 items); it was
-  not run on top-route-6.
-* Metal3 at the band's opening is at 78% against 70% (top-route-4).
-* Flat timing (flat-2, top-route-4 on zone-route-5): setup -0.750 ns in
-  each zone's power normalizer, hold -0.332 ns on top inputs; every zone
-  misses its scan port budgets by up to 2.95 ns and its functional ones by
-  up to 0.46 ns; the four history macros are under the 0.3 ns SRAM margin.
-  None of these was measured on zone-route-7 and top-route-6.
+  command (the zone's abstract has no gate areas); diodes stand beside the
+  zones' pins. The kit's antenna deck made stricter (not a sign-off check)
+  finds two nets with two gates each inside `u_zone0` at ratios of 288 and
+  292 against 200 (rebuild-1).
