@@ -64,7 +64,7 @@ eco_args = RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(4) \
   ECO_DIR=$(BUILD)/$(1)/flow/reports/ihp-sg13g2/$(1)/base \
   ECO_SPEF_DIR=$(BUILD)/$(1)/eco_parasitics_$(2)/parasitics ECO_REPAIR_DESIGN=1 \
   ECO_CAP_TARGET_PF=0.25 ECO_CLOCK_CAP_LIMIT_PF=0.3 ECO_SPLIT_BUFFER=sg13g2_buf_8 \
-  $(if $(filter zic_top,$(1)),ECO_SKIP_REPAIR_DESIGN=1 ECO_SPLIT_MODE=tree) \
+  $(if $(filter zic_top,$(1)),ECO_SKIP_REPAIR_DESIGN=1 ECO_SPLIT_MODE=tree ECO_TEST_BYPASS=1) \
   ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
   ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 eco_PRE = $(call eco_signoff,$(1),5_3_fillcell) \

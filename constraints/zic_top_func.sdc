@@ -72,6 +72,32 @@ set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
 set_output_delay {*}$ring_clock -max 18.0 $ring_outputs
 set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
+# Zone output budgets at the zones' pins, in the flow
+# Each zone drives its functional outputs by its 3.5 ns output budget before
+# the next edge (less the setup uncertainty), and the top's wire and logic
+# from the pin to its register get the 3.5 ns. Sign-off times the whole path
+# from the zone's register, which passes while the zone drives early: on
+# top-route-10 the top's path from zo_valid through the egress merge took up
+# to 5.6 ns, 2.068 ns over the budget (flat-7). In the flow each pin is also
+# a start point at the zone's latest arrival, so that the repair keeps the
+# top's share within the budget; the flat check compares the budgets at the
+# pins of every instance, so sign-off itself does not read these lines.
+if { [info exists ::env(ZIC_IN_FLOW)] } {
+  set zone_outputs [get_pins {u_zone*/zo_valid u_zone*/zo_data* u_zone*/zo_band* u_zone*/zs_* u_zone*/bist_done u_zone*/bist_fail}]
+  set zone_output_arrival [expr {[get_property [get_clocks clk] period] - 0.26 - 3.5}]
+  set_input_delay {*}$core_clock -max $zone_output_arrival $zone_outputs
+
+  # The SRAMs' read paths keep the specification's 0.3 ns margin
+  # The slowest read takes about 6.4 ns from A_CLK to A_DOUT at the slow
+  # corner, so a late derate of 1.10 in place of 1.05 adds about 0.32 ns,
+  # and the repair keeps each read path that much ahead. On top-route-10
+  # u_hist3 kept only +0.093 ns (flat-7). The flat check measures the margin
+  # with the common derate.
+  set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
+  if { [llength $srams] > 0 } {
+    set_timing_derate -late -cell_delay 1.10 $srams
+  }
+}
 # Bound every crossing to one functional core clock period
 set crossing_bound 8.68
 

@@ -484,6 +484,36 @@ proc ::zic_split_trees { spef target_pf clock_limit_pf } {
   puts "ECO: inserted [expr {$::zic_buffer_count - $before}] buffers on $heavy nets over $target_pf pF"
 }
 
+# Repair setup with the test bypasses on
+# In shift the raw resets reach the registers through the bypass of their
+# synchronizers under the 8.68 ns crossing bound, which the functional
+# constraints that the ECO reads turn off. On top-route-10 five such paths
+# from rst_n into u_node/status_copy missed by -0.054 ns at sign-off in shift
+# while every functional path met. After the splits, setup is repaired once
+# with test_mode at 1 (the clocks keep the functional period, stricter than
+# the shift period for every register path), then the ECO goes on in the
+# functional mode. Only the top's ECO sources this file.
+proc ::zic_repair_test_bypass { margin } {
+  set_case_analysis 1 [get_ports test_mode]
+  puts "ECO: setup with the test bypasses on, before"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  repair_timing -setup -setup_margin $margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  puts "ECO: setup with the test bypasses on, after"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+rename ::zic_split_trees ::zic_split_trees_only
+proc ::zic_split_trees { spef target_pf clock_limit_pf } {
+  ::zic_split_trees_only $spef $target_pf $clock_limit_pf
+  if { [info exists ::env(ECO_TEST_BYPASS)] && $::env(ECO_TEST_BYPASS) == 1 } {
+    ::zic_repair_test_bypass $::env(ECO_SETUP_MARGIN)
+  }
+}
+
 # Balance the zones' clock chains on sign-off's parasitics, before the splits
 if { $::env(DESIGN_NAME) == "zic_top" } {
   source [file join [file dirname [file dirname [file normalize [info script]]]] zic_top clock_balance.tcl]

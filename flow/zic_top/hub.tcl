@@ -79,6 +79,62 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Bring each column flop's input logic along
+# With the flops alone at the hub, R2's hold multiplexers stayed about 700 um
+# east, and the repair after placement buffered each R2 net towards them
+# before the zones' pins (top-route-10: mean R2-to-pin paths of 1,321, 774,
+# 1,490 and 852 um for zones 0 to 3). A cell that drives a column flop's D
+# pin and nothing else joins the column, and so does, one level further, a
+# cell that drives only such a cell.
+set column_inputs 0
+proc ::zic_sole_driver { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    return ""
+  }
+  set driver ""
+  set loads 0
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      set driver [$other getInst]
+    } else {
+      incr loads
+    }
+  }
+  if { $driver == "" || $loads != 1 || [llength [$net getBTerms]] > 0
+       || [string match u_egress/* [$driver getName]] } {
+    return ""
+  }
+  set master [$driver getMaster]
+  if { [$master isBlock] || [$master findMTerm CLK] != "NULL"
+       || [string match sg13g2_tie* [$master getName]] } {
+    return ""
+  }
+  return $driver
+}
+dict for {name inst} [dict create {*}$column_cells] {
+  set d_term [$inst findITerm D]
+  if { $d_term == "NULL" } {
+    continue
+  }
+  set first [::zic_sole_driver $d_term]
+  if { $first == "" || [dict exists $column_cells [$first getName]] } {
+    continue
+  }
+  dict set column_cells [$first getName] $first
+  incr column_inputs
+  foreach input [$first getITerms] {
+    if { [$input isInputSignal] } {
+      set second [::zic_sole_driver $input]
+      if { $second != "" && ![dict exists $column_cells [$second getName]] } {
+        dict set column_cells [$second getName] $second
+        incr column_inputs
+      }
+    }
+  }
+}
+puts "hub: $column_inputs input cells join the column flops"
+
 # Find each cell's tie cells
 # Every flop without a reset has a tie cell of its own on RESET_B. Global
 # placement left them 900 um east, and their wires crossed the band, so each

@@ -111,6 +111,11 @@ if { $moved != 5 } {
   error "post_cts: expected the top's 5 SRAMs, moved $moved"
 }
 
+# Repeat the clock nets over the load target
+source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
+set_propagated_clock [all_clocks]
+::zic_repeat_clock_nets 0.25 $::env(CAP_MARGIN)
+
 # Balance the zones' clock pins with the top's registers
 # The tree builder balanced the zones' pins against the register tree with
 # its own delay model. On top-route-9 the top's registers then saw clk at
@@ -206,6 +211,10 @@ foreach zone {u_zone0 u_zone1 u_zone2 u_zone3} {
   }
 }
 puts [format "post_cts: top registers' mean clk arrival after balancing %.3f ns" [::zic_top_register_mean]]
+set over [::zic_repeat_clock_nets 0.25 $::env(CAP_MARGIN)]
+if { $over > 0 } {
+  puts "post_cts: $over clock nets stay over the load target"
+}
 
 if { ![info exists ::env(ZIC_POST_CTS_MOVE_ONLY)] } {
   source [file join [file dirname [file dirname [file normalize [info script]]]] common post_cts.tcl]
