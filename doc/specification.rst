@@ -477,6 +477,16 @@ corner, with the top's registers at 4.433 ns on average. The history and
 weight SRAMs take their clock two levels above the register tree's nearest
 leaf, about 0.3 ns before their read-data registers, which moves slack from
 their write paths to their read paths.
+In the top's flow the SRAMs' read delay is derated late by 1.10 instead of
+1.05, about 0.32 ns more on a 6.4 ns read at the slow corner, so that the
+repair keeps every read path the 0.3 ns SRAM margin ahead; the flat check
+measures the margin with the common derate. Clock nets whose load would pass
+the 300 fF limit are repeated in the tree after it is built
+(``flow/zic_top/clock_nets.tcl``): where the wire outweighs the pins, the
+far loads go behind one buffer halfway to them; where the pins outweigh the
+wire, the loads are split into two halves behind a buffer each. Each new net
+is treated alike until every clock net is within 250 fF with a 45% margin on
+its wire, and the zones' chains are balanced afterwards.
 ``ring_clk`` enters on the south edge and serves the ring side of the five
 nodes.
 
@@ -976,7 +986,16 @@ take 40% of the 40 ns shift period by the same rule as the functional ports.
 The zones' chains reach the top's scan ports through about 3,000 um of
 repeated wire, which takes about 1.5 ns at the slow corner (0.5 ns/mm with
 repeaters, estimate), so the top's scan ports give the tester the zone's
-share less 2.0 ns: 14 ns in ``shift`` and 1.47 ns in ``func`` and ``mbist``. ``rst_n``,
+share less 2.0 ns: 14 ns in ``shift`` and 1.47 ns in ``func`` and ``mbist``. ``zo_valid`` is the one output that does more than reach a hub register:
+it also forms the egress's ``take``, which enables the skid buffer's 78 data
+registers and its pointers. With only the whole path timed, the top's
+share from the pin grew to 5.6 ns while the zones drove early (flat run
+flat-7, 2.068 ns over the budget at ``u_zone1``). The top's flow therefore
+also starts a path at each zone output pin at the zone's latest arrival under
+its budget, 8.68 - 0.26 - 3.5 = 4.92 ns after the mean clock arrival, so
+that its repair keeps the top's share within 3.5 ns. Sign-off times the
+whole path, and the flat check compares every pin of every instance with
+its budget. ``rst_n``,
 ``ring_rst_n`` and ``bist_start`` are asynchronous and enter through
 synchronizers, ``zone_id`` is tied, and ``scan_en``, ``test_mode`` and
 ``bist_mode`` are fixed by the case analysis of each mode.
