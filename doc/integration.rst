@@ -62,8 +62,8 @@ and every check passes.
                                        shift order
    ==================================  ==============================================================
 
-The views now in the hand-off folders are those of top-route-10 and of
-zone-route-7. The top's SPEF files cover the top
+``make handoff`` last ran on top-route-10 and zone-route-7; top-route-11
+has not been through it. The top's SPEF files cover the top
 level only. To time both levels together, read the zone's SPEF on each of
 the four instances, as flat-5 does. ``make handoff`` also writes the memory BIST group list,
 ``zic_top_bist_groups.txt``, traced from the final databases.
@@ -104,7 +104,8 @@ serves the zones and the second holds the top's pins.
 The stream pins face the filter-bank block, on the band just above the
 notch line and on the north edge of the top's region. The test and ring
 pins sit under the west end of the top's region, and the nearest pins of
-the two rows are 23.04 um apart. These are the pins of top-route-10.
+the two rows are 23.04 um apart. These are the pins of top-route-10 and
+top-route-11, whose pin placement is the same.
 
 
 Clocks
@@ -129,10 +130,10 @@ hub, the top's own region and the ``clk`` pins of the four zones, and each
 zone builds its own tree from its pin. ``ring_clk`` enters on the die's
 south edge and serves the ring side of the five ring nodes. The
 specification requires the hub's registers and the zones' registers to see
-the ``clk`` edge at the same mean time. In top-route-10 the zones' ``clk``
-pins are reached 2.720 to 2.778 ns after the ``clk`` port at the slow
-corner, against a target of 2.740 ns, which is the top's mean register
-arrival of 4.433 ns less the zone's mean insertion delay of 1.693 ns (the
+the ``clk`` edge at the same mean time. In top-route-11 the zones' ``clk``
+pins are reached 2.681 to 2.782 ns after the ``clk`` port at the slow
+corner (one chain buffer then added on ``u_zone2``), against a target of
+2.739 ns, which is the top's mean register arrival of 4.431 ns less the zone's mean insertion delay of 1.693 ns (the
 ECO's second round on sign-off's extraction). In top-route-9's slow Liberty view the
 ``clk`` pin presents 0.0951 pF and ``ring_clk`` 0.0921 pF.
 
@@ -145,8 +146,9 @@ four placements. A budget is the delay outside the zone, counted from the
 mean arrival of the clock at the registers on either side, and the zone's
 insertion delay belongs to neither side (*Torpoint-ZIC Specification*,
 section "Timing budgets", and the zone's constraints). The zone meets every
-budget on its own (signoff-7), and in flat timing of top-route-10 only
-``zo_valid`` misses its budget (flat-7).
+budget on its own (signoff-7), and in flat timing of top-route-11 every
+instance meets every budget (flat-8; ``zo_valid`` missed by up to 2.068 ns
+on top-route-10, flat-7).
 
 .. table:: Zone port budgets, maximum delay outside the zone (minimum 0 ns)
 
@@ -315,8 +317,8 @@ Neighbours
 
 The block's constraints expect the delays below outside it. Every delay is
 counted from the mean arrival of the clock at the top's own registers, not
-from the clock pin. At the slow corner that arrival is 4.433 ns after the
-``clk`` pin (top-route-10). Your registers on these paths must therefore see
+from the clock pin. At the slow corner that arrival is 4.431 ns after the
+``clk`` pin (top-route-11). Your registers on these paths must therefore see
 ``clk`` near that time.
 
 .. table:: Port timing outside the block (top's constraints, every mode, minimum delays 0 ns)
@@ -350,7 +352,8 @@ Known misses
 ============
 
 Every miss stands with its figure in the pending list (``signoff/pending``).
-On top-route-10 they are these.
+On top-route-11 they are these; the top's sign-off run on it is in
+``runs/signoff-9.rst``, and the pending list gives what that run left open.
 
 .. list-table:: Known misses
    :header-rows: 1
@@ -359,25 +362,9 @@ On top-route-10 they are these.
    * - item
      - figure
      - run
-   * - setup in ``shift``
-     - -0.054 ns on five ``rst_n`` paths through the test bypass into the
-       top's ring node, under the 8.68 ns crossing bound
-     - signoff-8, flat-7
-   * - 300 fF limit
-     - four clock-tree buffers, worst ``clkbuf_2_3_1_clk`` at 419.5 fF
-     - signoff-8
-   * - clock slew
-     - one clock pin at 189.85 ps against 150 ps at the typical corner
-     - signoff-8
-   * - ``zo_valid`` port budget
-     - late by 0.749 to 2.068 ns at the four zones
-     - flat-7
-   * - SRAM setup margin of 0.3 ns
-     - ``u_hist3`` +0.093 ns
-     - flat-7
    * - equal broadcast wires
-     - R2 to the zones' pins 774 to 1,490 um on average
-     - top-route-10
+     - R2 to the zones' pins 737 to 1,353 um on average, 60.5% apart
+     - top-route-11
    * - DRC extra rules
      - the kit's extra decks are not run at the top
      - signoff-3

@@ -385,16 +385,19 @@ egress, which also drives each zone's ``zo_ready`` from a flop.
 Global placement puts the hub's R2 and egress registers 650 to 840 um east
 of the hub, towards the rest of their logic (flow run top-place-1). The flow
 therefore moves them after global placement (``flow/zic_top/hub.tcl``): the
-152 flops on the zones' ``bc_*`` and ``zs_*`` nets stand in a column between
-the zone columns, from x = 1,250 to 1,415 um, and the egress's 834 cells
-east of it, up to x = 1,629 um, each in global placement's order and with
-their tie cells beside them (flow run top-route-10). The repeaters between
-R2 and the zones are not yet alike. R2's hold multiplexers stayed east of
-the hub, so the placement repair buffered each R2 net towards them, and the
-zones' legs hang behind a repeater up to 800 um east. From R2 through its
-repeaters to the zone pins the paths average 1,321, 774, 1,490 and 852 um
-for zones 0 to 3 (``make top-hub``, top-route-10), against 20% of each
-other in the check. The broadcast meets timing, and its three cycles hold.
+flops on the zones' ``bc_*`` and ``zs_*`` nets, with each cell that drives
+one of them alone (the hold multiplexers) and one level further, stand in a
+column between the zone columns, from x = 1,235 to 1,430 um (298 cells), and
+the egress's 872 cells east of it, up to x = 1,649 um, each in global
+placement's order and with their tie cells beside them (flow run
+top-route-11). The repeaters between R2 and the zones are not yet alike. The
+zones' pins stand alike about the hub (``bc_beams[10]`` of zones 0 and 1 at
+393 and 394 um), but the repair after placement puts an R2 net's first
+buffer towards one side and hangs the other zones' legs behind it. From R2
+through its repeaters to the zone pins the paths average 1,191, 737, 1,353
+and 784 um for zones 0 to 3 (``make top-hub``, top-route-11), against 20% of
+each other in the check. The broadcast meets timing, and its three cycles
+hold.
 
 
 Hazards between frames
@@ -471,9 +474,10 @@ zone's views record that delay for each corner (1.693 ns slow, 1.122 ns
 typical and 0.801 ns fast, zone-route-7). After the tree is built, a chain of
 buffers before each zone's pin delays it to this target on placement
 estimates, and the ECO adds or removes chain buffers on sign-off's
-extraction. In flow run top-route-10 the ECO's second round found the
-zones' pins at 2.720 to 2.778 ns against a target of 2.740 ns at the slow
-corner, with the top's registers at 4.433 ns on average. The history and
+extraction. In flow run top-route-11 the ECO's second round found the
+zones' pins at 2.681 to 2.782 ns against a target of 2.739 ns at the slow
+corner, with the top's registers at 4.431 ns on average, and added one
+chain buffer to ``u_zone2`` (expected 2.784 ns). The history and
 weight SRAMs take their clock two levels above the register tree's nearest
 leaf, about 0.3 ns before their read-data registers, which moves slack from
 their write paths to their read paths.

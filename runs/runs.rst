@@ -406,3 +406,19 @@ Checks and sign-off
      - func and mbist meet; shift -0.054 ns; ``zo_valid`` budget and
        ``u_hist3`` SRAM margin miss
      - :doc:`flat-7`
+   * - top-route-11
+     - clock nets repeated in the tree, ECO setup with the test bypasses on,
+       zone output budgets and SRAM read derate in the flow, hub input cells
+       in the column; rebuilt with the zone on a new machine
+     - no overflow; ECO end setup +0.137 ns, hold +0.062 ns; zones' clk pins
+       2.681 to 2.782 ns against 2.739 ns; hub paths 60.5% apart
+     - :doc:`top-route-11`
+   * - flat-8
+     - ``flat_timing.py`` on top-route-11 and zone-route-7
+     - every check passes: setup +0.087 ns (shift +0.557 ns), hold +0.131 and
+       +0.051 ns, every zone port budget, SRAM margin +0.412 ns or more
+     - :doc:`flat-8`
+   * - signoff-9
+     - ``signoff run`` of zone-route-7 (rebuilt) and ``--record`` of top-route-11
+     - see the record
+     - :doc:`signoff-9`

@@ -1,0 +1,50 @@
+=========
+signoff-9
+=========
+
+Sign-off of the rebuilt zone and of top-route-11 (commit 7feaeb9, on a new
+machine with an empty build folder)::
+
+  signoff run signoff/zic_zone.toml -j 4 --out build/signoff/zic_zone
+  signoff run signoff/zic_top.toml -j 6 --record --out build/signoff/zic_top   (signoff-9)
+
+Zone
+====
+
+The zone's database is byte-identical to zone-route-7's. Its run (without
+``--record``) passed every check that it had finished when this record was
+written, among them equiv, bench, gatesim, routing, placement, antenna,
+power, lvs, ir, exceptions and sdc; its figures equal signoff-5's, which
+``runs/signoff.csv`` holds.
+
+Top
+===
+
+At the time of writing, the top's run had finished these checks::
+
+  PASS  lock, design, size, structure, equiv, bench, crossings, placement, antenna,
+        power, grid, coverage, parasitics, corners, rtl, routing, gatesim,
+        constrained, exceptions, sdc, macros, ir
+  FAIL  electrical   28 of 29 items passed
+        fail pending/*: nothing fails under the pending row zic_top:electrical: remove the row
+  FAIL  slack        60 of 61 items passed
+        fail pending/*: nothing fails under the pending row zic_top:slack: remove the row
+  FAIL  clocks       24 of 25 items passed
+        fail pending/*: nothing fails under the pending row zic_top:clocks: remove the row
+
+Every item of the three checks passes on the layout; each fails only
+because its pending row, written for top-route-10, now covers nothing. The
+three rows were removed from ``signoff/pending`` after the run. The worst
+slack that the run's timing files give, on the zone's Liberty views::
+
+  mode   slow setup  fast setup  slow hold  typ hold  fast hold
+  func      +0.412      +3.245     +0.205    +0.127    +0.056
+  shift     +0.557      +5.570     +0.205    +0.127    +0.056
+  mbist     +0.412      +3.245     +0.205    +0.127    +0.056
+
+The ``shift`` paths from ``rst_n`` (-0.054 ns in signoff-8) now keep
++0.557 ns; no driver is over 300 fF and no clock pin over its slew limit.
+
+So this run cannot give SIGNOFF PASS: its verdict fails on the three stale
+rows even if every later check passes. A run after the rows' removal has
+not been made; it is the first step of the next sign-off.

@@ -14,34 +14,35 @@ block, and every SRAM has a BIST port driven by a March C- controller.
 
 The zone, `zic_zone`, is **signed off**: the sign-off command gave SIGNOFF
 PASS on zone-route-7 (signoff-3 and signoff-5, and again in signoff-7 with
-the present constraints). The top is **not signed off**: its whole
-sign-off run gives SIGNOFF OPEN, with every miss on the pending list
-(signoff-8 on top-route-10). The RTL proposed as freeze is commit 61284a8.
-top-route-10 moved the zones' scan, ring and BIST ports under the top's
-region, so their wires leave the hub through the band with repeaters, and
-the 29 channel wires over 300 fF of DR-28 are gone. The zones' clock pins
-are delayed by buffer chains so that the zones' registers and the top's see
-the edge at the same mean time, and the hub's registers are placed at the
-hub. Flat timing now meets func and mbist in every corner. The top still
-misses setup in shift by 0.054 ns on five reset paths, the 300 fF limit on
-four clock-tree buffers, the clock slew limit on one pin at the typical
-corner, the `zo_valid` port budget at every zone, the 0.3 ns SRAM margin on
-one history macro and the hub's equal wire rule. Every miss stands in
-`signoff/pending` with its figure and cause.
+the present constraints); this session rebuilt it on a new machine from an
+empty build folder and it came out byte-identical. The top is **not signed
+off**: its last whole sign-off run gave SIGNOFF OPEN, with every miss on the
+pending list (signoff-8 on top-route-10). The RTL proposed as freeze is
+commit 61284a8. top-route-11 (commit 7feaeb9) repeats the clock nets that
+passed 300 fF inside the tree, repairs the reset paths of `shift` in the
+ECO, keeps the top's share of each zone output within its 3.5 ns budget and
+the SRAM read paths 0.3 ns ahead in the flow, and brings the hub's input
+multiplexers into its column. Flat timing of top-route-11 with its four
+zones (flat-8) passes every check of its own: setup and hold in every mode
+and corner, every zone port budget at all four instances, and the SRAM
+margin on all 17 macros. The hub's equal-wire rule still fails (60.5%
+apart), and the top's sign-off run on top-route-11 is recorded in
+`runs/signoff-9.rst`. Every miss stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and results
 
 Layout and sign-off figures of the zone come from commit 4123951
 (zone-route-7, signoff-3), rebuilt with the same database on commit 49bdc3c
-(signoff-7); those of the top from commit 1a3cb3d (top-route-10, signoff-8,
-flat-7), unless the run column names another run.
+(signoff-7) and again on 7feaeb9; those of the top from commit 7feaeb9
+(top-route-11, signoff-9, flat-8), unless the run column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone +0.068 ns; top func and mbist met, shift -0.054 ns on 5 rst_n paths (on the zone views) | signoff-7, signoff-8 |
 | hold, every corner | at least 0 | zone +0.045 ns, top met | signoff-7, signoff-8 |
-| flat timing, both levels | setup and hold at least 0 | func and mbist setup +0.087 ns, hold +0.131 ns slow and +0.035 ns fast; shift setup -0.054 ns (rst_n paths) | flat-7 |
-| clock balance, top and zones | zone and hub registers at the same mean arrival | zones' clk pins 2.720 to 2.778 ns against a target of 2.740 ns (top registers 4.433 ns less the zone's 1.693 ns insertion), slow corner | top-route-10 |
+| flat timing, both levels | setup and hold at least 0 | setup +0.087 ns func and mbist, +0.557 ns shift; hold +0.131 ns slow, +0.051 ns fast | flat-8 |
+| clock balance, top and zones | zone and hub registers at the same mean arrival | zones' clk pins 2.681 to 2.782 ns against a target of 2.739 ns (top registers 4.431 ns less the zone's 1.693 ns insertion), slow corner; one chain buffer added on u_zone2 (expected 2.784 ns) | top-route-11 |
 | frame latency, last input to last coefficient write | at most 5,000 cycles | 3,260 cycles | signoff-6 |
 | MBIST of all 17 macros | under 12,000 cycles, every macro passes and a fault in each is caught | 10,254 cycles; 17 of 17 pass and each stuck bit raises only its own result bit, on the RTL and the final netlists | bist-1, signoff-8 |
 | zone utilization | 52% | 51.4% on the specification's outline | rebuild-1 |
@@ -54,8 +55,8 @@ flat-7), unless the run column names another run.
 | static IR drop, func | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | signoff-5, signoff-6 |
 | static IR drop, mbist | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | signoff-5 |
 | power | | zone 38.6 mW func, 41.4 mW mbist; top with four zones 196.4 mW func, 204.9 mW mbist | signoff-5, signoff-6 |
-| broadcast latency | 3 cycles, equal for all zones | 3 for all four, final netlists; hub paths 774 to 1,490 um on average, 64.5% apart | top-route-10 |
-| SRAM setup margin | at least 0.3 ns | u_hist3 +0.093 ns; the other 16 macros +0.317 to +1.432 ns | flat-7 |
+| broadcast latency | 3 cycles, equal for all zones | 3 for all four, final netlists; hub paths 737 to 1,353 um on average, 60.5% apart | top-route-11 |
+| SRAM setup margin | at least 0.3 ns | 17 of 17 pass: history +0.412 to +0.721 ns, weights +1.593 ns, zone macros +0.758 to +1.150 ns | flat-8 |
 | DRC, LVS | clean | zone clean; top LVS passes, top DRC main rules clean (extra rules not run at the top) | signoff-5, signoff-6 |
 | slew and 300 fF limits | every pin | zone passes; top: 4 clock-tree buffers over 300 fF (worst 419.5 fF), one clock pin at 189.85 ps at the typical corner | signoff-8 |
 | coverage | 90% of lines and branches | zone 99.7%, top 99.8% of lines and branches | signoff-5, signoff-6 |
@@ -133,24 +134,22 @@ the final database, one SPEF a corner.
 
 ## Open
 
-`signoff/pending` lists every open item with its figure. The main ones, on
-top-route-10:
+`signoff/pending` lists every open item with its figure. The main ones:
 
-* Setup in shift misses by 0.054 ns on five rst_n paths through the test
-  bypass into the top's ring node (signoff-8, flat-7). The ECO repairs
-  func only.
-* Four clock-tree buffers carry over 300 fF (worst `clkbuf_2_3_1_clk`,
-  419.5 fF), and one clock pin has 189.85 ps of slew at the typical corner.
-* `zo_valid` misses its 3.5 ns output budget at every zone, by 0.749 to
-  2.068 ns (flat-7).
-* `u_hist3` keeps +0.093 ns against the 0.3 ns SRAM margin (flat-7).
-* The broadcast's paths from R2 to the four zones are not alike (774 to
-  1,490 um on average), because R2's hold multiplexers stayed east of the
-  hub (`make top-hub`).
+* The top's sign-off on top-route-11 is recorded in `runs/signoff-9.rst`
+  with its verdict; the pending rows `zic_top:slack`, `zic_top:clocks` and
+  `zic_top:electrical` give what it found.
+* The broadcast's paths from R2 to the four zones are not alike (737 to
+  1,353 um on average, 60.5% apart, `make top-hub` on top-route-11): the
+  repair after placement puts each R2 net's first buffer towards one side.
+  Next: a buffer per zone leg placed at the hub before that repair.
 * The top runs the kit's main DRC rules only; two decks of the extra rules
   had not finished after 107 minutes (signoff-3).
 * The nets into the zones are not judged for antennas by the sign-off
   command (the zone's abstract has no gate areas); diodes stand beside the
   zones' pins.
-* `make signoff` exists but has not yet run from a clean checkout; release
-  1.0 is not made.
+* `make handoff`, `scan-sim`, `bist-faults` and `handoff-check` last ran on
+  top-route-10, not on top-route-11.
+* `make signoff` has not yet run from a clean checkout (one clean run takes
+  about 4.5 hours: the zone's routing and ECO alone took 84 minutes here);
+  release 1.0 is not made.
