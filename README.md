@@ -14,10 +14,11 @@ block, and every SRAM has a BIST port driven by a March C- controller.
 
 The zone, `zic_zone`, is **signed off**: the sign-off command gave SIGNOFF
 PASS on zone-route-7 (signoff-3 and signoff-5, and again in signoff-7 with
-the present constraints); this session rebuilt it on a new machine from an
-empty build folder and it came out byte-identical. The top is **not signed
-off**: its last whole sign-off run gave SIGNOFF OPEN, with every miss on the
-pending list (signoff-8 on top-route-10). The RTL proposed as freeze is
+the present constraints); rebuilt from an empty build folder on commit
+7feaeb9, it came out byte-identical. The top is **not signed
+off**: its sign-off run on top-route-11 (signoff-9) fails slack, clocks and
+electrical only on their pending rows from top-route-10, which covered
+nothing any more and are now removed; no run has yet followed. The RTL proposed as freeze is
 commit 61284a8. top-route-11 (commit 7feaeb9) repeats the clock nets that
 passed 300 fF inside the tree, repairs the reset paths of `shift` in the
 ECO, keeps the top's share of each zone output within its 3.5 ns budget and
@@ -26,8 +27,7 @@ multiplexers into its column. Flat timing of top-route-11 with its four
 zones (flat-8) passes every check of its own: setup and hold in every mode
 and corner, every zone port budget at all four instances, and the SRAM
 margin on all 17 macros. The hub's equal-wire rule still fails (60.5%
-apart), and the top's sign-off run on top-route-11 is recorded in
-`runs/signoff-9.rst`. Every miss stands in `signoff/pending` with its figure
+apart). Every miss stands in `signoff/pending` with its figure
 and cause.
 
 ## Targets and results
@@ -39,8 +39,8 @@ Layout and sign-off figures of the zone come from commit 4123951
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone +0.068 ns; top func and mbist met, shift -0.054 ns on 5 rst_n paths (on the zone views) | signoff-7, signoff-8 |
-| hold, every corner | at least 0 | zone +0.045 ns, top met | signoff-7, signoff-8 |
+| core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone +0.068 ns; top +0.412 ns func and mbist, +0.557 ns shift (on the zone views) | signoff-7, signoff-9 |
+| hold, every corner | at least 0 | zone +0.045 ns, top +0.056 ns (fast corner) | signoff-7, signoff-9 |
 | flat timing, both levels | setup and hold at least 0 | setup +0.087 ns func and mbist, +0.557 ns shift; hold +0.131 ns slow, +0.051 ns fast | flat-8 |
 | clock balance, top and zones | zone and hub registers at the same mean arrival | zones' clk pins 2.681 to 2.782 ns against a target of 2.739 ns (top registers 4.431 ns less the zone's 1.693 ns insertion), slow corner; one chain buffer added on u_zone2 (expected 2.784 ns) | top-route-11 |
 | frame latency, last input to last coefficient write | at most 5,000 cycles | 3,260 cycles | signoff-6 |
@@ -51,14 +51,14 @@ Layout and sign-off figures of the zone come from commit 4123951
 | top cells | 12,000 planned, 24,000 ceiling | 23,620 after synthesis | signoff-6 |
 | scan chains | at most 32 of at most 720 flops | 32: each zone 6 of 689 or 690, top 8 of 432 or 433; all 32 shifted in simulation on the rebuilt final databases | rebuild-1 |
 | plain channels between zones | at most 30 um | 29.76 um, no cells | rebuild-1 |
-| band opening | no global-route overflow, clean detailed route (70% per layer reported) | no overflow, routing clean; Metal3 91%, Metal5 52% | top-route-10, signoff-8 |
+| band opening | no global-route overflow, clean detailed route (70% per layer reported) | no overflow (top-route-11), routing clean (signoff-9); Metal3 91% and Metal5 52% of the opening on top-route-10 | top-route-11, signoff-9 |
 | static IR drop, func | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | signoff-5, signoff-6 |
 | static IR drop, mbist | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | signoff-5 |
 | power | | zone 38.6 mW func, 41.4 mW mbist; top with four zones 196.4 mW func, 204.9 mW mbist | signoff-5, signoff-6 |
 | broadcast latency | 3 cycles, equal for all zones | 3 for all four, final netlists; hub paths 737 to 1,353 um on average, 60.5% apart | top-route-11 |
 | SRAM setup margin | at least 0.3 ns | 17 of 17 pass: history +0.412 to +0.721 ns, weights +1.593 ns, zone macros +0.758 to +1.150 ns | flat-8 |
 | DRC, LVS | clean | zone clean; top LVS passes, top DRC main rules clean (extra rules not run at the top) | signoff-5, signoff-6 |
-| slew and 300 fF limits | every pin | zone passes; top: 4 clock-tree buffers over 300 fF (worst 419.5 fF), one clock pin at 189.85 ps at the typical corner | signoff-8 |
+| slew and 300 fF limits | every pin | zone passes; top: every item passes (the check fails only on its stale pending row, since removed) | signoff-9 |
 | coverage | 90% of lines and branches | zone 99.7%, top 99.8% of lines and branches | signoff-5, signoff-6 |
 | mutants | the specification's shares | pass at both levels | signoff-5, signoff-6 |
 
@@ -136,9 +136,12 @@ the final database, one SPEF a corner.
 
 `signoff/pending` lists every open item with its figure. The main ones:
 
-* The top's sign-off on top-route-11 is recorded in `runs/signoff-9.rst`
-  with its verdict; the pending rows `zic_top:slack`, `zic_top:clocks` and
-  `zic_top:electrical` give what it found.
+* The top is not signed off. In its sign-off run on top-route-11
+  (signoff-9) every item of slack, clocks and electrical passes on the
+  layout (setup +0.412 ns, hold +0.056 ns; no pin over 300 fF or over its
+  slew limit), but each of these checks fails because its pending row from
+  top-route-10 covered nothing; the rows are removed, and a run after their
+  removal has not been made.
 * The broadcast's paths from R2 to the four zones are not alike (737 to
   1,353 um on average, 60.5% apart, `make top-hub` on top-route-11): the
   repair after placement puts each R2 net's first buffer towards one side.
