@@ -11,11 +11,13 @@ machine with an empty build folder)::
 Zone
 ====
 
-The zone's database is byte-identical to zone-route-7's. Its run (without
-``--record``) passed every check that it had finished when this record was
-written, among them equiv, bench, gatesim, routing, placement, antenna,
-power, lvs, ir, exceptions and sdc; its figures equal signoff-5's, which
-``runs/signoff.csv`` holds.
+The zone's database is byte-identical to zone-route-7's. Its run, without
+``--record``, gave::
+
+  SIGNOFF PASS zic_zone: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  setup_slack_ns=0.068161 power_mw=38.577
+
+the figures of signoff-5, which ``runs/signoff.csv`` holds.
 
 Top
 ===
