@@ -26,7 +26,7 @@ At the time of writing, the top's run had finished these checks::
 
   PASS  lock, design, size, structure, equiv, bench, crossings, placement, antenna,
         power, grid, coverage, parasitics, corners, rtl, routing, gatesim,
-        constrained, exceptions, sdc, macros, ir
+        constrained, exceptions, sdc, macros, ir, lvs (12 of 12), mutants
   FAIL  electrical   28 of 29 items passed
         fail pending/*: nothing fails under the pending row zic_top:electrical: remove the row
   FAIL  slack        60 of 61 items passed
@@ -47,6 +47,9 @@ slack that the run's timing files give, on the zone's Liberty views::
 The ``shift`` paths from ``rst_n`` (-0.054 ns in signoff-8) now keep
 +0.557 ns; no driver is over 300 fF and no clock pin over its slew limit.
 
-So this run cannot give SIGNOFF PASS: its verdict fails on the three stale
+DRC and the checks after it were still running when this record was
+committed, 78 minutes into the run, so the run has no verdict line here and
+its ``--record`` row is not in ``runs/signoff.csv``. This run cannot give
+SIGNOFF PASS in any case: its verdict fails on the three stale
 rows even if every later check passes. A run after the rows' removal has
 not been made; it is the first step of the next sign-off.
