@@ -47,9 +47,25 @@ slack that the run's timing files give, on the zone's Liberty views::
 The ``shift`` paths from ``rst_n`` (-0.054 ns in signoff-8) now keep
 +0.557 ns; no driver is over 300 fF and no clock pin over its slew limit.
 
-DRC and the checks after it were still running when this record was
-committed, 78 minutes into the run, so the run has no verdict line here and
-its ``--record`` row is not in ``runs/signoff.csv``. This run cannot give
-SIGNOFF PASS in any case: its verdict fails on the three stale
-rows even if every later check passes. A run after the rows' removal has
-not been made; it is the first step of the next sign-off.
+DRC and the checks after it were still running when this record was first
+committed, 78 minutes into the run. The run finished after that commit
+(its log, 5,170 s)::
+
+  PASS  lvs          12 of 12 items passed, 3749 s
+  PASS  mutants      2 of 2 items passed, 4224 s
+  PASS  drc          3 of 3 items passed, 5170 s
+        note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+        note: density was not checked
+  PASS  levels       1 of 1 items passed
+  PASS  goals        3 of 3 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: ... cell_area_um2=5.5587e+05 wire_length_um=2.494e+06 power_mw=194.59
+           period_ns=8.68 setup_slack_ns=0.41184 hold_slack_ns=0.055584 ...
+  SIGNOFF FAIL zic_top (not signed off): 27 passed; failed: slack, clocks, electrical;
+               not applicable: frozen, rebuilt, faults, record
+
+So every check but the three with stale rows passed. Its ``--record`` row
+for zic_top is in ``runs/signoff.csv`` since commit 81e91d4. The first
+sign-off run of the top after the rows' removal is the whole run of
+``make signoff`` (release-1).
