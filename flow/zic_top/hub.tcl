@@ -28,6 +28,7 @@ if { [llength $zones] != 4 } {
   error "hub: expected 4 zones, found [llength $zones]"
 }
 set hub_flops [dict create]
+set hub_buffers [dict create]
 foreach zone $zones {
   foreach iterm [$zone getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -42,6 +43,9 @@ foreach zone $zones {
     foreach other [$net getITerms] {
       set inst [$other getInst]
       if { [::zic_is_buffer $inst] } {
+        if { [$other isOutputSignal] && ![string match u_egress/* [$inst getName]] } {
+          dict set hub_buffers [$inst getName] $inst
+        }
         foreach buffer_term [$inst getITerms] {
           set other_net [$buffer_term getNet]
           if { $other_net != "NULL" && $other_net != $net && [$other_net getSigType] ni {POWER GROUND} } {
@@ -78,6 +82,22 @@ foreach inst [$block getInsts] {
     dict set egress_cells [$inst getName] $inst
   }
 }
+
+# Bring the buffers in front of the zones' pins along
+# Timing-driven global placement buffers each R2 net before the hub move,
+# near the flops' first place 700 to 1,400 um east, and one such buffer
+# drives the same pin of all four zones (top-route-11, 3_3_place_gp:
+# place17637 at x = 2,737 um for bc_beams[17], with the hub at 1,332 um),
+# which left the zones' mean paths 746 to 1,337 um. A buffer that drives a
+# zone's bc_ or zs_ input pin joins the column.
+set column_buffers 0
+dict for {name inst} $hub_buffers {
+  if { ![dict exists $column_cells $name] } {
+    dict set column_cells $name $inst
+    incr column_buffers
+  }
+}
+puts "hub: $column_buffers buffers in front of the zones' pins join the column"
 
 # Bring each column flop's input logic along
 # With the flops alone at the hub, R2's hold multiplexers stayed about 700 um
