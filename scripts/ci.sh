@@ -71,9 +71,37 @@ TOP_RESULTS=build/zic_top/flow/results/ihp-sg13g2/zic_top/base
 run "model self-checks" python3 model/test_model.py
 run "cases equal the generator's output" bash -c "python3 model/gen_cases.py >/dev/null && git diff --exit-code --stat tests/cases"
 
-# Function at both levels
-run "zone: lock, design, bench, coverage, mutants" signoff_check build/ci/zone_function signoff/zic_zone.toml --only lock,design,bench,coverage,mutants
-run "top: lock, design, bench, coverage, mutants" signoff_check build/ci/top_function signoff/zic_top.toml --only lock,design,bench,coverage,mutants
+# Function at both levels, each run in the background beside the zone's
+# flow (about 15 minutes each, mostly mutants), its output kept in a log of
+# its own and printed when it has ended
+background() {
+  local out=$1
+  shift
+  (
+    set +e
+    signoff_check "$out" "$@" >"$out.out" 2>&1
+    echo $? >"$out.status"
+  ) &
+}
+collect() {
+  local name=$1
+  local out=$2
+  local pid=$3
+  step "$name"
+  wait "$pid" || true
+  cat "$out.out" 2>/dev/null || echo "no output from $name"
+  if [ -f "$out.status" ]; then
+    record "$name" "$(cat "$out.status")"
+  else
+    echo "$name ended without a status"
+    record "$name" 1
+  fi
+}
+rm -f build/ci/zone_function.status build/ci/top_function.status
+background build/ci/zone_function signoff/zic_zone.toml --only lock,design,bench,coverage,mutants
+zone_function=$!
+background build/ci/top_function signoff/zic_top.toml --only lock,design,bench,coverage,mutants
+top_function=$!
 
 # Zone flow through placement
 run "zone: synthesis, floorplan, placement" make --no-print-directory NUM_CORES="$THREADS" zone-place
@@ -98,6 +126,9 @@ run "top: early sign-off on the synthesized netlist" signoff_check build/ci/top_
 # copy of the RTL with a reset removed
 run "four-state reset check" make --no-print-directory xcheck
 run_failing "four-state reset check on a spoiled RTL copy" "FAIL" make --no-print-directory xcheck-spoiled
+
+collect "zone: lock, design, bench, coverage, mutants" build/ci/zone_function $zone_function
+collect "top: lock, design, bench, coverage, mutants" build/ci/top_function $top_function
 
 echo
 echo "== summary"
