@@ -386,18 +386,20 @@ Global placement puts the hub's R2 and egress registers 650 to 840 um east
 of the hub, towards the rest of their logic (flow run top-place-1). The flow
 therefore moves them after global placement (``flow/zic_top/hub.tcl``): the
 flops on the zones' ``bc_*`` and ``zs_*`` nets, with each cell that drives
-one of them alone (the hold multiplexers) and one level further, stand in a
-column between the zone columns, from x = 1,235 to 1,430 um (298 cells), and
-the egress's 872 cells east of it, up to x = 1,649 um, each in global
+one of them alone (the hold multiplexers) and one level further, and each
+buffer that drives a zone's ``bc_*`` or ``zs_*`` pin, stand in a column
+between the zone columns, from x = 1,229 to 1,436 um (424 cells), and the
+egress's 872 cells east of it, up to x = 1,655 um, each in global
 placement's order and with their tie cells beside them (flow run
-top-route-11). The repeaters between R2 and the zones are not yet alike. The
-zones' pins stand alike about the hub (``bc_beams[10]`` of zones 0 and 1 at
-393 and 394 um), but the repair after placement puts an R2 net's first
-buffer towards one side and hangs the other zones' legs behind it. From R2
-through its repeaters to the zone pins the paths average 1,191, 737, 1,353
-and 784 um for zones 0 to 3 (``make top-hub``, top-route-11), against 20% of
-each other in the check. The broadcast meets timing, and its three cycles
-hold.
+top-route-12). The buffers matter: timing-driven global placement buffers
+each R2 net while R2 still stands east, and one buffer then drives the same
+pin of all four zones; left where it was placed, up to 1,400 um east, it
+made the paths from R2 through its repeaters to the zones' pins average
+1,191, 737, 1,353 and 784 um for zones 0 to 3 (``make top-hub``,
+top-route-11), 60.5% apart against the check's 20%. With the buffers in
+the column they average 485, 555, 501 and 538 um after placement (13.5%
+apart, top-route-12). On top-route-11 the broadcast meets timing, and its
+three cycles hold.
 
 
 Hazards between frames

@@ -76,6 +76,76 @@ The flow's own figures, top-route-11 against the trial:
      - +0.165 ns, 83
 
 Part of the differences may come from the thread count (4 against 8):
-placement's results depend on it. The change was judged here, at global
-route, and detailed routing, the ECO and the final stage were started on
-this database at 4 threads.
+placement's results depend on it. The change was judged at global route;
+detailed routing, the ECO and the final stage then ran on this database at
+4 threads, beside other runs (routing 4,466 s, ECO 1,155 s, final 119 s).
+
+Routed result
+=============
+
+Detailed routing ended with 0 violations. The ECO's first round started at
++0.042 ns setup and -0.003 ns hold and its second ended at +0.132 and
++0.063 ns; the zones' ``clk`` pins were balanced to 2.701 ns.
+
+``make top-hub`` on ``6_final.odb``::
+
+  zone      pins  mean path um  max path um  mean routed um  repeaters
+  u_zone0    144         485.0        752.5          1016.8          2
+  u_zone1    144         555.5        896.0          1067.2          2
+  u_zone2    144         502.4        719.0          1016.8          2
+  u_zone3    144         537.9        796.2           871.2          2
+  hub-report: zones' mean paths 485.0 to 555.5 um, spread 13.6%
+  hub-report: PASS
+
+``make broadcast-check``: every leg to all four zones has 2 flops in the top
+and 1 in the zone, 3 cycles from the history read.
+
+The sign-off command's timing checks alone, on the zone's Liberty views::
+
+  signoff run signoff/zic_top.toml -j 3 --only parasitics,slack,clocks,electrical \
+    --out build/signoff/zic_top_timing
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   28 of 28 items passed
+  PASS  slack        60 of 60 items passed
+  PASS  clocks       24 of 24 items passed
+  figures: period_ns=8.68 setup_slack_ns=0.23325 hold_slack_ns=0.05284
+
+  mode   slow setup  fast setup  slow hold  typ hold  fast hold
+  func      +0.233      +3.179     +0.210    +0.119    +0.053
+  shift     +0.673      +5.628     +0.211    +0.119    +0.053
+  mbist     +0.233      +3.179     +0.210    +0.119    +0.053
+
+(top-route-11: setup +0.412 func, +0.557 shift; hold +0.056 fast.) This is
+no sign-off: DRC, LVS and the other checks were not run on this layout.
+
+Flat timing (``scripts/flat_timing.py`` on that run's parasitics and the
+zone's sign-off folder) exits 1::
+
+  mode   corner  setup WNS  hold WNS
+  func   slow        0.087     0.130
+  func   fast        3.179     0.050
+  shift  slow        0.673     0.130
+  shift  fast        5.628     0.050
+  mbist  slow        0.087     0.130
+  mbist  fast        3.179     0.050
+  flat-timing: slack PASS
+  flat-timing: budgets FAIL
+  flat-timing: sram PASS
+
+  u_zone3  R180   bc_* zo_* zs_* bist_*    output early   -0.023  zs_drained, func, fast  FAIL
+
+One early output budget misses: ``u_zone3``'s ``zs_drained`` reaches its
+hub register 0.023 ns sooner than the top's share allows at the fast
+corner (top-route-11: every early budget met, worst +0.114 ns). The other
+early output margins are +0.015 to +0.040 ns (``zs_ready``). The SRAM
+margin holds on all 17 macros (history +0.413 to +0.723 ns, weights
++1.580 ns).
+
+Open
+====
+
+The hub fix is in the flow from commit 5d21df7 on, but top-route-12 is not
+signed off and misses one early port budget by 0.023 ns. The next step is
+a hold repair in the top's ECO against the zones' early output budgets, so
+that the hub registers that moved closer to the zones' pins keep their
+share; then a whole ``make signoff``.
