@@ -12,19 +12,21 @@ y >= 1,776.96 um is left for the filter-bank block. ``u_zone0`` is placed at
 1,916.04) um in R180 (*Torpoint-ZIC Specification*, section "Outline").
 The behaviour at every port is specified in *Torpoint-ZIC Interface*.
 
-The zone is signed off. The top is not, and the two levels together do not
-yet meet timing in flat analysis. The open items are listed under "Known
-misses".
+This guide describes release 1.0, commit 81e91d4, built from a clean
+checkout and signed off in run release-1 (``runs/release-1.rst``). Both
+levels give SIGNOFF PASS with the release bars. The one open item is listed under "Known misses".
+The release's layouts are byte-identical to those of the flow runs
+zone-route-7 and top-route-11, which some figures below cite.
 
-.. table:: Sign-off state
+.. table:: Sign-off state (release-1)
 
-   =========================  =========================  ===========  ==========  =========
-   level                      verdict                    setup, slow  hold, fast  run
-   =========================  =========================  ===========  ==========  =========
-   ``zic_zone``               SIGNOFF PASS               +0.068 ns    +0.045 ns   signoff-7
-   ``zic_top`` on zone views  see the README             -0.054 ns    met         signoff-8
-   both levels flat           not signed off             -0.054 ns    +0.035 ns   flat-7
-   =========================  =========================  ===========  ==========  =========
+   =========================  =========================  ===========  ==========
+   level                      verdict                    setup, slow  hold, fast
+   =========================  =========================  ===========  ==========
+   ``zic_zone``               SIGNOFF PASS               +0.068 ns    +0.045 ns
+   ``zic_top`` on zone views  SIGNOFF PASS               +0.412 ns    +0.056 ns
+   both levels flat           own check passes           +0.087 ns    +0.051 ns
+   =========================  =========================  ===========  ==========
 
 
 Views
@@ -62,10 +64,10 @@ and every check passes.
                                        shift order
    ==================================  ==============================================================
 
-``make handoff`` last ran on top-route-10 and zone-route-7; top-route-11
-has not been through it. The top's SPEF files cover the top
+The views of release 1.0 were written by ``make handoff`` in release-1 and
+read back by ``make handoff-check`` there. The top's SPEF files cover the top
 level only. To time both levels together, read the zone's SPEF on each of
-the four instances, as flat-5 does. ``make handoff`` also writes the memory BIST group list,
+the four instances, as ``scripts/flat_timing.py`` does. ``make handoff`` also writes the memory BIST group list,
 ``zic_top_bist_groups.txt``, traced from the final databases.
 
 The LEF's obstructions follow the L-shaped die, so the notch is free for the
@@ -220,8 +222,8 @@ in every cycle.
    ===========================  ========  =======================  ========  =========  =========
    level                        IR share  IR drop, func and mbist  ``func``  ``mbist``  run
    ===========================  ========  =======================  ========  =========  =========
-   ``zic_zone``                 2.0%      0.12%                    38.58 mW  41.45 mW   signoff-5
-   ``zic_top`` with four zones  1.0%      0.946%                   196.4 mW  204.9 mW   signoff-6
+   ``zic_zone``                 2.0%      0.12%                    38.6 mW   41.4 mW    release-1
+   ``zic_top`` with four zones  1.0%      0.946%                   194.6 mW  203.0 mW   release-1
    ===========================  ========  =======================  ========  =========  =========
 
 
@@ -352,8 +354,7 @@ Known misses
 ============
 
 Every miss stands with its figure in the pending list (``signoff/pending``).
-On top-route-11 they are these; the top's sign-off run on it is in
-``runs/signoff-9.rst``, and the pending list gives what that run left open.
+In release 1.0 they are these (release-1).
 
 .. list-table:: Known misses
    :header-rows: 1
@@ -363,8 +364,9 @@ On top-route-11 they are these; the top's sign-off run on it is in
      - figure
      - run
    * - equal broadcast wires
-     - R2 to the zones' pins 737 to 1,353 um on average, 60.5% apart
-     - top-route-11
+     - R2 to the zones' pins 737 to 1,353 um on average, 60.5% apart; the
+       broadcast meets timing and its three cycles hold
+     - release-1
    * - DRC extra rules
      - the kit's extra decks are not run at the top
      - signoff-3

@@ -422,3 +422,16 @@ Checks and sign-off
      - ``signoff run`` of zone-route-7 (rebuilt) and ``--record`` of top-route-11
      - see the record
      - :doc:`signoff-9`
+   * - release-1
+     - ``SIGNOFF_ARGS=--release make signoff NUM_CORES=8`` from a clean
+       checkout of commit 81e91d4 with an empty build folder
+     - zone and top SIGNOFF PASS with the release bars; every own check passes
+       but ``top-hub`` (60.5%, listed); 19 of 20 steps pass; 5 h 4 min
+     - :doc:`release-1`
+   * - top-route-12
+     - hub: the buffers in front of the zones' pins join the column (4
+       threads, from top-route-11's floorplan)
+     - no overflow; hub paths 485 to 555 um (13.6% apart, passes); sign-off
+       timing checks pass (setup +0.233 ns, hold +0.053 ns); flat timing
+       misses one early budget by 0.023 ns
+     - :doc:`top-route-12`

@@ -145,7 +145,7 @@ Open
 ====
 
 The hub fix is in the flow from commit 5d21df7 on, but top-route-12 is not
-signed off and misses one early port budget by 0.023 ns. The next step is
-a hold repair in the top's ECO against the zones' early output budgets, so
-that the hub registers that moved closer to the zones' pins keep their
-share; then a whole ``make signoff``.
+signed off and misses one early port budget by 0.023 ns; that path was not
+traced. The next step is to trace it and, if the top's share is short, a
+hold repair in the top's ECO against the zones' early output budgets; then
+a whole ``make signoff``.
