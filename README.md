@@ -165,7 +165,13 @@ the final database, one SPEF a corner.
 
 * The hub's equal-wire rule fails in release 1.0 (60.5% apart). The fix
   (commit 5d21df7, buffers in front of the zones' pins join the hub's
-  column) passes at placement and global route; routed in top-route-12 the hub check passes (13.6% apart), but flat timing misses the early budget of `u_zone3`'s `zs_drained` by 0.023 ns at the fast corner, and that layout has had no whole sign-off run. The flow on the main line (from commit 5d21df7) builds that layout, not the release's. Next: a hold repair in the top's ECO against the zones' early output budgets, then `make signoff`.
+  column) passes at placement and global route; routed in top-route-12 the
+  hub check passes (13.6% apart), but flat timing misses the early budget
+  of `u_zone3`'s `zs_drained` by 0.023 ns at the fast corner, and that
+  layout has had no whole sign-off run. The flow on the main line (from commit 5d21df7) builds that layout, not
+  the release's. Next: trace that path and, if the top's share is short,
+  repair hold in the top's ECO against the zones' early output budgets;
+  then `make signoff`.
 * The top runs the kit's main DRC rules only; two decks of the extra rules
   had not finished after 107 minutes (signoff-3).
 * The nets into the zones are not judged for antennas by the sign-off
