@@ -12,8 +12,9 @@ rules found six more, and building the design found five more (DR-24 to
 DR-28). The floorplan change that answers DR-28 was reviewed before it was
 built by one reviewer who had no part in it and got the requirements, the
 specification and the changed flow scripts. That review found seven faults
-(DR-29 to DR-35), each shown by a worked case. Every fault below is fixed in
-the plan except DR-24, which is open.
+(DR-29 to DR-35), each shown by a worked case. Every fault below is fixed.
+DR-24, the last to close, was closed by the flow: the zone has met setup
+since flow run zone-route-7 (+0.068 ns at sign-off in run release-1).
 
 The table names the run that covers each fault. Bench runs are selected with
 ``+test=NAME``, and the SRAM wrapper assertions are active in every bench run.
@@ -240,7 +241,10 @@ says so.
        lane was then rebuilt with the same latency from radix-4 Booth digits
        and a carry-save tree (31 more flops): -0.018 ns at global route in
        flow run zone-lane-1, and -0.073 ns after the global route repair of
-       the full build zone-route-5.
+       the full build zone-route-5. Closed in flow run zone-route-7, whose
+       routed ECO rounds time on sign-off's own parasitics: the zone's worst
+       setup slack at sign-off is +0.068 ns (run release-1), and the same
+       layout is the zone of release 1.1.
    * - DR-25
      - A packet whose first byte enters in the last ``ring_clk`` cycle of a
        lone ``ring_rst_n`` is answered OK at ring clock phases of 3.3, 5.5, 32.5

@@ -304,8 +304,11 @@ Interface*, section "Memory BIST"):
    ``u_zone0`` to ``u_zone3``  1 to 4     ``u_coef0`` to ``u_coef2`` (references 0 to 2) bits 1 to 3
    ==========================  =========  ============================================================
 
-Bit 0 of each ``BIST_RESULT`` is set when that node's controller has
-finished. A read is the packet of the bytes C, 0x20, 0x00 and 0x00, where C
+Bit 0 of the top's ``BIST_RESULT`` is ``bist_done``: set when the top's
+controller and all four zones' controllers have finished. Bit 0 of a zone's
+``BIST_RESULT`` is set when that zone's controller has finished
+(*Torpoint-ZIC Interface*, section "Top node registers" and "Zone node
+registers"). A read is the packet of the bytes C, 0x20, 0x00 and 0x00, where C
 is the node number times 0x20 plus 1 (0x01 for the top, 0x21, 0x41, 0x61
 and 0x81 for zones 0 to 3). It leaves ``ring_out`` 5 ``ring_clk`` cycles
 later with status 0x01 in byte 3 and the result in byte 2. ``BIST_RESULT``

@@ -510,8 +510,10 @@ registers live in the ring side only.
      - ``BIST_RESULT``
      - RO
      - 0
-     - bit 0 the top's controller has finished, bit 1 weight macro failed, bits
-       5:2 history macros of seats 3 to 0 failed (bit 2 is seat 0)
+     - bit 0 ``bist_done``: the top's controller and the four zones'
+       controllers have all finished (the ``bist_done`` port, as of the status
+       mirror's last snapshot), bit 1 weight macro failed, bits 5:2 history
+       macros of seats 3 to 0 failed (bit 2 is seat 0)
 
 Zone node registers
 -------------------
@@ -557,8 +559,9 @@ Zone z is node z+1.
      - ``BIST_RESULT``
      - RO
      - 0
-     - bit 0 the zone's controller has finished, bits 3:1 coefficient macros of
-       references 2 to 0 failed (bit 1 is reference 0)
+     - bit 0 this zone's controller has finished (as of the status mirror's
+       last snapshot), bits 3:1 coefficient macros of references 2 to 0
+       failed (bit 1 is reference 0)
 
 A read of a RW core register returns the stored value, after the bound, from the
 ring copy. ``STATUS`` answers BUSY while ``bist_mode`` is 1, and leaving
@@ -776,16 +779,16 @@ bits 24 to 31 feed the top's eight chains. No chain is longer than 720 flops.
      - run
    * - each zone
      - 6, bits 6z to 6z+5
-     - 4,108
-     - 684 or 685
+     - 4,139
+     - 689 or 690
      - bit 6z+5
-     - zone-place-3
+     - release-1
    * - top
      - 8, bits 24 to 31
      - 3,458
      - 432 or 433
      - bit 31
-     - top-place-3
+     - release-1
 
 The chain through ``ring_clk`` passes through a lockup latch from the ``clk``
 flops into the ``ring_clk`` flops, and through a second one back. The 18

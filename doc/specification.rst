@@ -559,8 +559,8 @@ a lockup latch.
    * - each zone
      - 6
      - 4,320
-     - 4,108
-     - 684 or 685
+     - 4,139
+     - 689 or 690
      - 2
    * - top
      - 8
@@ -571,12 +571,13 @@ a lockup latch.
    * - design
      - 32
      - 23,040
-     - 19,890
+     - 20,014
      -
      - 10
 
-The zone's figures are from flow run zone-place-3 and the top's from flow run
-top-place-3. The design has 32 chains, 24 in the zones and 8 at the top, and
+The figures are those of the final layouts, traced by the scan-sim step of
+run release-1. At flow run zone-place-3 the zone had 4,108 scan flops; the
+lane's rebuild for DR-24 (*Torpoint-ZIC Design Review*) added 31. The design has 32 chains, 24 in the zones and 8 at the top, and
 none is longer than 720 flops. The flops take their scan versions after the
 floorplan, and the chains are stitched by location after global placement.
 The 18 synchronizer flops of each level stay plain and belong to no chain.
@@ -585,7 +586,7 @@ a lockup latch into the ``ring_clk`` flops and through a second one back into
 the ``clk`` flops.
 
 The plan estimated about 3,700 flops per zone. Six chains of 720 flops hold
-4,320, which leaves 212 flops (4.9%) of room in each zone. This room decided
+4,320, which leaves 181 flops (4.2%) of room in each zone. This room decided
 the lane's depth. A six-cycle lane would have added about 500 flops and taken
 the zone to 4,590 scan flops, and a seventh chain per zone would take the design
 to 28 zone chains plus at least 5 for the top's 3,458 scan flops, over the 32
