@@ -21,12 +21,12 @@ zic_top_SDC = $(TOP_SDC)
 # Inputs of each stage, beside those of the stages before it
 STAGES := synth floorplan place cts route eco final
 synth_INPUTS = $($(1)_VERILOG) $($(1)_SDC) flow/$(1)/config.mk
-floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/eco_split.tcl %/clock_balance.tcl %/final.tcl %/opening.tcl,$(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl))
+floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/eco_split.tcl %/eco_budgets.tcl %/clock_balance.tcl %/final.tcl %/opening.tcl,$(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl))
 place_INPUTS =
 cts_INPUTS =
 route_INPUTS =
-eco_INPUTS = flow/common/eco.tcl $(if $(filter zic_top,$(1)),flow/common/eco_split.tcl flow/zic_top/clock_balance.tcl) \
-  signoff/$(1).toml signoff/$(1).limits.toml
+eco_INPUTS = flow/common/eco.tcl $(if $(filter zic_top,$(1)),flow/common/eco_split.tcl flow/common/eco_budgets.tcl \
+  flow/zic_top/clock_balance.tcl) signoff/$(1).toml $(wildcard signoff/$(1).common.toml) signoff/$(1).limits.toml
 final_INPUTS = flow/common/final.tcl
 zic_top_EXTRA = $(wildcard $(BUILD)/zic_zone/views/*)
 
@@ -64,7 +64,8 @@ eco_args = RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(4) \
   ECO_DIR=$(BUILD)/$(1)/flow/reports/ihp-sg13g2/$(1)/base \
   ECO_SPEF_DIR=$(BUILD)/$(1)/eco_parasitics_$(2)/parasitics ECO_REPAIR_DESIGN=1 \
   ECO_CAP_TARGET_PF=0.25 ECO_CLOCK_CAP_LIMIT_PF=0.3 ECO_SPLIT_BUFFER=sg13g2_buf_8 \
-  $(if $(filter zic_top,$(1)),ECO_SKIP_REPAIR_DESIGN=1 ECO_SPLIT_MODE=tree ECO_TEST_BYPASS=1) \
+  $(if $(filter zic_top,$(1)),ECO_SKIP_REPAIR_DESIGN=1 ECO_SPLIT_MODE=tree ECO_TEST_BYPASS=1 \
+    ECO_ZONE_BUDGETS=1 ECO_BUDGET_ALLOWANCE=0.02) \
   ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
   ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 eco_PRE = $(call eco_signoff,$(1),5_3_fillcell) \
@@ -143,7 +144,8 @@ ZONE_VIEW_STAGE ?= 6_final
 VIEW_CORNERS = slow typ fast
 view_stage_target = $(if $(filter 6_final,$(2)),$(1)-final,$(1)-place)
 
-# Write the views of one level, one corner a session. Views of a final
+# Write the views of one level, one corner a session, and the antenna values
+# of its pins into its abstract LEF (scripts/antenna_lef.py). Views of a final
 # database time on the parasitics that sign-off extracts from it, one file a
 # corner (its parasitics check alone, into a folder of its own).
 view_spef_slow = slow_1p08V_125C
@@ -161,6 +163,7 @@ define write_views
 	    VIEW_SPEF=$(if $(filter %6_final,$(2)),$(3)/parasitics/parasitics/$$spef.spef) \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(3) || exit 1; \
 	done
+	openroad -python -exit -no_splash scripts/antenna_lef.py $(2).odb $(3)/$(1).lef --report $(3)/$(1)_antenna.txt
 	$(if $(filter %6_final,$(2)),cp $(2).gds $(3)/$(1).gds)
 endef
 
@@ -206,6 +209,28 @@ top-hub-spoiled:
 	openroad -python -exit -no_splash scripts/hub_report.py --spoil
 
 .PHONY: top-hub top-hub-spoiled
+
+# Antennas on the nets across the zones' edges, in the top's GDS with the
+# zones' layouts, by a stricter copy of the kit's antenna deck made under
+# build/antenna (scripts/antenna_edge.py); and the same on a copy of the GDS
+# without the diodes beside the zones' pins (must fail)
+ANTENNA_THREADS ?= 4
+antenna-edge:
+	openroad -python -exit -no_splash scripts/antenna_edge.py --threads $(ANTENNA_THREADS) --out $(BUILD)/antenna
+
+antenna-edge-spoiled:
+	openroad -python -exit -no_splash scripts/antenna_edge.py --threads $(ANTENNA_THREADS) \
+	  --spoil diodes --out $(BUILD)/antenna_spoiled; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "antenna-edge-spoiled: exited $$status, not 1"; exit 1; fi; \
+	echo "antenna-edge-spoiled: the copy without the zone diodes failed"
+
+# DRC with the kit's extra rules, which a release of over 10,000 cells
+# leaves out, each level from a configuration of its own (hours; see
+# runs/runs.rst for the times)
+drc-extra-zone drc-extra-top: drc-extra-%:
+	signoff run signoff/zic_$*_drc.toml -j $(NUM_CORES) --only drc --out $(BUILD)/signoff/zic_$*_drc
+
+.PHONY: antenna-edge antenna-edge-spoiled drc-extra-zone drc-extra-top
 
 # Scan shift through every chain of the placed zone
 zone-scan-sim: zone-place

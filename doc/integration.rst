@@ -74,6 +74,13 @@ The LEF's obstructions follow the L-shaped die, so the notch is free for the
 filter-bank block. The GDS is L-shaped, and in the notch it holds only the
 boundary polygon on layer 189/4.
 
+The block carries no fill. Its GDS holds the cells, the SRAMs and the routing,
+with plain filler cells in the rows, and no metal, Activ or GatPoly fill
+shapes. Chip integration fills the whole die, this block included, with the
+kit's fill tools, and judges the kit's density rules (its density deck) on the
+filled chip. The block's sign-off does not run the density rules, since
+density is judged after fill.
+
 
 Pins
 ====

@@ -435,7 +435,7 @@ def main():
             raise Failure(f"unknown check {check}")
 
     # Inputs
-    top_config = load_toml(ROOT / "signoff/zic_top.toml")
+    top_config = load_toml(ROOT / "signoff/zic_top.common.toml")
     zone_config = load_toml(ROOT / "signoff/zic_zone.toml")
     top = Path(arguments.top)
     zone = Path(arguments.zone)

@@ -12,7 +12,8 @@
 #   3. the top's hand-off views and the scan and BIST lists
 #   4. the top's sign-off (THREADS), beside flat timing on a parasitics run
 #      of its own and the top's MBIST power run (3), and the own checks
-#      (SIDE_THREADS where a check takes threads)
+#      (SIDE_THREADS where a check takes threads), and the antenna check
+#      across the zones' edges (2)
 # With the defaults (8 and 4) the machine's 15 cores are busy but not
 # oversubscribed. The zone's views are written once, by the first lane:
 # later makes pass -o zone-views, since a rewrite would change the content
@@ -39,7 +40,7 @@ MAKE_TOP=(make --no-print-directory -o zone-views)
 STEPS=(zone-build top-build signoff-zone mbist-zone handoff-zone handoff
        signoff-top flat-parasitics flat-timing mbist-top
        broadcast hub scan-sim xcheck zone-check top-check top-edge-area
-       top-opening handoff-check bist-faults)
+       top-opening handoff-check bist-faults antenna-edge)
 
 # Run one step into its own log and keep its line for the table
 step() {
@@ -116,7 +117,7 @@ else
   wait $zone_lane
   if [ $top_status -ne 0 ]; then
     for name in handoff signoff-top flat-parasitics flat-timing mbist-top broadcast hub scan-sim \
-                top-check top-edge-area top-opening handoff-check bist-faults; do
+                top-check top-edge-area top-opening handoff-check bist-faults antenna-edge; do
       not_run "$name" "top-build failed"
     done
     # The zone's own checks still run
@@ -156,7 +157,11 @@ else
       step bist-faults "FAIL|PASS|pass" make --no-print-directory bist-faults
     ) &
     checks_lane=$!
-    wait $top_lane $flat_lane $checks_lane
+    (
+      step antenna-edge "antenna-edge: (PASS|FAIL|ERROR)" make --no-print-directory antenna-edge ANTENNA_THREADS=2
+    ) &
+    antenna_lane=$!
+    wait $top_lane $flat_lane $checks_lane $antenna_lane
   fi
 fi
 

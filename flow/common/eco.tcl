@@ -209,7 +209,18 @@ if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) == 1 } 
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+# At the top, hold is repaired against the zones' early output budgets as
+# well as against the zones' own clock-to-output: with ECO_ZONE_BUDGETS=1,
+# each zone output's earliest change is annotated to the time that the
+# budget allows (see flow/common/eco_budgets.tcl).
+if { [info exists ::env(ECO_ZONE_BUDGETS)] && $::env(ECO_ZONE_BUDGETS) == 1 } {
+  source $::zic_eco_dir/eco_budgets.tcl
+  ::zic_zone_budget_annotate
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if { [info exists ::env(ECO_ZONE_BUDGETS)] && $::env(ECO_ZONE_BUDGETS) == 1 } {
+  ::zic_zone_budget_report
+}
 
 # Collect new and resized instances
 set changed {}
