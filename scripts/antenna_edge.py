@@ -25,6 +25,9 @@
 #   zone to zone     a net from one zone's output to another zone's input
 #   top port         a net on a port of the top
 #   inside the top / inside a zone   no zone pin on the net
+#   inside an SRAM   a gate of the kit's SRAM macro itself (its GDS is merged in)
+#   fill and tie cells   the kit's filler cells draw poly over Activ on their
+#                    supplies, and tie cells have no signal input
 # The table gives, per class, the gates watched and the worst metal and via
 # ratios with their cell. The check fails (exit 1) if any gate on a net across
 # a zone's edge breaks one of the deck's antenna rules. Markers in the other
@@ -50,7 +53,9 @@ RESULTS = "build/{level}/flow/results/ihp-sg13g2/{level}/base"
 WATCH_METAL = 50.0
 WATCH_VIA = 5.0
 EDGE_CLASSES = ("into a zone", "out of a zone", "zone to zone")
-CLASSES = EDGE_CLASSES + ("top port", "inside the top", "inside a zone")
+CLASSES = EDGE_CLASSES + ("top port", "inside the top", "inside a zone", "inside an SRAM",
+                          "fill and tie cells")
+OTHER = "fill and tie cells"
 
 
 class Failure(Exception):
@@ -123,6 +128,7 @@ def read_report(report):
     items = []
     for item in tree.getroot().iter("item"):
         category = item.findtext("category").strip("'\"")
+        context = (item.findtext("cell") or "").strip("'\"")
         polygon = None
         values = {}
         for value in item.iter("value"):
@@ -147,7 +153,7 @@ def read_report(report):
             raise Failure(f"unparsed value in {report}: {text[:80]}")
         if polygon is None:
             raise Failure(f"an item of {category} in {report} has no polygon")
-        items.append((category, polygon, values))
+        items.append((category, context, polygon, values))
     return items
 
 
@@ -159,19 +165,35 @@ class Level:
         self.block = self.database.getChip().getBlock()
         self.dbu = self.block.getDbUnitsPerMicron()
         self.grid = {}
+        self.other = {}
+        self.macros = []
         self.step = 20 * self.dbu
         for inst in self.block.getInsts():
             master = inst.getMaster()
-            if master.isBlock() or master.isFiller() or master.getType() in ("CORE_ANTENNACELL", "CORE_WELLTAP"):
+            if master.isBlock():
+                if master.getName() != "zic_zone":
+                    self.macros.append(inst)
                 continue
+            grid = self.grid
+            if master.isFiller() or master.getType() in ("CORE_ANTENNACELL", "CORE_WELLTAP") \
+                    or not input_nets(inst):
+                grid = self.other
             box = inst.getBBox()
             for gx in range(box.xMin() // self.step, box.xMax() // self.step + 1):
                 for gy in range(box.yMin() // self.step, box.yMax() // self.step + 1):
-                    self.grid.setdefault((gx, gy), []).append(inst)
+                    grid.setdefault((gx, gy), []).append(inst)
 
-    def cell_at(self, x, y):
+    def cell_at(self, x, y, grid=None):
         """The standard cell whose outline holds the point (database units)."""
-        for inst in self.grid.get((x // self.step, y // self.step), []):
+        for inst in (self.grid if grid is None else grid).get((x // self.step, y // self.step), []):
+            box = inst.getBBox()
+            if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
+                return inst
+        return None
+
+    def macro_at(self, x, y):
+        """The SRAM macro whose outline holds the point (database units)."""
+        for inst in self.macros:
             box = inst.getBBox()
             if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
                 return inst
@@ -223,18 +245,52 @@ def top_net_class(net):
     return "inside the top"
 
 
-def place(top, zone, frames, polygon):
+def place_in_zone(zone, x, y, prefix):
+    """A gate at zone coordinates: its cell and the classes of its inputs' nets."""
+    macro = zone.macro_at(x, y)
+    if macro is not None:
+        return f"{prefix}{macro.getName()}", [("inside an SRAM", macro.getMaster().getName())]
+    cell = zone.cell_at(x, y)
+    if cell is None:
+        other = zone.cell_at(x, y, zone.other)
+        if other is not None:
+            return f"{prefix}{other.getName()}", [(OTHER, other.getMaster().getName())]
+        return None, None
+    return f"{prefix}{cell.getName()}", cell
+
+
+def place(top, zone, frames, context, polygon):
+    """The cell of a marker and the classes of its nets.
+
+    The deck reports a marker in the cell where it holds for every placement
+    of that cell: in zic_top (top coordinates), in zic_zone (zone coordinates,
+    the same in all four zones) or in an SRAM macro's own cell."""
     xs = [p[0] for p in polygon]
     ys = [p[1] for p in polygon]
     x = int(round((min(xs) + max(xs)) / 2 * top.dbu))
     y = int(round((min(ys) + max(ys)) / 2 * top.dbu))
+    if context == "zic_zone":
+        name, cell = place_in_zone(zone, x, y, "zic_zone/")
+        if name is None or isinstance(cell, list):
+            return name, cell
+        classes = []
+        for net in input_nets(cell):
+            pins = list(net.getBTerms())
+            # A net on a zone pin would differ between the zones; the deck
+            # reports it in the top. Count it as crossing the edge anyway.
+            classes.append(("into a zone" if pins else "inside a zone", f"zic_zone/{net.getName()}"))
+        return name, classes
+    if context.startswith("RM_IHPSG13"):
+        return context, [("inside an SRAM", context)]
+    if context != "zic_top":
+        return None, None
     for frame in frames:
         inst, _, x0, y0, x1, y1 = frame
         if x0 <= x <= x1 and y0 <= y <= y1:
             lx, ly = to_zone(frame, x, y)
-            cell = zone.cell_at(lx, ly)
-            if cell is None:
-                return None, None
+            name, cell = place_in_zone(zone, lx, ly, f"{inst.getName()}/")
+            if name is None or isinstance(cell, list):
+                return name, cell
             classes = []
             for net in input_nets(cell):
                 pins = list(net.getBTerms())
@@ -246,9 +302,15 @@ def place(top, zone, frames, polygon):
                     classes.append(("inside a zone", f"{inst.getName()}/{net.getName()}"))
                     continue
                 classes.append((top_net_class(outer), outer.getName()))
-            return f"{inst.getName()}/{cell.getName()}", classes
+            return name, classes
+    macro = top.macro_at(x, y)
+    if macro is not None:
+        return macro.getName(), [("inside an SRAM", macro.getMaster().getName())]
     cell = top.cell_at(x, y)
     if cell is None:
+        other = top.cell_at(x, y, top.other)
+        if other is not None:
+            return other.getName(), [(OTHER, other.getMaster().getName())]
         return None, None
     return cell.getName(), [(top_net_class(net), net.getName()) for net in input_nets(cell)]
 
@@ -256,11 +318,11 @@ def place(top, zone, frames, polygon):
 def judge(items, top, zone, frames):
     table = {name: {"watched": 0, "metal": (0.0, ""), "via": (0.0, ""), "markers": {}} for name in CLASSES}
     unplaced = 0
-    for category, polygon, values in items:
-        cell, classes = place(top, zone, frames, polygon)
+    for category, context, polygon, values in items:
+        cell, classes = place(top, zone, frames, context, polygon)
         if cell is None or not classes:
             unplaced += 1
-            say(f"antenna-edge: {category} marker at {polygon[0]} lies on no cell with a signal input")
+            say(f"antenna-edge: {category} marker at {polygon[0]} in {context} lies on no cell")
             continue
         order = {name: index for index, name in enumerate(CLASSES)}
         chosen, net = sorted(classes, key=lambda entry: order[entry[0]])[0]
