@@ -113,8 +113,9 @@ serves the zones and the second holds the top's pins.
 The stream pins face the filter-bank block, on the band just above the
 notch line and on the north edge of the top's region. The test and ring
 pins sit under the west end of the top's region, and the nearest pins of
-the two rows are 23.04 um apart. These are the pins of top-route-10 and
-top-route-11, whose pin placement is the same.
+the two rows are 23.04 um apart. These are the pins of top-route-10,
+top-route-11 and top-route-13 (the layout of release 1.1), whose pin
+placement is the same.
 
 
 Clocks
@@ -139,11 +140,11 @@ hub, the top's own region and the ``clk`` pins of the four zones, and each
 zone builds its own tree from its pin. ``ring_clk`` enters on the die's
 south edge and serves the ring side of the five ring nodes. The
 specification requires the hub's registers and the zones' registers to see
-the ``clk`` edge at the same mean time. In top-route-11 the zones' ``clk``
-pins are reached 2.681 to 2.782 ns after the ``clk`` port at the slow
-corner (one chain buffer then added on ``u_zone2``), against a target of
-2.739 ns, which is the top's mean register arrival of 4.431 ns less the zone's mean insertion delay of 1.693 ns (the
-ECO's second round on sign-off's extraction). In top-route-9's slow Liberty view the
+the ``clk`` edge at the same mean time. In top-route-13 (release 1.1) the
+zones' ``clk`` pins are reached 2.704 to 2.775 ns after the ``clk`` port at
+the slow corner, against a target of 2.729 ns, which is the top's mean
+register arrival of 4.421 ns less the zone's mean insertion delay of
+1.693 ns (the ECO's second round on sign-off's extraction). In top-route-9's slow Liberty view the
 ``clk`` pin presents 0.0951 pF and ``ring_clk`` 0.0921 pF.
 
 
@@ -155,9 +156,13 @@ four placements. A budget is the delay outside the zone, counted from the
 mean arrival of the clock at the registers on either side, and the zone's
 insertion delay belongs to neither side (*Torpoint-ZIC Specification*,
 section "Timing budgets", and the zone's constraints). The zone meets every
-budget on its own (signoff-7), and in flat timing of top-route-11 every
-instance meets every budget (flat-8; ``zo_valid`` missed by up to 2.068 ns
-on top-route-10, flat-7).
+budget on its own (signoff-7), and in flat timing of top-route-13 every
+instance meets every budget; the outputs' early margins are +0.174 to
++0.246 ns (``zo_valid`` missed by up to 2.068 ns on top-route-10, flat-7,
+and ``zs_drained`` of ``u_zone3`` by 0.023 ns on top-route-12). The top's ECO
+repairs hold against the outputs' earliest change that the budgets allow,
+not against the zone's real clock-to-output, so a zone rebuilt within its
+budgets keeps the top's hold.
 
 .. table:: Zone port budgets, maximum delay outside the zone (minimum 0 ns)
 
@@ -329,8 +334,8 @@ Neighbours
 
 The block's constraints expect the delays below outside it. Every delay is
 counted from the mean arrival of the clock at the top's own registers, not
-from the clock pin. At the slow corner that arrival is 4.431 ns after the
-``clk`` pin (top-route-11). Your registers on these paths must therefore see
+from the clock pin. At the slow corner that arrival is 4.421 ns after the
+``clk`` pin (top-route-13). Your registers on these paths must therefore see
 ``clk`` near that time.
 
 .. table:: Port timing outside the block (top's constraints, every mode, minimum delays 0 ns)

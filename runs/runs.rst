@@ -435,3 +435,23 @@ Checks and sign-off
        timing checks pass (setup +0.233 ns, hold +0.053 ns); flat timing
        misses one early budget by 0.023 ns
      - :doc:`top-route-12`
+   * - antenna-1
+     - the zone's abstract with antenna values, OpenROAD's ``check_antennas``
+       and ``antenna_edge.py`` on top-route-12, and on a copy without the
+       zones' diodes
+     - OpenROAD finds 4 zone inputs over 200 that it could not see; the
+       stricter deck finds 8 gates on nets into the zones over 200 (worst
+       457), and 149 across the edges without the diodes; the diodes stay
+     - :doc:`antenna-1`
+   * - top-route-13
+     - antenna values in the zone's abstract, hold repair against the zones'
+       early output budgets in the ECO (8 threads, main line)
+     - 23 antenna diodes at global route, none left; hub paths 485 to 556 um
+       (13.5%); flat timing passes every check (setup +0.087 ns, hold
+       +0.035 ns, zone output early margins +0.174 ns or more)
+     - :doc:`top-route-13`
+   * - drc-extra-1
+     - the kit's extra DRC rules: the zone (its run of 2026-12-24) and the
+       top of top-route-13 (``make drc-extra-top``)
+     - zone: 862 rules, no marker, 9,114 s; top: see the record
+     - :doc:`drc-extra-1`

@@ -135,6 +135,7 @@ def run_session(job):
         "FLAT_ZONE_SPEF": str(settings["zone_spef"][corner]),
         "FLAT_TOP_SDC": " ".join(settings["top_sdc"][mode]),
         "FLAT_ZONE_SDC": " ".join(settings["zone_sdc"][mode]),
+        "FLAT_TRACE": " ".join(settings.get("trace", [])),
     })
     say(f"flat-timing: {mode} {corner}: started")
     started = time.monotonic()
@@ -418,6 +419,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
     parser.add_argument("--out", default=str(ROOT / "build/flat/run"))
+    parser.add_argument("--trace", default="",
+                        help="comma-separated pins: each session writes the worst hold path through each, "
+                             "with its clocks expanded, to trace.rpt in its folder")
     parser.add_argument("--spoil", choices=["period", "budget", "spef"],
                         help="run on a bad input, which must fail: period (slack, sram), budget (budgets), spef (all)")
     arguments = parser.parse_args()
@@ -448,6 +452,7 @@ def main():
         "top_sdc": {mode: mode_sdc(top_config, mode) for mode in modes},
         "zone_sdc": {mode: mode_sdc(zone_config, mode) for mode in modes},
         "groups": budget_groups(zone_config),
+        "trace": [pin for pin in arguments.trace.split(",") if pin],
     }
     sram_folder = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
     for corner in corners:

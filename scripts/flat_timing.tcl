@@ -428,4 +428,26 @@ if {"sram" in $checks} {
   emit sram_count $count
 }
 
+# With FLAT_TRACE (pins), the worst hold path through each pin with its
+# clocks expanded, and each zone's mean register clock arrival, into
+# trace.rpt of the session's folder
+if {[info exists ::env(FLAT_TRACE)] && $::env(FLAT_TRACE) ne ""} {
+  set trace_file $report_dir/trace.rpt
+  set stream [open $trace_file w]
+  puts $stream "# Worst hold paths through [llength $::env(FLAT_TRACE)] pins, $mode mode, $corner corner (scripts/flat_timing.tcl)"
+  foreach zone $zones {
+    puts $stream "mean clock arrival at the registers of $zone: [zone_latency $zone]"
+  }
+  close $stream
+  foreach name $::env(FLAT_TRACE) {
+    set pins [get_pins $name]
+    if {[llength $pins] == 0} {
+      error "flat-trace: no pin $name"
+    }
+    report_checks -through $pins -path_delay min -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 4 >> $trace_file
+  }
+  emit trace $trace_file
+}
+
 emit done [expr {([clock milliseconds] - $started) / 1000.0}]
