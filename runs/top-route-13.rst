@@ -3,7 +3,7 @@ top-route-13
 ============
 
 The top built to GDS on the main line (commit 5cc0313; the flow is unchanged
-in commit 3086360, the release 1.1 commit) at ``NUM_CORES=8``, on the zone of
+up to commit 660af72, the release 1.1 commit) at ``NUM_CORES=8``, on the zone of
 zone-route-7 with its views written again, now with antenna values in the
 zone's abstract. Built on 2026-12-25 from 05:51 to 07:55 UTC beside other
 runs: synthesis 63 s, floorplan 18 s, placement 788 s, clock tree 347 s,
@@ -132,3 +132,15 @@ The worst gate on a net into a zone reads 195.8 against the limit of 200, so
 the margin is 2%: the flow's antenna repair works to OpenROAD's ratio, which
 counts the top's metal only, while this deck also counts the zone's own wire
 up to the gate.
+
+``make antenna-edge-spoiled`` on the same GDS without the 886 diodes beside the
+zones' pins (3,166 s) fails, as it must::
+
+  into a zone         726    787.2    2.94  Ant.b_Metal2 28, Ant.b_Metal3 42, Ant.b_Metal4 110, Ant.b_Metal5 110, Ant.b_TopMetal1 110, Ant.b_TopMetal2 110; u_zone0/hold14452 on zo_ready\[0\]
+  out of a zone       148    549.8    1.32  Ant.b_Metal3 48, Ant.b_Metal4 54, Ant.b_Metal5 54, Ant.b_TopMetal1 54, Ant.b_TopMetal2 54; place17269 on net2715
+  zone to zone         24    785.9    0.80  Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2; u_zone2/input3701 on ring_link_data\[9\]
+  antenna-edge: FAIL
+  antenna-edge-spoiled: the copy without the zone diodes failed
+
+(the other classes as on the layout itself). Without the diodes 166 gates on
+nets across the zones' edges break the rule, so the diodes stay.
