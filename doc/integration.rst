@@ -12,21 +12,30 @@ y >= 1,776.96 um is left for the filter-bank block. ``u_zone0`` is placed at
 1,916.04) um in R180 (*Torpoint-ZIC Specification*, section "Outline").
 The behaviour at every port is specified in *Torpoint-ZIC Interface*.
 
-This guide describes release 1.0, commit 81e91d4, built from a clean
-checkout and signed off in run release-1 (``runs/release-1.rst``). Both
-levels give SIGNOFF PASS with the release bars. The one open item is listed under "Known misses".
-The release's layouts are byte-identical to those of the flow runs
-zone-route-7 and top-route-11, which some figures below cite.
+This guide describes release 1.1, commit 660af72, built from a clean
+checkout with an empty build folder in run release-1.1
+(``runs/release-1.1.rst``). The zone gives SIGNOFF PASS with the release
+bars; the top gives SIGNOFF FAIL on one item, a clock buffer output over
+the capacitance limit, listed under "Known misses". Release 1.0, commit
+81e91d4, remains the last release signed off at both levels. Release 1.1's
+layouts are byte-identical to those of the flow runs zone-route-7 (the same
+zone as release 1.0) and top-route-13, which some figures below cite.
 
-.. table:: Sign-off state (release-1)
+.. table:: Sign-off state (release-1.1)
 
    =========================  =========================  ===========  ==========
    level                      verdict                    setup, slow  hold, fast
    =========================  =========================  ===========  ==========
    ``zic_zone``               SIGNOFF PASS               +0.068 ns    +0.045 ns
-   ``zic_top`` on zone views  SIGNOFF PASS               +0.412 ns    +0.056 ns
-   both levels flat           own check passes           +0.087 ns    +0.051 ns
+   ``zic_top`` on zone views  SIGNOFF FAIL (electrical)  +0.297 ns    +0.035 ns
+   both levels flat           own check passes           +0.087 ns    +0.035 ns
    =========================  =========================  ===========  ==========
+
+Since release 1.0 the abstract LEF of each level carries the antenna values
+of its pins (``ANTENNAGATEAREA`` of the gates that an input reaches,
+``ANTENNADIFFAREA`` of an output's driver and any diode), written from the
+final database by ``scripts/antenna_lef.py``. Your antenna check at the
+chip level therefore sees the block's gates and drivers at its pins.
 
 
 Views
@@ -64,7 +73,7 @@ and every check passes.
                                        shift order
    ==================================  ==============================================================
 
-The views of release 1.0 were written by ``make handoff`` in release-1 and
+The views of release 1.1 were written by ``make handoff`` in release-1.1 and
 read back by ``make handoff-check`` there. The top's SPEF files cover the top
 level only. To time both levels together, read the zone's SPEF on each of
 the four instances, as ``scripts/flat_timing.py`` does. ``make handoff`` also writes the memory BIST group list,
@@ -234,8 +243,8 @@ in every cycle.
    ===========================  ========  =======================  ========  =========  =========
    level                        IR share  IR drop, func and mbist  ``func``  ``mbist``  run
    ===========================  ========  =======================  ========  =========  =========
-   ``zic_zone``                 2.0%      0.12%                    38.6 mW   41.4 mW    release-1
-   ``zic_top`` with four zones  1.0%      0.946%                   194.6 mW  203.0 mW   release-1
+   ``zic_zone``                 2.0%      0.12%                    38.6 mW   41.4 mW    release-1.1
+   ``zic_top`` with four zones  1.0%      0.946%                   194.1 mW  202.7 mW   release-1.1
    ===========================  ========  =======================  ========  =========  =========
 
 
@@ -369,7 +378,7 @@ Known misses
 ============
 
 Every miss stands with its figure in the pending list (``signoff/pending``).
-In release 1.0 they are these (release-1).
+In release 1.1 they are these.
 
 .. list-table:: Known misses
    :header-rows: 1
@@ -378,14 +387,15 @@ In release 1.0 they are these (release-1).
    * - item
      - figure
      - run
-   * - equal broadcast wires
-     - R2 to the zones' pins 737 to 1,353 um on average, 60.5% apart; the
-       broadcast meets timing and its three cycles hold
-     - release-1
-   * - DRC extra rules
-     - the kit's extra decks are not run at the top
-     - signoff-3
-   * - antennas into the zones
-     - not judged by the sign-off command at the top; diodes stand beside
-       the zones' pins
-     - signoff-8
+   * - capacitance limit at the top
+     - ``clkbuf_6_13_0_clk_regs/X`` drives 335.4 fF at the slow corner
+       (limit 300 fF), 233.6 fF of it wire; the top is not signed off
+     - release-1.1
+   * - the kit's extra DRC rules at the top
+     - four of six extra decks finished; one M3.d marker (0.114 um2 of
+       Metal3) inside ``u_zone1``, cause not traced; decks 0 and 4 had not
+       finished after 3 h 38 min. The zone passes all 862 rules.
+     - drc-extra-1
+   * - density
+     - not judged by the block: it carries no fill (section "Views")
+     -

@@ -60,3 +60,52 @@ report lists). The check ran 862 KLayout rules and passed with no marker::
 
 ``make drc-extra-zone`` (the configuration of its own) was not run again on
 the same database in this session, for the machine's time.
+
+Top
+===
+
+``make drc-extra-top NUM_CORES=3`` on top-route-13, whose ``6_final.odb`` is
+byte-identical to release 1.1's (MD5 0a4e6c3b...), started at 08:05 UTC on
+2026-12-25 beside the release run. The command ran the extra decks first,
+three at a time, one thread each. When it was stopped at the end of the
+session (11:43 UTC, 3 h 38 min in), it had got this far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - time (s)
+     - markers
+   * - extra 1
+     - 4,771
+     - 0
+   * - extra 2
+     - 1,712
+     - 0
+   * - extra 3
+     - 2,038
+     - 0
+   * - extra 5
+     - 1,060
+     - 1, rule M3.d
+   * - extra 0
+     - not finished after 3 h 38 min (the zone's took 6,412 s)
+     -
+   * - extra 4
+     - not finished after 3 h 38 min (the zone's took 8,100 s)
+     -
+   * - main rules (wells, then front and back end)
+     - the wells deck had run 32 minutes
+     -
+
+The marker of extra 5 is rule M3.d (a Metal3 shape of at least 0.144 um2) on
+the polygon (1599.36, 1635.38) to (1599.93, 1635.58) um, 0.114 um2, inside
+``u_zone1`` (mirrored MY) near its north edge. Every shape there belongs to
+the zone's own layout: that Metal3 rectangle and, overlapping its west end,
+the Metal3 of a Via2 and a Via3 stacked at (1599.215 to 1599.505, 1635.38 to
+1635.58) um, which the GDS holds twice each. The zone's own run of the same
+deck found no marker on the same zone layout, and the other three zones show
+none, so the marker depends on the top's copy or on how this deck merges the
+rectangle with the via cells' Metal3; its cause was not traced. It is listed
+in ``signoff/pending``. The sign-off command's release run judges the main
+rules only, and they pass at both levels (release-1.1).

@@ -453,5 +453,15 @@ Checks and sign-off
    * - drc-extra-1
      - the kit's extra DRC rules: the zone (its run of 2026-12-24) and the
        top of top-route-13 (``make drc-extra-top``)
-     - zone: 862 rules, no marker, 9,114 s; top: see the record
+     - zone: 862 rules, no marker, 9,114 s; top: stopped after 3 h 38 min,
+       extra decks 1, 2, 3 clean, 5 one M3.d marker inside ``u_zone1``, 0 and
+       4 unfinished
      - :doc:`drc-extra-1`
+   * - release-1.1
+     - ``SIGNOFF_ARGS=--release make signoff NUM_CORES=8`` from a clean
+       clone with an empty build folder (fast-forwarded from commit 3086360
+       to 660af72 during the top's build; see the record)
+     - zone SIGNOFF PASS; top SIGNOFF FAIL on ``electrical`` (one clock
+       buffer output at 335.4 fF against 300); every own check passes, hub
+       13.5%, antenna-edge worst 195.8; 20 of 21 steps pass; 5 h 26 min
+     - :doc:`release-1.1`
