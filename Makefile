@@ -230,7 +230,16 @@ antenna-edge-spoiled:
 drc-extra-zone drc-extra-top: drc-extra-%:
 	signoff run signoff/zic_$*_drc.toml -j $(NUM_CORES) --only drc --out $(BUILD)/signoff/zic_$*_drc
 
-.PHONY: antenna-edge antenna-edge-spoiled drc-extra-zone drc-extra-top
+# Minimum-area markers of the top's extra DRC measured again on the top's own
+# GDS, every cell of the zones included (scripts/drc_min_area.py). The
+# sign-off command checks the top on a copy that cuts each zone down to a
+# band along its edges; DRC_MARKERS names the reports of such a run.
+DRC_MARKERS ?= runs/drc-extra-1.extra5.lyrdb
+drc-min-area:
+	klayout -b -r scripts/drc_min_area.py -rd gds=$(call results_of,zic_top)/6_final.gds \
+	  -rd lyrdb=$(DRC_MARKERS) -rd top=zic_top -rd out=$(BUILD)/drc_min_area.txt
+
+.PHONY: antenna-edge antenna-edge-spoiled drc-extra-zone drc-extra-top drc-min-area
 
 # Scan shift through every chain of the placed zone
 zone-scan-sim: zone-place

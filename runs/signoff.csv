@@ -1,19 +1,19 @@
 name,figure,value
 zic_top,bench_finish_cycles,3260
 zic_top,bench_mbist_cycles,10254
-zic_top,cell_area_um2,557542
+zic_top,cell_area_um2,557632
 zic_top,core_area_um2,1.56128e+07
 zic_top,die_area_um2,1.57879e+07
 zic_top,excepted_endpoints,4254
 zic_top,exceptions,61
-zic_top,hold_slack_ns,0.034961
+zic_top,hold_slack_ns,0.034262
 zic_top,max_delays_ns,8.68
 zic_top,period_ns,8.68
-zic_top,power_mw,194.094
+zic_top,power_mw,194.127
 zic_top,setup_slack_ns,0.29685
 zic_top,synth_cells,23620
 zic_top,timed_endpoints,28694
-zic_top,wire_length_um,2.41185e+06
+zic_top,wire_length_um,2.41192e+06
 zic_zone,bench_finish_cycles,3260
 zic_zone,bench_mbist_cycles,10254
 zic_zone,cell_area_um2,603723

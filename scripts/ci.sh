@@ -127,6 +127,15 @@ run "top: early sign-off on the synthesized netlist" signoff_check build/ci/top_
 run "four-state reset check" make --no-print-directory xcheck
 run_failing "four-state reset check on a spoiled RTL copy" "FAIL" make --no-print-directory xcheck-spoiled
 
+# Re-measure of minimum-area DRC markers on a drawn case: a Metal3
+# rectangle joined to a via's Metal3 passes, the rectangle alone must fail
+run "minimum-area re-measure on a drawn case" bash -c "klayout -b -r tests/drc_min_area/make_case.py \
+  -rd out=build/ci/drc_min_area && klayout -b -r scripts/drc_min_area.py \
+  -rd gds=build/ci/drc_min_area/good.gds -rd lyrdb=build/ci/drc_min_area/marker.lyrdb"
+run_failing "minimum-area re-measure on the rectangle alone" "0 cleared, 1 confirmed" \
+  klayout -b -r scripts/drc_min_area.py -rd gds=build/ci/drc_min_area/bad.gds \
+  -rd lyrdb=build/ci/drc_min_area/marker.lyrdb
+
 collect "zone: lock, design, bench, coverage, mutants" build/ci/zone_function $zone_function
 collect "top: lock, design, bench, coverage, mutants" build/ci/top_function $top_function
 

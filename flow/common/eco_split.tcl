@@ -398,6 +398,116 @@ proc ::zic_split_tree { net_name driver loads estimate target is_clock } {
   }
 }
 
+# Part the loads of a clock net among copies of its driver
+# The loads are halved along the longer side of their span until each part's
+# estimate from its centre is under 0.8 of the target. The driver keeps the
+# part whose centre is nearest to it; each other part gets a copy of the
+# driver near its centre, on the driver's input net, with the net's
+# non-default rule. The net keeps its name; its wire is destroyed here, so
+# that the ECO's detailed routing routes it again like the nets of new cells.
+set ::zic_clone_count 0
+proc ::zic_bisect { loads } {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set index [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc ::zic_clone_driver { net_name driver loads target } {
+  foreach terminal [concat [list $driver] $loads] {
+    if { [[lindex $terminal 0] is_top_level_port] } {
+      puts "ECO: clock net $net_name has a port; left alone"
+      return
+    }
+  }
+  set parts {}
+  set pending [list $loads]
+  while { [llength $pending] > 0 } {
+    set part [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set centre [concat {{}} [::zic_centre $part] {0.0 centre}]
+    if { [llength $part] > 1 && [::zic_estimate $centre $part] > 0.8 * $target } {
+      lappend pending {*}[::zic_bisect $part]
+    } else {
+      lappend parts $part
+    }
+  }
+  if { [llength $parts] < 2 } {
+    puts "ECO: clock net $net_name has a single part; left alone"
+    return
+  }
+
+  # The driver keeps the part nearest to it
+  set keep 0
+  set best 1e18
+  for { set k 0 } { $k < [llength $parts] } { incr k } {
+    lassign [::zic_centre [lindex $parts $k]] cx cy
+    set distance [expr {abs($cx - [lindex $driver 1]) + abs($cy - [lindex $driver 2])}]
+    if { $distance < $best } {
+      set keep $k
+      set best $distance
+    }
+  }
+
+  set block [ord::get_db_block]
+  set driver_iterm [sta::sta_to_db_pin [lindex $driver 0]]
+  set driver_inst [$driver_iterm getInst]
+  set master [$driver_inst getMaster]
+  set input_iterm ""
+  foreach iterm [$driver_inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input_iterm $iterm
+    }
+  }
+  if { $input_iterm == "" || [$input_iterm getNet] == "NULL" } {
+    error "ECO: the driver of clock net $net_name has no input net"
+  }
+  set input_net [$input_iterm getNet]
+  set db_net [$block findNet $net_name]
+  set rule [$db_net getNonDefaultRule]
+  puts [format "ECO: %s keeps %d loads (about %.1f fF)" [$driver_inst getName] \
+    [llength [lindex $parts $keep]] [expr {1000 * [::zic_estimate $driver [lindex $parts $keep]]}]]
+  for { set k 0 } { $k < [llength $parts] } { incr k } {
+    if { $k == $keep } {
+      continue
+    }
+    set part [lindex $parts $k]
+    lassign [::zic_nearest_placeable {*}[::zic_centre $part]] x y
+    set name "eco_clone_$::zic_clone_count"
+    incr ::zic_clone_count
+    set clone [odb::dbInst_create $block $master $name]
+    set output_net [odb::dbNet_create $block "${name}_net"]
+    $output_net setSigType CLOCK
+    if { $rule != "NULL" } {
+      $output_net setNonDefaultRule $rule
+    }
+    [$clone findITerm [[$input_iterm getMTerm] getName]] connect $input_net
+    [$clone findITerm [[$driver_iterm getMTerm] getName]] connect $output_net
+    foreach load $part {
+      set iterm [sta::sta_to_db_pin [lindex $load 0]]
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+    $clone setLocation [expr {round($x * $::zic_dbu)}] [expr {round($y * $::zic_dbu)}]
+    $clone setPlacementStatus PLACED
+    set clone_terminal [list {} $x $y 0.0 $name]
+    puts [format "ECO: copy %s of %s at (%.1f, %.1f) takes %d loads (about %.1f fF)" $name \
+      [$driver_inst getName] $x $y [llength $part] [expr {1000 * [::zic_estimate $clone_terminal $part]}]]
+  }
+  set wire [$db_net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+
 # Buffer each output port that logic drives directly
 # Scan stitching joins the last register of some of the top's own chains to
 # its scan_out port with no buffer between, which sign-off's electrical
@@ -463,19 +573,22 @@ proc ::zic_split_trees { spef target_pf clock_limit_pf } {
       continue
     }
 
-    # Leave a clock net whose wire outweighs its pins to the tree builder
-    # Groups would add a level on one branch of the tree and leave the trunk.
+    if { $driver == {} || [llength $loads] == 0 } {
+      puts "ECO: net $name has no driver or no load; left alone"
+      continue
+    }
+
+    # Part a clock net whose wire outweighs its pins among copies of its driver
+    # Groups would add a level on one branch of the tree; a copy of the
+    # driver on the same input net keeps every sink at the same depth.
     set pins 0.0
     foreach load $loads {
       set pins [expr {$pins + [lindex $load 3]}]
     }
     if { $is_clock && $pins <= 0.5 * $target_pf } {
-      puts [format "ECO: clock net %s (%.1f fF, pins %.1f fF) is mostly wire; left alone" \
+      puts [format "ECO: clock net %s (%.1f fF, pins %.1f fF) is mostly wire" \
         $name [expr {$total * 1000}] [expr {$pins * 1000}]]
-      continue
-    }
-    if { $driver == {} || [llength $loads] == 0 } {
-      puts "ECO: net $name has no driver or no load; left alone"
+      ::zic_clone_driver $name $driver $loads $target_pf
       continue
     }
     puts [format "ECO: net %s carries %.1f fF on %d loads" $name [expr {$total * 1000}] [llength $loads]]
