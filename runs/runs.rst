@@ -465,3 +465,19 @@ Checks and sign-off
        buffer output at 335.4 fF against 300); every own check passes, hub
        13.5%, antenna-edge worst 195.8; 20 of 21 steps pass; 5 h 26 min
      - :doc:`release-1.1`
+   * - drc-min-area-1
+     - the M3.d marker of drc-extra-1 traced in the sign-off command's copy
+       of the top (``drc/checked.gds``) and measured on the top's own GDS
+       (``make drc-min-area``)
+     - the copy keeps only part of each zone and drops two vias beside a
+       Metal3 rectangle; in the top's GDS the polygon is 0.1459 um2 (limit
+       0.144): cleared; the check fails on the copy, as it must; a tool row
+     - :doc:`drc-min-area-1`
+   * - top-route-14
+     - the ECO parts a clock net that is mostly wire among copies of its
+       driver (ECO and final again, 8 threads, main line)
+     - ``clknet_6_13_0_clk_regs`` from 233.6 fF of wire to 1.6, 33.0 and
+       10.8 fF on three drivers; the top's electrical check passes; setup
+       +0.297 ns, hold +0.034 ns; flat timing passes (setup +0.087 ns, hold
+       +0.034 ns, budgets +0.105 ns or more)
+     - :doc:`top-route-14`
