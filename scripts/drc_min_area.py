@@ -152,7 +152,7 @@ def main():
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if out:
-        with open(out, "w") as handle:
+        with open(out, "w", encoding="utf-8") as handle:
             handle.write(text)
     sys.exit(status)
 

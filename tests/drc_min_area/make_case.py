@@ -34,7 +34,7 @@ def write(name, with_via):
 
 write("good.gds", True)
 write("bad.gds", False)
-with open(os.path.join(folder, "marker.lyrdb"), "w") as handle:
+with open(os.path.join(folder, "marker.lyrdb"), "w", encoding="utf-8") as handle:
     handle.write("""<?xml version="1.0" encoding="utf-8"?>
 <report-database>
  <description>drawn case</description>
