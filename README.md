@@ -146,7 +146,10 @@ of its inputs changes. The project's own checks are `make zone-check`,
 must fail, where it has one. `make top-grt` stops after global routing, to judge a change.
 `make drc-extra-zone` and `make drc-extra-top` run the sign-off command's DRC
 with the kit's extra rules, which a release of this size leaves out; they
-take hours (`runs/drc-extra-1.rst`).
+take hours (`runs/drc-extra-1.rst`). `make drc-min-area` measures each
+minimum-area marker of such a run again on the top's own GDS
+(`scripts/drc_min_area.py`), where the sign-off command's copy of the top
+keeps only part of each zone (`runs/drc-min-area-1.rst`).
 
 The whole sign-off is
 
@@ -171,7 +174,10 @@ repairs setup by sizing and hold by buffers, and reroutes only the nets
 whose cells changed; if the router stops, it routes every net again from
 its guides. At the top, hold is repaired against the earliest change of each
 zone output that the zones' port budgets allow
-(`flow/common/eco_budgets.tcl`). The zone's views time on the sign-off command's extraction of
+(`flow/common/eco_budgets.tcl`), and a clock net over 300 fF whose wire
+outweighs its pins is parted among copies of its driver on the same input
+net, so that no sink changes depth in the tree (`flow/common/eco_split.tcl`).
+The zone's views time on the sign-off command's extraction of
 the final database, one SPEF a corner.
 
 ## Layout of the repository
