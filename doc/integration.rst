@@ -31,6 +31,12 @@ zone as release 1.0) and top-route-13, which some figures below cite.
    both levels flat           own check passes           +0.087 ns    +0.035 ns
    =========================  =========================  ===========  ==========
 
+After release 1.1, the main line's top (flow run top-route-14) repairs
+that miss: the ECO parts the clock net among copies of its driver, and the
+top gives SIGNOFF PASS with the release bars on it (run signoff-10), with
+setup +0.297 ns and hold +0.034 ns. That layout has had no release run yet;
+the figures below are release 1.1's unless they name another run.
+
 Since release 1.0 the abstract LEF of each level carries the antenna values
 of its pins (``ANTENNAGATEAREA`` of the gates that an input reaches,
 ``ANTENNADIFFAREA`` of an output's driver and any diode), written from the
@@ -389,13 +395,18 @@ In release 1.1 they are these.
      - run
    * - capacitance limit at the top
      - ``clkbuf_6_13_0_clk_regs/X`` drives 335.4 fF at the slow corner
-       (limit 300 fF), 233.6 fF of it wire; the top is not signed off
-     - release-1.1
+       (limit 300 fF), 233.6 fF of it wire; the top of release 1.1 is not
+       signed off. Repaired on the main line (top-route-14), whose top
+       passes with no pin over a limit
+     - release-1.1, signoff-10
    * - the kit's extra DRC rules at the top
      - four of six extra decks finished; one M3.d marker (0.114 um2 of
-       Metal3) inside ``u_zone1``, cause not traced; decks 0 and 4 had not
-       finished after 3 h 38 min. The zone passes all 862 rules.
-     - drc-extra-1
+       Metal3) inside ``u_zone1``, which the sign-off command's copy of the
+       top makes: that copy keeps only part of each zone and leaves out two
+       vias beside the Metal3 rectangle. In the top's GDS the polygon is
+       0.1459 um2 (limit 0.144). Decks 0 and 4 had not finished after
+       3 h 38 min. The zone passes all 862 rules.
+     - drc-extra-1, drc-min-area-1
    * - density
      - not judged by the block: it carries no fill (section "Views")
      -

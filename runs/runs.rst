@@ -481,3 +481,12 @@ Checks and sign-off
        +0.297 ns, hold +0.034 ns; flat timing passes (setup +0.087 ns, hold
        +0.034 ns, budgets +0.105 ns or more)
      - :doc:`top-route-14`
+   * - signoff-10
+     - the top of top-route-14 with the release bars and the top's own
+       checks of ``make signoff``, by hand on the main line's build (a clean
+       clone's ``make signoff`` was started and stopped in the zone's ECO,
+       since it could not end within the session)
+     - top SIGNOFF PASS, 31 passed, lock compared; every own check passes
+       (hub 13.5%, antenna-edge worst 195.8, scan shift 25,170 bits, BIST
+       faults 36 of 36, hand-off 38 of 38); 1 h 21 min
+     - :doc:`signoff-10`

@@ -10,69 +10,72 @@ coefficients live in three 512x64 SRAMs, and adapts while its own seat is
 silent. A daisy-chained 8-bit ring on its own 25 MHz clock configures the
 block, and every SRAM has a BIST port driven by a March C- controller.
 
-![Routed zic_top of release 1.1 (top-route-13; picture by make top-image IMAGE_STAGE=6_final)](runs/images/zic_top_final.png)
+![Routed zic_top of top-route-14 (picture by make top-image IMAGE_STAGE=6_final)](runs/images/zic_top_final.png)
 
-**Release 1.1 is commit 660af72, and its top is not signed off.** One
-`make signoff` with an empty build folder and the release bars
-(`SIGNOFF_ARGS=--release`), run release-1.1 (`runs/release-1.1.rst`; the
-clone was fast-forwarded to 660af72 during the top's build, as the record
-says), gave **SIGNOFF PASS** for the zone, `zic_zone`, and **SIGNOFF FAIL**
-for the top, `zic_top` with its four zones: 30 checks passed and
-`electrical` failed on one pin, the clock buffer `clkbuf_6_13_0_clk_regs`
-driving 335.4 fF against 300 fF. 20 of 21 steps passed, among them every own
-check: flat timing with every zone port budget, the hub (13.5% apart), the
-antenna check across the zones' edges, scan shift and BIST with faults.
-Release 1.0 (commit 81e91d4) remains the last release signed off at both
-levels.
+**The main line signs off at both levels with the release bars; its
+release run has not been made.** The top of top-route-14 (`runs/top-route-14.rst`)
+gave **SIGNOFF PASS** with `--release` and the lock compared (31 passed) in
+run signoff-10 (`runs/signoff-10.rst`), and every own check of
+`make signoff` passed on it: flat timing with every zone port budget, the
+hub (13.5% apart), the antenna check across the zones' edges, scan shift,
+BIST with faults and the hand-off check. The zone is release 1.1's (the same
+database since release 1.0), which gave SIGNOFF PASS with the release bars
+in release-1.1. These runs were made on the main line's build, whose stage
+stamps follow their inputs' content; one `make signoff` from a clean clone
+of this layout's commit was started and stopped unfinished (signoff-10), so
+the layout is not yet a release.
 
-Release 1.1 keeps the zone of release 1.0 (the same database) and rebuilds
-the top: the hub's buffers in front of the zones' pins stand in its column
-(the broadcast paths are 485 to 556 um, 13.5% apart, against 60.5% in 1.0),
-the zone's abstract carries the antenna values of its pins so that the top's
-flow and the sign-off command judge the nets across the zones' edges, and
-the top's ECO repairs hold against the zones' early output budgets.
+Release 1.1 (commit 660af72, run release-1.1) signed off the zone and not
+the top: one clock buffer, `clkbuf_6_13_0_clk_regs`, drove 335.4 fF against
+300 fF. top-route-14 repairs it: the ECO now parts a clock net that is
+mostly wire among copies of its driver on the same input net, so no sink
+changes depth in the tree. Release 1.0 (commit 81e91d4) remains the last
+release signed off at both levels in a release run.
 
 ## Targets and results
 
-Figures come from release-1.1 on commit 660af72 (both levels rebuilt from an
-empty build folder), unless the run column names another run. The zone's
-database is byte-identical to zone-route-7's (release 1.0) and the top's to
-top-route-13's.
+Figures of the zone come from release-1.1 (commit 660af72, built from an
+empty build folder); its database is byte-identical to zone-route-7's.
+Figures of the top come from top-route-14 and its sign-off, signoff-10
+(commit 2c72a44, the layout's flow as of commit 4c6dd15), unless the run
+column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone +0.068 ns; top +0.297 ns func and mbist, +0.594 ns shift (on the zone views) | release-1.1 |
-| hold, every corner | at least 0 | zone +0.045 ns, top +0.035 ns (fast corner) | release-1.1 |
-| flat timing, both levels | setup and hold at least 0 in every mode and corner | setup +0.087 ns func and mbist, +0.594 ns shift; hold +0.122 ns slow, +0.035 ns fast | release-1.1 |
-| zone port budgets | met at all four instances in func, shift and mbist | worst margin +0.104 ns (`zo_ready` early, `u_zone0`); outputs' early margins +0.174 ns or more | release-1.1 |
+| core clock, setup | 115.2 MHz (8.68 ns), slow corner | zone +0.068 ns; top +0.297 ns func and mbist, +0.594 ns shift (on the zone views) | release-1.1, signoff-10 |
+| hold, every corner | at least 0 | zone +0.045 ns, top +0.034 ns (fast corner) | release-1.1, signoff-10 |
+| flat timing, both levels | setup and hold at least 0 in every mode and corner | setup +0.087 ns func and mbist, +0.593 ns shift; hold +0.115 ns slow, +0.034 ns fast | top-route-14 |
+| zone port budgets | met at all four instances in func, shift and mbist | worst margin +0.105 ns (`zo_ready` early, `u_zone0`); outputs' early margins +0.172 ns or more | top-route-14 |
 | clock balance, top and zones | zone and hub registers at the same mean arrival | zones' clk pins 2.704 to 2.775 ns against a target of 2.729 ns (top registers 4.421 ns less the zone's 1.693 ns insertion), slow corner | top-route-13 |
 | frame latency, last input to last coefficient write | at most 5,000 cycles | 3,260 cycles | release-1.1 |
-| MBIST of all 17 macros | under 12,000 cycles, every macro passes and a fault in each is caught | 10,254 cycles; 17 of 17 pass, and a stuck bit on each raises only its own result bit and `bist_fail` (36 runs: the RTL and the final netlists, zero delay, no SDF) | release-1.1 |
+| MBIST of all 17 macros | under 12,000 cycles, every macro passes and a fault in each is caught | 10,254 cycles; 17 of 17 pass, and a stuck bit on each raises only its own result bit and `bist_fail` (36 runs: the RTL and the final netlists, zero delay, no SDF) | signoff-10 |
 | zone utilization | 52% | 51.4% on the specification's outline | release-1 (same zone) |
 | zone die | 1,302.72 x 1,622.88 um (specification's outline) | 1,302.72 x 1,622.88 um | release-1.1 |
 | top die | 4,442.40 x 3,553.92 um box with the notch | 4,442.40 x 3,553.92 um, 15,787,934 um2 | release-1.1 |
 | zone cells | 16,000 planned, 32,000 ceiling | 26,579 after synthesis | release-1.1 |
 | top cells | 12,000 planned, 24,000 ceiling | 23,620 after synthesis | release-1.1 |
-| scan chains | at most 32 of at most 720 flops | 32: each zone 6 of 689 or 690, top 8 of 432 or 433; all 32 shifted in simulation on the final databases (25,170 bits, 20,014 flops) | release-1.1 |
-| plain channels between zones | at most 30 um | 29.76 um, no cells | release-1.1 (`make top-check`) |
-| band opening | no global-route overflow, clean detailed route (70% per layer reported) | no overflow; at the opening Metal3 carries 180 nets (91% of its tracks after the 0.40 adjustment, above the plan's 70% sizing rule, which is reported, not judged) and Metal5 129 (46%); the detailed route is clean | release-1.1 |
-| static IR drop, func | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | release-1.1 |
-| static IR drop, mbist | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | release-1.1 |
-| power | | zone 38.6 mW func, 41.4 mW mbist; top with four zones 194.1 mW func, 202.7 mW mbist | release-1.1 |
-| broadcast latency | 3 cycles, equal for all zones | 3 for all four (final netlists); hub paths 485.4 to 555.8 um on average, 13.5% apart (at most 20%) | release-1.1 |
-| SRAM setup margin | at least 0.3 ns | 17 of 17 pass: history +0.422 to +0.722 ns, weights +1.603 ns, zone macros +0.757 to +1.150 ns | release-1.1 |
-| DRC, LVS | clean | both levels clean on the kit's main rules; extra rules: zone clean (862 rules), top 4 of 6 extra decks finished, one M3.d marker inside `u_zone1`, two decks unfinished after 3 h 38 min (listed) | release-1.1, drc-extra-1 |
-| antennas | the kit's rules | both levels pass the sign-off command's check; across the zones' edges the stricter deck finds no marker (worst 195.8 into a zone, limit 200) | release-1.1 |
-| slew and 300 fF limits | every pin | zone passes; top: one clock buffer output at 335.4 fF (**fails**, listed) | release-1.1 |
-| coverage | 90% of lines and branches | zone 99.7%, top 99.8% of lines and branches | release-1.1 |
-| mutants | the specification's shares | pass at both levels | release-1.1 |
+| scan chains | at most 32 of at most 720 flops | 32: each zone 6 of 689 or 690, top 8 of 432 or 433; all 32 shifted in simulation on the final databases (25,170 bits, 20,014 flops) | signoff-10 |
+| plain channels between zones | at most 30 um | 29.76 um, no cells | signoff-10 (`make top-check`) |
+| band opening | no global-route overflow, clean detailed route (70% per layer reported) | no overflow; at the opening Metal3 carries 180 nets (91% of its tracks after the 0.40 adjustment, above the plan's 70% sizing rule, which is reported, not judged) and Metal5 129 (46%); the detailed route is clean | signoff-10 |
+| static IR drop, func | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | release-1.1, signoff-10 |
+| static IR drop, mbist | 2.0% zone, 1.0% top | zone 0.12%; top 0.946% | release-1.1, signoff-10 |
+| power | | zone 38.6 mW func, 41.4 mW mbist; top with four zones 194.1 mW func, 202.8 mW mbist | release-1.1, signoff-10 |
+| broadcast latency | 3 cycles, equal for all zones | 3 for all four (final netlists); hub paths 485.4 to 555.8 um on average, 13.5% apart (at most 20%) | signoff-10 |
+| SRAM setup margin | at least 0.3 ns | 17 of 17 pass: history +0.421 to +0.723 ns, weights +1.598 ns, zone macros +0.757 to +1.150 ns | top-route-14 |
+| DRC, LVS | clean | both levels clean on the kit's main rules; extra rules: zone clean (862 rules); top, on release 1.1's layout, 4 of 6 extra decks finished, with one M3.d marker that the sign-off command's partial copy of the zone makes (0.1459 um2 in the top's GDS, limit 0.144; a tool row), two decks unfinished after 3 h 38 min | release-1.1, signoff-10, drc-extra-1, drc-min-area-1 |
+| antennas | the kit's rules | both levels pass the sign-off command's check; across the zones' edges the stricter deck finds no marker (worst 195.8 into a zone, limit 200) | signoff-10 |
+| slew and 300 fF limits | every pin | both levels pass; the top's split clock net carries 1.6, 33.0 and 10.8 fF of wire on its three drivers (was 233.6 fF) | release-1.1, signoff-10 |
+| coverage | 90% of lines and branches | zone 99.7%, top 99.8% of lines and branches | release-1.1, signoff-10 |
+| mutants | the specification's shares | pass at both levels; seven survivors at the top, three of them (control draw) with no test yet | release-1.1, signoff-10 |
 
 `runs/runs.rst` lists every run; the commit that added each record holds the
 sources that made it.
 
 ## Release 1.1
 
-* Commit 660af72. Later commits change only documents, run records and the pending list.
+* Commit 660af72. The commits after it up to 3ffa162 change only documents,
+  run records and the pending list; 4c6dd15 changes the top's ECO
+  (top-route-14).
 * Changed since 1.0: the top's layout (hub column, antenna repair on the
   zone's antenna values, ECO hold repair against the zones' early output
   budgets); the zone's abstract LEF, in the top's flow and in the hand-off
@@ -86,10 +89,12 @@ sources that made it.
   `electrical` fails on one clock buffer output (335.4 fF against 300 fF).
   Everything else of the top passes, the kit's main DRC rules and LVS
   included.
-* Listed in `signoff/pending`: that capacitance miss (not yet repaired),
-  and one M3.d marker of the kit's extra DRC rules inside `u_zone1`, whose
-  cause is not traced; two of the top's six extra decks had not finished
-  after 3 h 38 min.
+* Listed in `signoff/pending` at the release: that capacitance miss, and
+  one M3.d marker of the kit's extra DRC rules inside `u_zone1`. Both are
+  settled on the main line since: the capacitance miss is repaired in
+  top-route-14 and its row removed, and the marker is a tool row
+  (drc-min-area-1). Two of the top's six extra decks had not finished after
+  3 h 38 min.
 * For the integrator: the hand-off LEFs of both levels now carry antenna
   values, so your antenna check sees the block's gates and drivers at its
   pins. The block carries no fill; fill it with the chip and judge density
@@ -198,16 +203,25 @@ the final database, one SPEF a corner.
 
 `signoff/pending` lists every open item with its figure.
 
-* The top of release 1.1 is not signed off: `clkbuf_6_13_0_clk_regs/X`
-  drives 335.4 fF (limit 300 fF), 233.6 fF of it wire to loads up to 602 um
-  away. The clock tree step reported the net, and the ECO leaves clock nets
-  that are mostly wire alone. Next: split that net in the ECO (or move its
-  far loads to a neighbouring leaf), run the top's sign-off, and run
-  `make signoff` again.
-* The kit's extra DRC rules at the top: four of six decks finished, one
-  M3.d marker (0.114 um2 of Metal3 inside `u_zone1`, from the zone's own
-  shapes, which the zone's own run passes) is not traced, and decks 0 and
-  4 had not finished after 3 h 38 min (`runs/drc-extra-1.rst`).
+* The main line's layout (top-route-14) is signed off at both levels but has
+  no release run: one `SIGNOFF_ARGS=--release make signoff NUM_CORES=8` from
+  a clean clone with an empty build folder (about 2.5 h on an idle machine,
+  5.5 h beside other runs) makes it release 1.2.
+* Tool row `zic_top_drc:drc:rule/M3.d`: the sign-off command checks the top's
+  extra DRC rules on a copy of its GDS that keeps only part of each zone,
+  and leaves out two vias beside a Metal3 rectangle inside `u_zone1`; in the
+  top's GDS the polygon is 0.1459 um2 against 0.144. The stand-in is
+  `make drc-min-area` (`scripts/drc_min_area.py`), which measures each
+  minimum-area marker on the top's own GDS; it passes on the top and fails
+  on the command's copy (`runs/drc-min-area-1.rst`). Decks extra 0 and
+  extra 4 of the top had not finished after 3 h 38 min, and the extra decks
+  have not been run on top-route-14.
 * The antenna margin into the zones is small in the stricter deck (195.8
   against 200): the flow repairs to OpenROAD's ratio, which counts the top's
   metal only, not the zone's own wire up to the gate.
+* Mutants: the top's draw passes its bars with seven survivors. Four of the
+  general draw (9, 11, 15, 17) have the reasons of `runs/bench-2.rst`; three
+  of the control draw (91, `u_zone1.u_mbist.drain_count`; 103,
+  `u_beamformer.stage1_valid` without a reset; 107,
+  `u_zone1.u_ring_node.staged`) have no test written against them yet
+  (`runs/signoff-10.rst`).
