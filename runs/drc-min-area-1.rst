@@ -64,6 +64,8 @@ The extra decks were run on release 1.1's top, not on top-route-14's. The
 two differ in the ECO's copies of one clock buffer and in the wires that the
 ECO routed again; the zone, in which the marker lies, is the same GDS cell
 in both. Decks "extra 0" and "extra 4" of the top had
-not finished after 3 h 38 min and were not run again. The stand-in judges
+not finished after 3 h 38 min and were not run again. A ``make drc-extra-top``
+on top-route-14 was started at 15:01 UTC and stopped at 15:27, before any
+deck had finished, to give a release run the machine's cores. The stand-in judges
 only minimum-area markers; the copy's cut may hide or make other markers,
 which nothing here measures.
