@@ -12,30 +12,30 @@ y >= 1,776.96 um is left for the filter-bank block. ``u_zone0`` is placed at
 1,916.04) um in R180 (*Torpoint-ZIC Specification*, section "Outline").
 The behaviour at every port is specified in *Torpoint-ZIC Interface*.
 
-This guide describes release 1.1, commit 660af72, built from a clean
-checkout with an empty build folder in run release-1.1
-(``runs/release-1.1.rst``). The zone gives SIGNOFF PASS with the release
-bars; the top gives SIGNOFF FAIL on one item, a clock buffer output over
-the capacitance limit, listed under "Known misses". Release 1.0, commit
-81e91d4, remains the last release signed off at both levels. Release 1.1's
-layouts are byte-identical to those of the flow runs zone-route-7 (the same
-zone as release 1.0) and top-route-13, which some figures below cite.
+This guide describes release 1.2, commit 7fdc510, built from a clean
+clone with an empty build folder in run release-1.2
+(``runs/release-1.2.rst``). Both levels give SIGNOFF PASS with the release
+bars and the lock compared, and every step of ``make signoff`` passes.
+Release 1.2's layouts are byte-identical to those of the flow runs
+zone-route-7 (the zone of every release so far) and top-route-14, so the
+figures below that name those runs, or release-1.1 for the zone, are
+figures of release 1.2.
 
-.. table:: Sign-off state (release-1.1)
+.. table:: Sign-off state (release-1.2)
 
-   =========================  =========================  ===========  ==========
-   level                      verdict                    setup, slow  hold, fast
-   =========================  =========================  ===========  ==========
-   ``zic_zone``               SIGNOFF PASS               +0.068 ns    +0.045 ns
-   ``zic_top`` on zone views  SIGNOFF FAIL (electrical)  +0.297 ns    +0.035 ns
-   both levels flat           own check passes           +0.087 ns    +0.035 ns
-   =========================  =========================  ===========  ==========
+   =========================  ================  ===========  ==========
+   level                      verdict           setup, slow  hold, fast
+   =========================  ================  ===========  ==========
+   ``zic_zone``               SIGNOFF PASS      +0.068 ns    +0.045 ns
+   ``zic_top`` on zone views  SIGNOFF PASS      +0.297 ns    +0.034 ns
+   both levels flat           own check passes  +0.087 ns    +0.034 ns
+   =========================  ================  ===========  ==========
 
-After release 1.1, the main line's top (flow run top-route-14) repairs
-that miss: the ECO parts the clock net among copies of its driver, and the
-top gives SIGNOFF PASS with the release bars on it (run signoff-10), with
-setup +0.297 ns and hold +0.034 ns. That layout has had no release run yet;
-the figures below are release 1.1's unless they name another run.
+Release 1.1 (commit 660af72) signed off the zone only: one clock buffer
+output of its top drove 335.4 fF against 300 fF. Release 1.2's top repairs
+it: the ECO parts a clock net that is mostly wire among copies of its
+driver on the same input net (``flow/common/eco_split.tcl``), so no sink
+changes depth in the tree.
 
 Since release 1.0 the abstract LEF of each level carries the antenna values
 of its pins (``ANTENNAGATEAREA`` of the gates that an input reaches,
@@ -79,7 +79,7 @@ and every check passes.
                                        shift order
    ==================================  ==============================================================
 
-The views of release 1.1 were written by ``make handoff`` in release-1.1 and
+The views of release 1.2 were written by ``make handoff`` in release-1.2 and
 read back by ``make handoff-check`` there. The top's SPEF files cover the top
 level only. To time both levels together, read the zone's SPEF on each of
 the four instances, as ``scripts/flat_timing.py`` does. ``make handoff`` also writes the memory BIST group list,
@@ -129,8 +129,8 @@ The stream pins face the filter-bank block, on the band just above the
 notch line and on the north edge of the top's region. The test and ring
 pins sit under the west end of the top's region, and the nearest pins of
 the two rows are 23.04 um apart. These are the pins of top-route-10,
-top-route-11 and top-route-13 (the layout of release 1.1), whose pin
-placement is the same.
+top-route-11, top-route-13 (the layout of release 1.1) and top-route-14
+(release 1.2), whose pin placement is the same.
 
 
 Clocks
@@ -249,8 +249,8 @@ in every cycle.
    ===========================  ========  =======================  ========  =========  =========
    level                        IR share  IR drop, func and mbist  ``func``  ``mbist``  run
    ===========================  ========  =======================  ========  =========  =========
-   ``zic_zone``                 2.0%      0.12%                    38.6 mW   41.4 mW    release-1.1
-   ``zic_top`` with four zones  1.0%      0.946%                   194.1 mW  202.7 mW   release-1.1
+   ``zic_zone``                 2.0%      0.12%                    38.6 mW   41.4 mW    release-1.2
+   ``zic_top`` with four zones  1.0%      0.946%                   194.1 mW  202.8 mW   release-1.2
    ===========================  ========  =======================  ========  =========  =========
 
 
@@ -384,7 +384,7 @@ Known misses
 ============
 
 Every miss stands with its figure in the pending list (``signoff/pending``).
-In release 1.1 they are these.
+In release 1.2 they are these.
 
 .. list-table:: Known misses
    :header-rows: 1
@@ -393,20 +393,15 @@ In release 1.1 they are these.
    * - item
      - figure
      - run
-   * - capacitance limit at the top
-     - ``clkbuf_6_13_0_clk_regs/X`` drives 335.4 fF at the slow corner
-       (limit 300 fF), 233.6 fF of it wire; the top of release 1.1 is not
-       signed off. Repaired on the main line (top-route-14), whose top
-       passes with no pin over a limit
-     - release-1.1, signoff-10
    * - the kit's extra DRC rules at the top
-     - four of six extra decks finished; one M3.d marker (0.114 um2 of
-       Metal3) inside ``u_zone1``, which the sign-off command's copy of the
-       top makes: that copy keeps only part of each zone and leaves out two
-       vias beside the Metal3 rectangle. In the top's GDS the polygon is
-       0.1459 um2 (limit 0.144). Decks 0 and 4 had not finished after
-       3 h 38 min. The zone passes all 862 rules.
-     - drc-extra-1, drc-min-area-1
+     - Not part of a release run. On release 1.2's top the main-rule decks
+       of that configuration are clean and the extra deck did not finish
+       within 5 h 5 min (drc-extra-2). One M3.d marker (0.114 um2 of Metal3) inside ``u_zone1``,
+       which the sign-off command's copy of the top makes: that copy keeps
+       only part of each zone and leaves out two vias beside the Metal3
+       rectangle. In the top's GDS the polygon is 0.1459 um2 (limit 0.144).
+       The zone passes all 862 rules in its own run.
+     - drc-extra-1, drc-min-area-1, drc-extra-2
    * - density
      - not judged by the block: it carries no fill (section "Views")
      -

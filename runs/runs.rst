@@ -490,3 +490,18 @@ Checks and sign-off
        (hub 13.5%, antenna-edge worst 195.8, scan shift 25,170 bits, BIST
        faults 36 of 36, hand-off 38 of 38); 1 h 21 min
      - :doc:`signoff-10`
+   * - drc-extra-2
+     - the sign-off command's DRC with the kit's extra rules on the top of
+       top-route-14 (``signoff/zic_top_drc.toml``, command version 1.6d, two
+       decks at a time, beside release-1.2)
+     - main-rule decks (wells, front end, back end) clean; the command's
+       copy of the top still leaves the M3.d rectangle alone (0.114 um2);
+       the extra deck stopped unfinished after 5 h 5 min
+     - :doc:`drc-extra-2`
+   * - release-1.2
+     - ``SIGNOFF_ARGS=--release make signoff NUM_CORES=8`` from a clean
+       clone of commit 7fdc510 with an empty build folder
+     - zone and top SIGNOFF PASS with the release bars, lock compared;
+       21 of 21 steps pass; layouts byte-identical to zone-route-7 and
+       top-route-14; 5 h 22 min
+     - :doc:`release-1.2`

@@ -12,33 +12,30 @@ block, and every SRAM has a BIST port driven by a March C- controller.
 
 ![Routed zic_top of top-route-14 (picture by make top-image IMAGE_STAGE=6_final)](runs/images/zic_top_final.png)
 
-**The main line signs off at both levels with the release bars; its
-release run has not been made.** The top of top-route-14 (`runs/top-route-14.rst`)
-gave **SIGNOFF PASS** with `--release` and the lock compared (31 passed) in
-run signoff-10 (`runs/signoff-10.rst`), and every own check of
-`make signoff` passed on it: flat timing with every zone port budget, the
-hub (13.5% apart), the antenna check across the zones' edges, scan shift,
-BIST with faults and the hand-off check. The zone is release 1.1's (the same
-database since release 1.0), which gave SIGNOFF PASS with the release bars
-in release-1.1. These runs were made on the main line's build, whose stage
-stamps follow their inputs' content; one `make signoff` from a clean clone
-of this layout's commit was started and stopped unfinished (signoff-10), so
-the layout is not yet a release.
+**Release 1.2 is commit 7fdc510 (tagged `v1.2` where the tag could be
+pushed), signed off at both levels with the release bars.** One
+`SIGNOFF_ARGS=--release make signoff NUM_CORES=8` from a clean clone with an
+empty build folder (run release-1.2, `runs/release-1.2.rst`) gave **SIGNOFF
+PASS** for `zic_zone` (30 passed) and `zic_top` (31 passed), both with the
+lock compared, and every own check passed: flat timing with every zone port
+budget, the hub (13.5% apart), the antenna check across the zones' edges,
+scan shift, BIST with faults and the hand-off check. Its layouts are
+byte-identical to zone-route-7 and top-route-14.
 
 Release 1.1 (commit 660af72, run release-1.1) signed off the zone and not
 the top: one clock buffer, `clkbuf_6_13_0_clk_regs`, drove 335.4 fF against
-300 fF. top-route-14 repairs it: the ECO now parts a clock net that is
-mostly wire among copies of its driver on the same input net, so no sink
-changes depth in the tree. Release 1.0 (commit 81e91d4) remains the last
-release signed off at both levels in a release run.
+300 fF. top-route-14, the top of release 1.2, repairs it: the ECO now parts
+a clock net that is mostly wire among copies of its driver on the same input
+net, so no sink changes depth in the tree.
 
 ## Targets and results
 
-Figures of the zone come from release-1.1 (commit 660af72, built from an
-empty build folder); its database is byte-identical to zone-route-7's.
-Figures of the top come from top-route-14 and its sign-off, signoff-10
-(commit 2c72a44, the layout's flow as of commit 4c6dd15), unless the run
-column names another run.
+Release 1.2's databases are byte-identical to zone-route-7's (the zone of
+every release so far) and top-route-14's, so a figure measured on either of
+those in an earlier run is a figure of release 1.2. The run column names
+the run that measured it: release-1.2 (commit 7fdc510, built from an empty
+build folder), release-1.1 (the zone), top-route-14 and its sign-off
+signoff-10 (the top, on the main line's build).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -70,6 +67,28 @@ column names another run.
 
 `runs/runs.rst` lists every run; the commit that added each record holds the
 sources that made it.
+
+## Release 1.2
+
+* Commit 7fdc510, run release-1.2 (`runs/release-1.2.rst`), made from a
+  clean clone of it; the commits after it add only run records, documents
+  and the wording of a row of `signoff/pending`.
+* Changed since 1.1: the top's ECO parts a clock net over 300 fF that is
+  mostly wire among copies of its driver on the same input net
+  (`flow/common/eco_split.tcl`, top-route-14); `make drc-min-area`
+  (`scripts/drc_min_area.py`) measures each minimum-area marker of the
+  extra DRC rules again on the top's own GDS. The zone's layout, the RTL,
+  the bench and the constraints are those of 1.0.
+* Signed off: both levels, with the release bars and the lock compared;
+  every step of `make signoff` passed (21 of 21, 5 h 22 min).
+* Listed in `signoff/pending` at the release: one tool row, the M3.d
+  marker of the top's extra DRC rules that the sign-off command's partial
+  copy of `u_zone1` makes (cleared by `make drc-min-area` on the top's own
+  GDS). It belongs to `signoff/zic_top_drc.toml`, which a release run does
+  not run.
+* For the integrator: as in 1.1, the hand-off LEFs carry antenna values,
+  the block carries no fill, and a rebuilt zone must keep its early output
+  budgets (`doc/integration.rst`).
 
 ## Release 1.1
 
@@ -169,8 +188,9 @@ top's build beside the zone's sign-off, the top's sign-off beside flat
 timing and the own checks, at `NUM_CORES` threads for the builds and the
 top's sign-off and 4 (`SIDE_THREADS`) beside them, which suits a 15-core
 machine. `SIGNOFF_ARGS=--release` runs both levels' sign-off with the
-release bars. From an empty build folder it took 5 h 26 min on a machine that carried other runs at
-`NUM_CORES=8` (release-1.1).
+release bars. From an empty build folder it took 5 h 22 min at `NUM_CORES=8`
+on a machine that carried little else (release-1.2), and 5 h 26 min beside
+other runs (release-1.1).
 
 The ECO stage runs in two rounds. Each round runs the sign-off command's
 parasitics check alone on its input database and times on the SPEF files
@@ -203,25 +223,26 @@ the final database, one SPEF a corner.
 
 `signoff/pending` lists every open item with its figure.
 
-* The main line's layout (top-route-14) is signed off at both levels but has
-  no release run: one `SIGNOFF_ARGS=--release make signoff NUM_CORES=8` from
-  a clean clone with an empty build folder (about 2.5 h on an idle machine,
-  5.5 h beside other runs) makes it release 1.2.
 * Tool row `zic_top_drc:drc:rule/M3.d`: the sign-off command checks the top's
   extra DRC rules on a copy of its GDS that keeps only part of each zone,
   and leaves out two vias beside a Metal3 rectangle inside `u_zone1`; in the
   top's GDS the polygon is 0.1459 um2 against 0.144. The stand-in is
   `make drc-min-area` (`scripts/drc_min_area.py`), which measures each
   minimum-area marker on the top's own GDS; it passes on the top and fails
-  on the command's copy (`runs/drc-min-area-1.rst`). Decks extra 0 and
-  extra 4 of the top had not finished after 3 h 38 min, and the extra decks
-  have not been run on top-route-14.
+  on the command's copy (`runs/drc-min-area-1.rst`). Tried again with the
+  command's version 1.6d on top-route-14 (drc-extra-2): its copy still
+  leaves the rectangle alone at 0.114 um2. In that run the main-rule decks of the extra configuration were clean
+  and the extra deck (`sg13g2_maximal.drc`, flat, one thread) had not
+  finished after 5 h 5 min, when it was stopped.
 * The antenna margin into the zones is small in the stricter deck (195.8
   against 200): the flow repairs to OpenROAD's ratio, which counts the top's
-  metal only, not the zone's own wire up to the gate.
+  metal only, not the zone's own wire up to the gate. The sign-off command's
+  guide (topic "closing") now says that a ratio up to 220 may stand on this
+  stricter copy of the deck; `make antenna-edge` keeps the limit of 200.
 * Mutants: the top's draw passes its bars with seven survivors. Four of the
   general draw (9, 11, 15, 17) have the reasons of `runs/bench-2.rst`; three
   of the control draw (91, `u_zone1.u_mbist.drain_count`; 103,
   `u_beamformer.stage1_valid` without a reset; 107,
   `u_zone1.u_ring_node.staged`) have no test written against them yet
-  (`runs/signoff-10.rst`).
+  (`runs/signoff-10.rst`, `runs/release-1.2.rst`). A test needs a bench
+  change, which this layout release did not make.
