@@ -239,7 +239,23 @@ drc-min-area:
 	klayout -b -r scripts/drc_min_area.py -rd gds=$(call results_of,zic_top)/6_final.gds \
 	  -rd lyrdb=$(DRC_MARKERS) -rd top=zic_top -rd out=$(BUILD)/drc_min_area.txt
 
-.PHONY: antenna-edge antenna-edge-spoiled drc-extra-zone drc-extra-top drc-min-area
+# The kit's extra DRC rules by the kit's own driver in deep mode on the
+# top's hand-off GDS (scripts/drc_extra.py), at low priority; and on a drawn
+# Metal3 rectangle under the minimum area (must fail)
+DRC_EXTRA_THREADS ?= 6
+DRC_EXTRA_GDS ?= $(HANDOFF)/zic_top/zic_top.gds
+drc-extra:
+	nice -n 19 $(PYTHON_EXE) scripts/drc_extra.py --gds $(DRC_EXTRA_GDS) --top zic_top \
+	  --threads $(DRC_EXTRA_THREADS) --out $(BUILD)/drc_extra
+
+drc-extra-spoiled:
+	$(PYTHON_EXE) scripts/drc_extra.py --spoil --threads 2 --out $(BUILD)/drc_extra_spoiled; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "drc-extra-spoiled: exited $$status, not 1"; exit 1; fi; \
+	grep -q "^rule M3.d 1$$" $(BUILD)/drc_extra_spoiled/summary.txt || \
+	  { echo "drc-extra-spoiled: M3.d not reported once"; exit 1; }; \
+	echo "drc-extra-spoiled: the drawn M3.d violation failed"
+
+.PHONY: antenna-edge antenna-edge-spoiled drc-extra-zone drc-extra-top drc-min-area drc-extra drc-extra-spoiled
 
 # Scan shift through every chain of the placed zone
 zone-scan-sim: zone-place

@@ -136,6 +136,10 @@ run_failing "minimum-area re-measure on the rectangle alone" "0 cleared, 1 confi
   klayout -b -r scripts/drc_min_area.py -rd gds=build/ci/drc_min_area/bad.gds \
   -rd lyrdb=build/ci/drc_min_area/marker.lyrdb
 
+# The kit's extra DRC driver in deep mode on a drawn Metal3 rectangle under
+# the minimum area, which must fail with one M3.d marker
+run "extra DRC driver on a drawn violation" make --no-print-directory drc-extra-spoiled
+
 collect "zone: lock, design, bench, coverage, mutants" build/ci/zone_function $zone_function
 collect "top: lock, design, bench, coverage, mutants" build/ci/top_function $top_function
 
