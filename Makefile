@@ -413,6 +413,33 @@ signoff:
 
 .PHONY: signoff
 
+# Power baseline: the sign-off command's power check on the final databases
+# with the functional and the MBIST workload, each in a folder of its own,
+# split by unit (scripts/power_units.py), and the frame phases of each
+# workload's window (scripts/power_phases.py)
+POWER_OUT ?= $(BUILD)/power1
+power_run = signoff run signoff/$(1).toml -j $(NUM_CORES) --only power --out $(POWER_OUT)/$(2)
+power-baseline:
+	$(call power_run,zic_zone,zone)
+	$(call power_run,zic_zone_mbist,zone_mbist)
+	$(call power_run,zic_top,top)
+	$(call power_run,zic_top_mbist,top_mbist)
+	$(MAKE) --no-print-directory power-tables
+
+power-tables:
+	python3 scripts/power_units.py --run $(POWER_OUT)/zone --level zone --out $(POWER_OUT)/zone.txt
+	python3 scripts/power_units.py --run $(POWER_OUT)/zone_mbist --level zone --out $(POWER_OUT)/zone_mbist.txt
+	python3 scripts/power_units.py --run $(POWER_OUT)/top --level top --zone-run $(POWER_OUT)/zone \
+	  --out $(POWER_OUT)/top.txt
+	python3 scripts/power_units.py --run $(POWER_OUT)/top_mbist --level top --zone-run $(POWER_OUT)/zone_mbist \
+	  --out $(POWER_OUT)/top_mbist.txt
+	python3 scripts/power_phases.py --test workload --report $(POWER_OUT)/top/report.json \
+	  --out $(POWER_OUT)/phases_workload
+	python3 scripts/power_phases.py --test mbist --report $(POWER_OUT)/top_mbist/report.json \
+	  --out $(POWER_OUT)/phases_mbist
+
+.PHONY: power-baseline power-tables
+
 # Flat timing of the top with its four zones, from the sign-off outputs:
 # slack in every mode and corner, the zone port budgets, the SRAM margin
 FLAT_TOP ?= $(BUILD)/signoff/zic_top
