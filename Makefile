@@ -416,7 +416,9 @@ signoff:
 # Power baseline: the sign-off command's power check on the final databases
 # with the functional and the MBIST workload, each in a folder of its own,
 # split by unit (scripts/power_units.py), and the frame phases of each
-# workload's window (scripts/power_phases.py)
+# workload's window (scripts/power_phases.py). The top's MBIST run counts
+# each zone with the power of the zone's functional run, as the sign-off
+# command does.
 POWER_OUT ?= $(BUILD)/power1
 power_run = signoff run signoff/$(1).toml -j $(NUM_CORES) --only power --out $(POWER_OUT)/$(2)
 power-baseline:
@@ -431,7 +433,7 @@ power-tables:
 	python3 scripts/power_units.py --run $(POWER_OUT)/zone_mbist --level zone --out $(POWER_OUT)/zone_mbist.txt
 	python3 scripts/power_units.py --run $(POWER_OUT)/top --level top --zone-run $(POWER_OUT)/zone \
 	  --out $(POWER_OUT)/top.txt
-	python3 scripts/power_units.py --run $(POWER_OUT)/top_mbist --level top --zone-run $(POWER_OUT)/zone_mbist \
+	python3 scripts/power_units.py --run $(POWER_OUT)/top_mbist --level top --zone-run $(POWER_OUT)/zone \
 	  --out $(POWER_OUT)/top_mbist.txt
 	python3 scripts/power_phases.py --test workload --report $(POWER_OUT)/top/report.json \
 	  --out $(POWER_OUT)/phases_workload
