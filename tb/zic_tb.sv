@@ -428,6 +428,9 @@ module zic_tb;
       1: begin
         fb_out_ready = ($urandom_range(0, 99) < out_ready_percent);
       end
+      3: begin
+        fb_out_ready = 1'b0;
+      end
       default: begin
         if (out_stall_left > 0) begin
           out_stall_left--;
@@ -2479,6 +2482,115 @@ module zic_tb;
     check_config("cuts after rst_n");
     run_frames(0, 0, "cuts after rst_n");
     check_case_status("cuts after rst_n");
+    reset_in_flight();
+  endtask
+
+  bit quiet_watch = 1'b0;
+  longint quiet_cycles = 0;
+
+  // Fail once if fb_out offers anything while no input can have made it
+  task automatic watch_quiet_output();
+    quiet_cycles = 0;
+    while (quiet_watch) begin
+      @(negedge clk);
+      if (quiet_watch && fb_out_valid !== 1'b0) begin
+        if (quiet_cycles == 0) begin
+          fail($sformatf("fb_out_valid is %b after rst_n with no new input (tag %h data %h)", fb_out_valid, fb_out_tag, fb_out_data));
+        end
+        quiet_cycles++;
+      end
+    end
+  endtask
+
+  // rst_n at its minimum length while a frame is processed, the next one
+  // enters and an error waits on fb_out. Nothing may leave before new
+  // inputs arrive, and the next two frames must match the model.
+  task automatic reset_in_flight();
+    longint base;
+    longint ready_cycle;
+    int lines;
+    int probe_id;
+    bit accepted;
+    bit offered;
+    logic [7:0] value;
+    logic [7:0] status;
+
+    // one frame processed, the next entering
+    out_compare = 1'b0;
+    out_ready_mode = 0;
+    base = in_accepted;
+    lines = case_lines_for(1) + 60 + $urandom_range(0, 140);
+    queue_inputs(case_lines_for(3), 0);
+    while (in_accepted < base + lines && cycle < in_last_accept + stall_limit) begin
+      wait_clk(1);
+    end
+
+    // hold fb_out so an error waits
+    out_ready_mode = 3;
+    wait_clk(40);
+    while (fb_out_valid !== 1'b1 && cycle < in_last_accept + 2000) begin
+      wait_clk(1);
+    end
+    offered = (fb_out_valid === 1'b1);
+
+    // assert at the edge that takes an input
+    while (!in_fire && cycle < in_last_accept + 2000) begin
+      wait_clk(1);
+    end
+    accepted = in_fire;
+    if (!offered || !accepted) begin
+      fail($sformatf("reset in flight: no error waiting (%0d) or no input taken (%0d) before rst_n", offered, accepted));
+    end
+    core_reset_assert();
+    quiet_watch = 1'b1;
+    fork
+      watch_quiet_output();
+    join_none
+
+    // offer tag 0 from the reset until the initialization
+    in_probe = 1'b1;
+    progress($sformatf("reset in flight: rst_n at the edge of input %0d, %0d lines after the first complete frame, with an error waiting on fb_out",
+                       in_accepted - base, in_accepted - base - case_lines_for(1)));
+
+    // minimum length, then a packet in the first ring cycle
+    #(RESET_RING_CYCLES * 40.0);
+    core_reset_release();
+    out_ready_mode = 0;
+    out_compare = 1'b1;
+    probe_id = ring_post(3, OP_WRITE, ADDR_MU, 8'h0B);
+    ring_collect(probe_id, value, status);
+    if (status != RING_BUSY) begin
+      fail($sformatf("reset in flight: packet right after the release answered %s, expected BUSY", status_name(status)));
+    end
+    wait_core_ready("reset in flight");
+    ready_cycle = cycle;
+    check_config("reset in flight, configuration", 1'b0);
+
+    // reset values, no frame processed
+    for (int addr = ADDR_TAG_ERRORS; addr <= ADDR_FLAGS; addr++) begin
+      reg_read_retry(0, addr, value, status);
+      if (status != RING_OK || value !== 8'h00) begin
+        fail($sformatf("reset in flight: top register %02h reads %02h (%s), expected 00 before any new frame", addr, value, status_name(status)));
+      end
+    end
+    for (int node = 0; node < 5; node++) begin
+      reg_read_retry(node, ADDR_STATUS, value, status);
+      if (status != RING_OK || value !== 8'h01) begin
+        fail($sformatf("reset in flight: node %0d STATUS reads %02h (%s), expected 01 before any new frame", node, value, status_name(status)));
+      end
+    end
+    while (cycle < ready_cycle + 300) begin
+      wait_clk(1);
+    end
+    quiet_watch = 1'b0;
+    progress($sformatf("reset in flight: fb_out quiet for %0d cycles after the release", cycle - core_release_cycle));
+
+    // two frames against the model
+    if (case_has_weights()) begin
+      apply_config(1'b1);
+    end
+    run_frames(2, 0, "after rst_n in flight");
+    check_case_status("after rst_n in flight");
   endtask
 
   // ---------------------------------------------------------------------
