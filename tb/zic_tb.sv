@@ -2446,6 +2446,101 @@ module zic_tb;
     progress($sformatf("%s: configuration %s", when, outcome));
   endtask
 
+  // First rising edge of clk after a time, from the clock generator
+  function automatic real next_clk_rise(real after);
+    real edge_time;
+    edge_time = period_ns / 2.0 + period_ns * $floor((after - period_ns / 2.0) / period_ns);
+    while (edge_time <= after + 0.001) begin
+      edge_time += period_ns;
+    end
+    return edge_time;
+  endfunction
+
+  // ring_rst_n at a given time, kept for the minimum length
+  task automatic ring_reset_at(input real assert_ns);
+    #(assert_ns - $realtime);
+    ring_rst_n = 1'b0;
+    ring_reset_cycle = ring_cycle;
+    ring_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    model.ring_reset(ring_cycle);
+    #(RESET_RING_CYCLES * 40.0);
+    @(negedge ring_clk);
+    #5.0;
+    ring_reset_release();
+  endtask
+
+  // A write to zone 0's ADAPT_MODE cut by ring_rst_n a given time after the
+  // edge at which node 1 commits it. The core applies it or not, the
+  // reloaded ring copy must show which, and STATUS bit 1 after one frame
+  // shows the mode that the core used.
+  task automatic reset_at_commit(input int old_mode, input int new_mode, input real delay_ns);
+    int id;
+    longint send_cycle;
+    real commit_ns;
+    logic [7:0] value;
+    logic [7:0] status;
+    logic [7:0] write_status;
+    logic [7:0] flags;
+    longint wanted;
+    int mode;
+    bit adapted;
+    string when;
+    when = $sformatf("ring_rst_n %0.1f ns after the commit of ADAPT_MODE %0d over %0d", delay_ns, new_mode, old_mode);
+
+    // settle the old mode and let its request close
+    reg_write_retry(1, ADDR_ADAPT, old_mode);
+    reg_write_retry(1, ADDR_ADAPT, old_mode);
+    wait_ring(12);
+
+    // pick a send cycle whose commit edge lies at least 2 ns before a clk edge
+    // The packet leaves at the next falling ring_clk edge, and node 1 samples
+    // its status byte at the rising edge 4.5 ring cycles later.
+    commit_ns = $realtime - 1.0 + 40.0 + 180.0;
+    while (next_clk_rise(commit_ns) - commit_ns < 2.0) begin
+      wait_ring(1);
+      commit_ns = $realtime - 1.0 + 40.0 + 180.0;
+    end
+    send_cycle = ring_cycle + 1;
+    id = ring_post(1, OP_WRITE, ADDR_ADAPT, new_mode);
+    ring_reset_at(commit_ns + delay_ns);
+    if (!(ring_sent_cycle.exists(id) && ring_sent_cycle[id] == send_cycle)) begin
+      fail($sformatf("%s: the write did not leave in ring cycle %0d", when, send_cycle));
+    end
+    ring_collect(id, value, write_status);
+
+    // read the reloaded copy, which tells whether the write was applied
+    wait_ring_ready(when);
+    reg_read_retry(1, ADDR_ADAPT, value, status);
+    mode = int'(value);
+    if (status != RING_OK || (mode != old_mode && mode != new_mode)) begin
+      fail($sformatf("%s: ADAPT_MODE reads %02h (%s), expected %0d or %0d", when, value, status_name(status), old_mode, new_mode));
+    end
+    model.value[1][ADDR_ADAPT] = value;
+    model.alternative_valid[1][ADDR_ADAPT] = 1'b0;
+    progress($sformatf("%s: answered %s, ADAPT_MODE reads %0d after the reload", when, status_name(write_status), mode));
+
+    // run one frame and compare STATUS bit 1 with the copy
+    out_compare = 1'b0;
+    wanted = out_total + 128;
+    queue_inputs(256, 0);
+    wait_outputs(wanted, when);
+    wait_clk(300);
+    reg_read_retry(0, ADDR_FLAGS, flags, status);
+    adapted = (mode == 1) || (mode == 0 && flags[0]);
+    reg_read_retry(1, ADDR_STATUS, value, status);
+    if (status != RING_OK || value[1:0] !== {adapted, 1'b1}) begin
+      fail($sformatf("%s: zone 0 STATUS reads %02h (%s) with ADAPT_MODE %0d in the ring copy", when, value, status_name(status), mode));
+    end else begin
+      progress($sformatf("%s: zone 0 STATUS %02h agrees with the ring copy", when, value));
+    end
+  endtask
+
+  task automatic run_reset_at_commit();
+    progress("ring_reset: ring_rst_n at the commit of a zone write");
+    reset_at_commit(2, 1, 1.0);
+    reset_at_commit(1, 2, 25.0);
+  endtask
+
   // ---------------------------------------------------------------------
   // Run: cuts
 
@@ -3139,6 +3234,7 @@ module zic_tb;
     wait (bench_started);
     if (test_name == "ring_reset") begin
       run_ring_reset();
+      run_reset_at_commit();
       finish_bench();
     end
   end
