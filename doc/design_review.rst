@@ -18,9 +18,10 @@ since flow run zone-route-7 (+0.068 ns at sign-off in run release-1).
 
 The table names the run that covers each fault. Bench runs are selected with
 ``+test=NAME``, and the SRAM wrapper assertions are active in every bench run.
-All twelve bench runs pass in bench run bench-3. In the same run the bench
+All twelve bench runs pass in bench run bench-4. In the same run the bench
 catches 26 of the 30 mutants of the general draw (26 needed) and 17 of the 20
-of the control draw, and the zone's own draw passes. Where a
+of the control draw, and the zone's own draw passes. The survivor table of
+bench-4 gives each surviving mutant's test or reason. Where a
 run of the built design shows that a fix is not yet enough, the last column
 says so.
 

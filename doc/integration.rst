@@ -253,6 +253,15 @@ in every cycle.
    ``zic_top`` with four zones  1.0%      0.946%                   194.1 mW  202.8 mW   release-1.2
    ===========================  ========  =======================  ========  =========  =========
 
+Both figures are averages over the bench's workloads at the typical corner.
+The functional workload runs 32 frames back to back, at the highest input
+rate that the block accepts, so the zones compute in 97.5% of its cycles. A
+frame at the nominal rate of 1 kHz spends about 97% of its 115,200 cycles
+with the zones idle, and your average power will be lower. Run power-1
+splits these figures by unit. The top's ``mbist`` figure counts each zone at
+its ``func`` power, as the sign-off command does. Counted at the zone's own
+``mbist`` figure, the top would draw 214.3 mW in ``mbist``.
+
 
 Scan and memory test
 ====================
@@ -378,6 +387,58 @@ which valid and ready are both 1 (*Torpoint-ZIC Interface*, sections
 three ``ring_clk`` cycles of the previous packet's byte 0 (section
 "Packets"). ``test_mode``, ``scan_en`` and ``bist_mode`` come from the
 tester and stay constant within a mode.
+
+
+Rebuilding the block
+====================
+
+``make all`` rebuilds every result from a clean checkout. The flow stages
+are ``make LEVEL-STAGE`` for ``zone`` and ``top`` and the stages ``synth``,
+``floorplan``, ``place``, ``cts``, ``route``, ``eco`` and ``final``. A stage
+reruns when the content of its inputs changes, not their dates, and
+``make top-grt`` stops after global routing to judge a change. The zone's
+views (LEF, GDS and one Liberty view a corner, each written in a session of
+its own) are timed on the sign-off command's extraction of the final
+database, one SPEF a corner.
+
+``make signoff`` builds both levels and the hand-off views, runs the
+sign-off command on both levels and both MBIST power configurations, then
+every own check, and prints one summary table
+(``build/signoff-all/summary.txt``). Steps that do not depend on each other
+run side by side (``scripts/signoff_all.sh``): the top's build beside the
+zone's sign-off, and the top's sign-off beside flat timing and the own
+checks, at ``NUM_CORES`` threads for the builds and the top's sign-off and
+4 (``SIDE_THREADS``) beside them. From an empty build folder it took
+5 h 22 min at ``NUM_CORES=8`` (release-1.2).
+
+The project's own checks are ``make zone-check``, ``top-check``,
+``top-edge-area``, ``xcheck``, ``broadcast-check``, ``scan-sim``,
+``flat-timing``, ``top-opening``, ``top-hub``, ``handoff-check``,
+``bist-faults`` and ``antenna-edge``, each with a ``-spoiled`` twin that
+must fail where it has one. ``make drc-extra-zone`` and
+``make drc-extra-top`` run the sign-off command's DRC with the kit's extra
+rules, which a release of this size leaves out, and take hours.
+``make drc-min-area`` measures each minimum-area marker of such a run again
+on the top's own GDS. ``make drc-extra`` runs the kit's own DRC driver with
+its extra rules in deep mode on the top's hand-off GDS
+(``scripts/drc_extra.py``), and ``make drc-extra-spoiled`` runs it on a
+drawn violation, which must fail.
+
+ECO
+---
+
+The ECO stage repairs the routed and filled database in two rounds. Each
+round runs the sign-off command's parasitics check alone on its input
+database and times on the SPEF files that it writes. It splits each net
+over 0.25 pF with a chain of buffers, repairs setup by sizing and hold by
+buffers, and reroutes only the nets whose cells changed. If the router
+stops, it routes every net again from its guides. At the top, hold is
+repaired against the earliest change of each zone output that the zones'
+port budgets allow (``flow/common/eco_budgets.tcl``), and a clock net over
+300 fF whose wire outweighs its pins is parted among copies of its driver
+on the same input net, so that no sink changes depth in the tree
+(``flow/common/eco_split.tcl``). Each round fills again without decap
+cells, whose Metal1 breaks the kit's spacing rules next to routed wires.
 
 
 Known misses

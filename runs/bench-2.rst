@@ -52,5 +52,9 @@ traced to what a port can show:
      - at most one extra read of address 0 during reset, while the collar's
        fail flag is held clear
 
+The draw of the sign-off command's version 1.6d numbers mutant 8 of this
+table 9. The survivor table of run bench-4 holds the current numbers, with
+each one's test or reason.
+
 The miss stands in ``signoff/pending``. The zone's own draw (the same bench,
 testing the zone where it stands) passes both bars.

@@ -30,7 +30,9 @@ reset and runs one workload frame against the model.
 This catches mutant 4 of bench-2 (one power register of zone 0 clocked on the
 falling edge), which shows only while that register's gate is open. The
 general draw is now 26 of 30 against 26 needed; control logic stays 17 of 20.
-The survivors 8, 11, 15 and 17 keep the reasons given in bench-2.
+The survivors 8, 11, 15 and 17 keep the reasons given in bench-2. The
+current draw numbers them 9, 11, 15 and 17, and the survivor table of
+bench-4 gives each one's test or reason.
 
 Coverage, lines and branches:
 

@@ -135,7 +135,8 @@ Open
 ====
 
 * The mutants check at the top passes its bars with the seven survivors of
-  signoff-10: 9, 11, 15 and 17 of the general draw (reasons in bench-2),
+  signoff-10: 9, 11, 15 and 17 of the general draw (reasons in bench-2,
+  now in the survivor table of bench-4),
   and 91 (``u_zone1.u_mbist.drain_count`` bit 0 stuck at 1), 103
   (``u_beamformer.stage1_valid`` without a reset) and 107
   (``u_zone1.u_ring_node.staged`` stuck at 0 in ``take``) of the control

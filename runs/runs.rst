@@ -268,6 +268,14 @@ Bench runs
      - 12 of 12 runs pass; coverage 99.8% of lines and branches; mutants 26 of
        30 caught, control 17 of 20
      - :doc:`bench-3`
+   * - bench-4
+     - ``signoff run signoff/zic_zone.toml`` and ``signoff/zic_top.toml``,
+       ``--only lock,design,bench,coverage,mutants``, with reset phases in
+       ``cuts`` and ``ring_reset``
+     - both levels pass; zone 28 of 30 and 15 of 20, top 26 of 30 and 17 of
+       20; no survivor caught, each has a written argument in the survivor
+       table; bench 35.3 s of 40
+     - :doc:`bench-4`
 
 Checks and sign-off
 ===================
@@ -505,3 +513,12 @@ Checks and sign-off
        21 of 21 steps pass; layouts byte-identical to zone-route-7 and
        top-route-14; 5 h 22 min
      - :doc:`release-1.2`
+   * - power-1
+     - ``make power-baseline NUM_CORES=4``: the sign-off command's power check
+       alone on release 1.2's databases, functional and MBIST workloads, split
+       by unit (``scripts/power_units.py``) and frame phase
+       (``scripts/power_phases.py``)
+     - zone 38.58 mW, top with zones 194.13 mW; clock tree 37% of the zone
+       and 50% of the top's own power; the window holds 32 frames at full
+       load, 0.927 of a nominal frame
+     - :doc:`power-1`

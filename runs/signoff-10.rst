@@ -87,7 +87,7 @@ The command's own notes, as printed: the zone and the kit's SRAMs are black
 boxes to drc and lvs at the top (the zone passed both in its own run), and
 drc left out the kit's extra rules and density. The mutants check passed
 its bars and names seven survivors: 9, 11, 15 and 17 of the general draw
-(reasons in bench-2), and 91 (``u_zone1.u_mbist.drain_count`` bit 0 stuck
+(reasons in bench-2, now in the survivor table of bench-4), and 91 (``u_zone1.u_mbist.drain_count`` bit 0 stuck
 at 1), 103 (``u_beamformer.stage1_valid`` without a reset) and 107
 (``u_zone1.u_ring_node.staged`` stuck at 0 in ``take``) of the control
 draw, which have no test written against them yet.

@@ -1,0 +1,80 @@
+==========================
+Torpoint-ZIC Release Notes
+==========================
+
+Each release is a commit that a clean clone with an empty build folder
+builds and signs off with ``SIGNOFF_ARGS=--release make signoff
+NUM_CORES=8``. Its run record in ``runs/`` holds the figures. To rebuild a
+release, check out its commit in a clean clone beside the locked limits and
+run that command. The layouts then come out byte-identical to those named
+below.
+
+Release 1.2
+===========
+
+* Commit 7fdc510 (tagged ``v1.2`` where the tag could be pushed), run
+  release-1.2 (``runs/release-1.2.rst``). The commits after it add only run
+  records, documents, tests and the wording of rows of ``signoff/pending``.
+* Layouts byte-identical to zone-route-7 (``6_final.odb`` MD5 32baa31c) and
+  top-route-14 (MD5 f550d372).
+* Changed since 1.1: the top's ECO parts a clock net over 300 fF that is
+  mostly wire among copies of its driver on the same input net
+  (``flow/common/eco_split.tcl``, top-route-14), which repairs the one
+  capacitance miss of release 1.1. ``make drc-min-area``
+  (``scripts/drc_min_area.py``) measures each minimum-area marker of the
+  extra DRC rules again on the top's own GDS. The zone's layout, the RTL,
+  the bench and the constraints are those of 1.0.
+* Signed off: both levels, with the release bars and the lock compared
+  (zone 30 passed, top 31 passed). Every step of ``make signoff`` passed
+  (21 of 21, 5 h 22 min).
+* Listed in ``signoff/pending`` at the release: one tool row, the M3.d
+  marker of the top's extra DRC rules that the sign-off command's partial
+  copy of ``u_zone1`` makes (cleared by ``make drc-min-area`` on the top's
+  own GDS). It belongs to ``signoff/zic_top_drc.toml``, which a release run
+  does not run.
+* For the integrator: as in 1.1, the hand-off LEFs carry antenna values,
+  the block carries no fill, and a rebuilt zone must keep its early output
+  budgets (*Torpoint-ZIC Integration*).
+
+Release 1.1
+===========
+
+* Commit 660af72, run release-1.1 (``runs/release-1.1.rst``). The commits
+  after it up to 3ffa162 change only documents, run records and the pending
+  list. 4c6dd15 changes the top's ECO (top-route-14).
+* Changed since 1.0: the top's layout (hub column, antenna repair on the
+  zone's antenna values, ECO hold repair against the zones' early output
+  budgets). The zone's abstract LEF, in the top's flow and in the hand-off
+  views, carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every pin
+  (``scripts/antenna_lef.py``). Antennas across the zones' edges are checked
+  in the top's GDS (``make antenna-edge``, a step of ``make signoff``), and
+  DRC with the kit's extra rules has targets of its own
+  (``make drc-extra-zone``, ``make drc-extra-top``). The zone's layout, the
+  RTL, the bench and the constraints are those of 1.0.
+* Signed off: the zone, with the release bars. The top is not, because
+  ``electrical`` fails on one clock buffer output
+  (``clkbuf_6_13_0_clk_regs``, 335.4 fF against 300 fF). Everything else of
+  the top passes, the kit's main DRC rules and LVS included.
+* Listed in ``signoff/pending`` at the release: that capacitance miss, and
+  one M3.d marker of the kit's extra DRC rules inside ``u_zone1``. Both
+  were settled later. The capacitance miss is repaired in top-route-14, and
+  the marker is a tool row (drc-min-area-1). Two of the top's six extra
+  decks had not finished after 3 h 38 min.
+* For the integrator: the hand-off LEFs of both levels carry antenna
+  values, so your antenna check sees the block's gates and drivers at its
+  pins. The block carries no fill. The zone's early output budgets are what
+  the top's hold repair assumes, so a rebuilt zone must keep them.
+  ``BIST_RESULT`` bit 0 of the top is ``bist_done`` (all five controllers
+  finished), of a zone its own controller's done.
+
+Release 1.0
+===========
+
+* Commit 81e91d4 (tagged ``v1.0`` where the tag could be pushed), run
+  release-1 (``runs/release-1.rst``).
+* Layouts byte-identical to zone-route-7 (MD5 32baa31c) and top-route-11
+  (MD5 5193f6eb).
+* Signed off: both levels SIGNOFF PASS with the release bars. 19 of 20
+  steps passed, and the hub's equal-wire rule failed (60.5% against 20%).
+  The kit's extra DRC decks were not run at the top, the nets into the
+  zones were not judged for antennas, and density was not checked.
