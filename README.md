@@ -13,9 +13,11 @@ have March C- BIST.
 
 **Release 1.2 is commit 7fdc510, signed off at both levels with the
 release bars** (run release-1.2: SIGNOFF PASS for `zic_zone` and `zic_top`,
-lock compared, 21 of 21 steps of `make signoff`). The figures below come
-from commit 7fdc510; the later commits change tests, documents and run
-records only. Release notes are in `doc/release_notes.rst`, integration
+lock compared, 21 of 21 steps of `make signoff`). The figures below are
+those of commit 7fdc510 unless their run is bench-4, power-1 or
+drc-extra-3, which were made on the layouts of release 1.2 with the
+commit that adds their records. Later commits change tests, scripts,
+documents and run records only. Release notes are in `doc/release_notes.rst`, integration
 details in `doc/integration.rst`.
 
 ## Targets and results
@@ -30,13 +32,13 @@ details in `doc/integration.rst`.
 | MBIST time | under 12,000 cycles | 10,254 cycles, a fault in each macro caught (36 of 36) | release-1.2 |
 | broadcast | 3 cycles, hub paths within 20% | 3 cycles, 13.5% | release-1.2 |
 | static IR drop | zone 2.0%, top 1.0% | zone 0.12%, top 0.946% (func and mbist) | release-1.2 |
-| power, func | | zone 38.6 mW, top with zones 194.1 mW | release-1.2 |
+| power, func | | zone 38.6 mW, top with zones 194.1 mW, split by unit | release-1.2, power-1 |
 | scan chains | at most 32 of 720 flops | 32, all shifted on the final databases | release-1.2 |
 | antennas into the zones | ratio 200 (stricter deck) | worst 195.8 | release-1.2 |
 | DRC, LVS | clean | clean on the kit's main rules at both levels; extra rules: see Open | release-1.2 |
 | zone utilization | 52% | 51.4% | release-1 |
-| coverage | 90% lines and branches | zone 99.7%, top 99.8% | release-1.2 |
-| mutants | 26 of 30, 14 of 20 | pass at both levels | release-1.2 |
+| coverage | 90% lines and branches | zone 99.7%, top 99.8% | bench-4 |
+| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 | bench-4 |
 
 `runs/runs.rst` lists every run with its record.
 
@@ -58,7 +60,20 @@ details in `doc/integration.rst`.
   stand-in `make drc-min-area`).
 * The antenna margin into the zones is 195.8 against 200 on the stricter
   deck.
-* Mutant survivors: see the survivor table of run bench-4.
+* Mutant survivors: seven at each level, none caught by the new reset
+  tests. Each has a written argument, not a proof, in the survivor table
+  of run bench-4.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/specification.rst` | function, arithmetic, timing budgets, floorplan |
+| `doc/interface.rst` | ports, ring registers, resets, BIST |
+| `doc/integration.rst` | hand-off views, pins, clocks, power, rebuilding the block |
+| `doc/release_notes.rst` | releases 1.0 to 1.2 |
+| `doc/design_review.rst` | faults found in the plan and the runs that cover them |
+| `runs/runs.rst` | every run that decided something, with its record |
 
 ## Tools
 
