@@ -51,6 +51,7 @@ def main() -> int:
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--spoil", action="store_true")
+    parser.add_argument("--blank", help="a cell whose contents a copy of the GDS leaves out")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
@@ -68,6 +69,19 @@ def main() -> int:
             print(f"drc-extra: no GDS at {args.gds}")
             return 2
         gds = Path(args.gds).resolve()
+        # Check a copy without one cell's contents, to split a long run
+        if args.blank:
+            import klayout.db as db
+            layout = db.Layout()
+            layout.read(str(gds))
+            cell = layout.cell(args.blank)
+            if cell is None:
+                print(f"drc-extra: no cell {args.blank} in {gds}")
+                return 2
+            cell.clear()
+            gds = out / f"{gds.stem}_without_{args.blank}.gds"
+            layout.write(str(gds))
+            print(f"drc-extra: {args.blank} left empty in {gds}", flush=True)
 
     # Switch the main deck's tables off, since the sign-off command runs them.
     # The driver then runs ihp-sg13g2.drc with only its forbidden-layer and
