@@ -422,7 +422,9 @@ rules, which a release of this size leaves out, and take hours.
 on the top's own GDS. ``make drc-extra`` runs the kit's own DRC driver with
 its extra rules in deep mode on the top's hand-off GDS
 (``scripts/drc_extra.py``), and ``make drc-extra-spoiled`` runs it on a
-drawn violation, which must fail.
+drawn violation, which must fail. ``make power-baseline`` runs the
+sign-off command's power check alone on both levels with both workloads and
+splits each run by unit and frame phase (run power-1).
 
 ECO
 ---

@@ -13,12 +13,12 @@ have March C- BIST.
 
 **Release 1.2 is commit 7fdc510, signed off at both levels with the
 release bars** (run release-1.2: SIGNOFF PASS for `zic_zone` and `zic_top`,
-lock compared, 21 of 21 steps of `make signoff`). The figures below are
-those of commit 7fdc510 unless their run is bench-4, power-1 or
-drc-extra-3, which were made on the layouts of release 1.2 with the
-commit that adds their records. Later commits change tests, scripts,
-documents and run records only. Release notes are in `doc/release_notes.rst`, integration
-details in `doc/integration.rst`.
+lock compared, 21 of 21 steps of `make signoff`). The figures below come
+from commit 7fdc510, except those of runs bench-4 (commit 1f66018, bench
+and documents only), power-1 (f2e3c4d) and drc-extra-3, which were measured
+on release 1.2's layouts by the commits that add their records. Release
+notes are in `doc/release_notes.rst`, integration details in
+`doc/integration.rst`.
 
 ## Targets and results
 
