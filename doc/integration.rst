@@ -458,13 +458,17 @@ In release 1.2 they are these.
      - run
    * - the kit's extra DRC rules at the top
      - Not part of a release run. On release 1.2's top the main-rule decks
-       of that configuration are clean and the extra deck did not finish
-       within 5 h 5 min (drc-extra-2). One M3.d marker (0.114 um2 of Metal3) inside ``u_zone1``,
-       which the sign-off command's copy of the top makes: that copy keeps
-       only part of each zone and leaves out two vias beside the Metal3
-       rectangle. In the top's GDS the polygon is 0.1459 um2 (limit 0.144).
-       The zone passes all 862 rules in its own run.
-     - drc-extra-1, drc-min-area-1, drc-extra-2
+       of that configuration are clean. The sign-off command runs the extra
+       deck flat on one thread, and it did not finish within 5 h 5 min
+       (drc-extra-2). The kit's own driver in deep mode did not finish
+       within a session either (drc-extra-3: stopped after 3 h 46 min in
+       the deck's layer derivations, before its first rule, with no marker). One M3.d marker
+       (0.114 um2 of Metal3) inside ``u_zone1`` comes from the sign-off
+       command's copy of the top, which keeps only part of each zone and
+       leaves out two vias beside the Metal3 rectangle. In the top's GDS the
+       polygon is 0.1459 um2 (limit 0.144). The zone passes all 862 rules in
+       its own run.
+     - drc-extra-1, drc-min-area-1, drc-extra-2, drc-extra-3
    * - density
      - not judged by the block: it carries no fill (section "Views")
      -

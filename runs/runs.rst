@@ -522,3 +522,13 @@ Checks and sign-off
        and 50% of the top's own power; the window holds 32 frames at full
        load, 0.927 of a nominal frame
      - :doc:`power-1`
+   * - drc-extra-3
+     - ``make drc-extra``: the kit's own DRC driver, extra rules in deep mode
+       on six threads, on the top's hand-off GDS of release 1.2; and a copy
+       with ``zic_zone`` left empty
+     - pin and forbidden-layer rules clean (752 s); the extra deck stopped
+       unfinished after 3 h 46 min in its layer derivations (line 1993 of
+       3,071), before its first rule, no marker; the copy without the zones
+       reached the same line; ``make drc-extra-spoiled`` fails on a drawn
+       M3.d violation
+     - :doc:`drc-extra-3`

@@ -35,7 +35,7 @@ notes are in `doc/release_notes.rst`, integration details in
 | power, func | | zone 38.6 mW, top with zones 194.1 mW, split by unit | release-1.2, power-1 |
 | scan chains | at most 32 of 720 flops | 32, all shifted on the final databases | release-1.2 |
 | antennas into the zones | ratio 200 (stricter deck) | worst 195.8 | release-1.2 |
-| DRC, LVS | clean | clean on the kit's main rules at both levels; extra rules: see Open | release-1.2 |
+| DRC, LVS | clean | clean on the kit's main rules at both levels; extra rules clean at the zone, unfinished at the top | release-1.2, drc-extra-1, drc-extra-3 |
 | zone utilization | 52% | 51.4% | release-1 |
 | coverage | 90% lines and branches | zone 99.7%, top 99.8% | bench-4 |
 | mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 | bench-4 |
@@ -48,15 +48,21 @@ notes are in `doc/release_notes.rst`, integration details in
   and every own check of `make signoff` passes (release-1.2).
 * The layouts of release 1.2 are byte-identical to zone-route-7 and
   top-route-14.
+* The bench tests a core reset in mid-traffic and ring resets at a
+  register commit (bench-4), and a power baseline by unit and frame phase
+  can be measured again with `make power-baseline` (power-1).
 
 ## Open
 
 `signoff/pending` lists each open item with its figure.
 
-* The kit's extra DRC rules at the top. The sign-off command runs the
-  extra deck flat on one thread and had not finished after 5 h 5 min
-  (drc-extra-2, a tool row). It also checks a copy of the top that keeps
-  only part of each zone, which makes one false M3.d marker (a tool row;
+* The kit's extra DRC rules at the top have never finished. The sign-off
+  command runs the extra deck flat on one thread and had not finished
+  after 5 h 5 min (drc-extra-2, a tool row). Its stand-in, the kit's own
+  driver in deep mode (`make drc-extra`), was stopped after 3 h 46 min
+  still deriving layers, before its first rule, with no marker
+  (drc-extra-3). The command also checks a copy of the top that keeps only
+  part of each zone, which makes one false M3.d marker (a tool row;
   stand-in `make drc-min-area`).
 * The antenna margin into the zones is 195.8 against 200 on the stricter
   deck.
