@@ -77,3 +77,14 @@ The sign-off command runs the same deck with ``-rd run_mode=flat -rd
 threads=1`` (its ``drc/extra.log.cmd``), and in drc-extra-2 that run had not
 finished after 5 h 5 min. That is a tool row of ``signoff/pending``
 (``zic_top_drc:drc:deck``), with ``make drc-extra`` as its stand-in.
+
+Layouts
+=======
+
+This record closes a round of work that changed the bench, scripts and
+documents and no RTL, constraint or flow input (``git diff`` from release
+1.2's record commit 638c42a over ``rtl``, ``constraints``, ``flow``,
+``design.json`` and ``designs`` is empty). At its end the build's
+``6_final.odb`` files are still byte-identical to those of release 1.2:
+MD5 32baa31c for the zone (zone-route-7) and f550d372 for the top
+(top-route-14).
