@@ -30,6 +30,10 @@ lines not reached are the collar's fail flag (``zic_bist_collar.sv`` lines
 The twelve runs took 35.3 s of wall time together at the top and 31.9 s at
 the zone, against the limit of 40 s, with other runs on the machine. The
 new phases add 165 us of simulated time to the twelve runs (about 0.9 s).
+CI (``bash .ci/run`` on a clean clone with an empty home, ``THREADS=8``),
+which runs this bench with coverage and mutants at both levels beside the
+zone's flow, passed 18 of 18 steps in 17 minutes on commit cdb91c6. The
+commits after it change run records only.
 
 The RTL, the constraints and the flow are unchanged, and so are the
 layouts of release 1.2. The workload and MBIST runs are unchanged, so
