@@ -1,5 +1,7 @@
 # The top's sign-off configuration, shared by zic_top.toml (every check,
-# the kit's main DRC rules) and zic_top_drc.toml (DRC with the extra rules).
+# the kit's main DRC rules), zic_top_drc.toml (DRC with the extra rules) and
+# the power configurations. Each names the zone's views itself, since the
+# power configurations count the zones at runs of their own.
 include = "signoff/zic_top.limits.toml"
 design = "design.json"
 
@@ -22,13 +24,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# Hardened partition, from the zone's routed views
-[[macro]]
-name = "zic_zone"
-lef = "build/zic_zone/views/zic_zone.lef"
-gds = "build/zic_zone/views/zic_zone.gds"
-lib = { slow = "build/zic_zone/views/zic_zone_slow.lib", typical = "build/zic_zone/views/zic_zone_typ.lib", fast = "build/zic_zone/views/zic_zone_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -1,5 +1,13 @@
 include = "signoff/zic_top.common.toml"
 
+# Hardened partition, from the zone's routed views, counted at the zone's
+# own sign-off run
+[[macro]]
+name = "zic_zone"
+lef = "build/zic_zone/views/zic_zone.lef"
+gds = "build/zic_zone/views/zic_zone.gds"
+lib = { slow = "build/zic_zone/views/zic_zone_slow.lib", typical = "build/zic_zone/views/zic_zone_typ.lib", fast = "build/zic_zone/views/zic_zone_fast.lib" }
+
 # The kit's extra DRC rules run flat on one thread. On this die two of their
 # decks had not finished after 107 minutes (signoff-3), so the top runs the
 # main rules only, as a release does for a block of over 10,000 cells.

@@ -6,5 +6,11 @@
 include = "signoff/zic_top.common.toml"
 patience = 12
 
+[[macro]]
+name = "zic_zone"
+lef = "build/zic_zone/views/zic_zone.lef"
+gds = "build/zic_zone/views/zic_zone.gds"
+lib = { slow = "build/zic_zone/views/zic_zone_slow.lib", typical = "build/zic_zone/views/zic_zone_typ.lib", fast = "build/zic_zone/views/zic_zone_fast.lib" }
+
 [decks]
 extra_rules = true
