@@ -12,9 +12,10 @@ rules found six more, and building the design found five more (DR-24 to
 DR-28). The floorplan change that answers DR-28 was reviewed before it was
 built by one reviewer who had no part in it and got the requirements, the
 specification and the changed flow scripts. That review found seven faults
-(DR-29 to DR-35), each shown by a worked case. Every fault below is fixed.
-DR-24, the last to close, was closed by the flow: the zone has met setup
-since flow run zone-route-7 (+0.068 ns at sign-off in run release-1).
+(DR-29 to DR-35), each shown by a worked case. Every fault in the first
+table below is fixed. DR-24, the last to close, was closed by the flow: the
+zone has met setup since flow run zone-route-7 (+0.068 ns at sign-off in run
+release-1).
 
 The table names the run that covers each fault. Bench runs are selected with
 ``+test=NAME``, and the SRAM wrapper assertions are active in every bench run.
@@ -372,6 +373,89 @@ says so.
      - The specification gives these figures from top-route-10.
      - *Torpoint-ZIC Specification*, sections "Band" and "Macros and pins
        of the top"
+
+Five more faults, PR-1 to PR-5, were found in the power management of the
+next release (*Torpoint-ZIC Specification*, section "Power management")
+before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - ``zic_sram`` captures ``A_DOUT`` at the edge after the access. A
+       capture register gated by its macro's access alone misses that edge
+       and keeps the previous word. At the nominal rate every history word
+       is then broadcast one slot late, a filter tap multiplies the previous
+       tap's coefficient, and an input that arrives alone is weighted with
+       the weight read for the input before it. A back-to-back burst is
+       wrong only on its last input.
+     - serious
+     - A capture register's gate opens on its macro's access or on a read
+       in the previous cycle.
+     - run bench-5: ``nominal`` compared with the model, and a weight
+       read-back over the ring while the datapath is idle
+   * - PR-2
+     - After ``rst_n`` no broadcast can come, so a zone's coarse gate opened
+       by the broadcast keeps the 512-cycle coefficient clear and
+       ``zs_ready`` stopped. ``fb_in_ready`` never rises, and no broadcast
+       ever comes. The reset after each MBIST run does the same. Opened by a
+       registered copy of ``bc_valid_q``, the gate would also open one edge
+       after the first slot, so P0 of band 0 is lost and the frame never
+       starts.
+     - serious
+     - The enable is ``clear_active | bc_valid_q | busy | bist_mode``, and
+       ``zs_ready``, ``zs_drained``, ``zs_done`` and the frame control stay
+       on the free-running clock.
+     - run bench-5: ``nominal`` from power-up, and its frames after an MBIST
+       run and its reset
+   * - PR-3
+     - A broadcast gate open from a frame's first history read to its last
+       hub stage stops the scheduler. ``frame_written`` and ``flags_valid``
+       are one-cycle pulses that arrive while no broadcast runs, so gated
+       pending flags never set and the first read never happens. At the end
+       the hub's ``bc_valid`` needs one more edge to fall. Left at 1, it
+       makes the zones restart at every slot, U31 never finishes and the
+       next frame never starts. The latency counter also runs outside that
+       window.
+     - serious
+     - Only the slot counters and the data registers of the read and hub
+       stages are gated. The pending flags, ``start``, the valid bits, the
+       status registers, ``band_released`` and the latency counter stay on
+       the free-running clock, and every enable covers the edge after its
+       last load.
+     - run bench-5: ``nominal`` and the finish latency that it prints
+       (``finish_cycles``)
+   * - PR-4
+     - With ``bist_mode`` at 1 no broadcast comes, so the collars and macros
+       below a shut coarse gate get no clock, while the controller on the
+       free-running clock still reports done after 10,254 cycles.
+       ``bist_fail`` keeps its power-up value, and a faulty coefficient
+       macro can pass.
+     - serious
+     - ``bist_mode`` opens the coarse gate, and each collar's gate follows
+       its macro's BIST access.
+     - run bench-5: the BIST fault runs of ``scripts/bist_faults.py`` on the
+       gated final netlists
+   * - PR-5
+     - The history macros meet the 0.3 ns SRAM margin (+0.421 to +0.723 ns
+       in release-1.2) only because ``A_CLK`` is tapped two buffer levels
+       above their capture registers' leaf. With the leaf's timing they
+       kept +0.124 to +0.383 ns (flat-5). A gated subtree of one macro and
+       32 flops is about one level deep, so a macro balanced with its
+       capture register under one gate either loses that lead, or its tap
+       lands above the gate and the macro is not gated.
+     - serious
+     - ``A_CLK`` is driven from the gate's output ahead of the capture
+       registers, which sit about two levels lower, and the tap script
+       checks that its tap lies inside the gated subtree.
+     - the SRAM margin check on the routed databases and the tap script's
+       report in the power release (not yet run)
 
 The budgets that the review recomputed and found closed are the zone's
 utilization at 16,000 cells (51.7% on the estimate), the margin on ``A_DOUT``

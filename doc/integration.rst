@@ -162,6 +162,17 @@ register arrival of 4.421 ns less the zone's mean insertion delay of
 1.693 ns (the ECO's second round on sign-off's extraction). In top-route-9's slow Liberty view the
 ``clk`` pin presents 0.0951 pF and ``ring_clk`` 0.0921 pF.
 
+The power release gates the clocks of the zones' datapaths and of parts of
+the top (*Torpoint-ZIC Specification*, section "Power management"). The
+delay of each gate in a zone adds to the zone's ``clk`` insertion delay,
+which is 1.693 ns slow, 1.122 ns typical and 0.801 ns fast today
+(zone-route-7). The zones' views, the top's clock arrival targets at the
+zones' pins and the clock latencies of the hand-off views change with it,
+and the top's balance of the zones' registers against its own is redone
+from the new views. You must therefore time the power release with its own
+hand-off views. The figures in this section stay those of release 1.2 until
+the new ones are measured.
+
 
 Zone port budgets
 =================
@@ -261,6 +272,8 @@ with the zones idle, and your average power will be lower. Run power-1
 splits these figures by unit. The top's ``mbist`` figure counts each zone at
 its ``func`` power, as the sign-off command does. Counted at the zone's own
 ``mbist`` figure, the top would draw 214.3 mW in ``mbist``.
+The block's clock gates are described in *Torpoint-ZIC Specification*,
+section "Power management".
 
 
 Scan and memory test

@@ -663,6 +663,241 @@ zones' halos leave at the ends of rows are dropped, since no strap reaches
 their rails.
 
 
+Power management
+================
+
+At the nominal frame rate the broadcast occupies 2.8% of a frame and an input
+arrives about every 450 cycles, so the zones' datapaths, the beamformer and
+the broadcast unit hold their state in most cycles. Their clocks are therefore
+gated. Every gate is a ``zic_clock_gate``, the kit's ``sg13g2_slgcp_1``, whose
+enable is latched while ``clk`` is low and whose ``SCE`` is driven by
+``scan_en`` or ``test_mode``. Release 1.2 gates only the 32 entries of the
+energy table in ``zic_energy`` and, in each zone, the 32 bands of the error
+buffer and of the power normalizer in ``zic_nlms``. The other gates below are
+added by the power release.
+
+Gates
+-----
+
+Gates cover wide data registers, pipelines and macros. Each zone has one
+coarse gate for its datapath, and below it fine gates for the lane and for
+banks of 16 bits or more that load in a few percent of the cycles and share
+one enable. The kit has no enable flip-flop, so a bank whose load condition
+becomes its gate's enable loses its hold multiplexers.
+
+Two terms of the coarse gate's enable are not RTL signals of release 1.2:
+
+``busy``
+   A new register of ``zic_nlms``. It is set by the edge that accepts a
+   frame's first slot (P0 of band 0). It falls only after the frame's last
+   coefficient write-back has been written into its macro, the error of band
+   31 has been loaded into the error buffer and every error word has been
+   taken at the output port (``count_q`` back at 0).
+
+``clear_active``
+   It is 1 from the core reset until the last write of the coefficient
+   clear has been written into the macros, one edge after
+   ``clear_active_q`` falls. It equals ``!clear_done_q``.
+
+In ``func`` every gate follows its enable. Whenever ``test_mode`` or
+``scan_en`` is 1, and so in ``shift``, every gate is open through ``SCE``,
+and the scan chains are clocked as without gating. The table gives the
+state of each gate in ``mbist`` and while ``rst_n`` is asserted.
+
+.. list-table:: Clock gates (r: reference, s: seat, g: band group, b: band)
+   :header-rows: 1
+   :widths: 13 8 25 15 23 8 8
+
+   * - gate
+     - level
+     - registers and macros
+     - enable
+     - enable from
+     - ``mbist``
+     - during ``rst_n``
+   * - zone datapath
+     - zone, coarse
+     - the data registers of the passes and the step divider in
+       ``u_nlms``, the lane, the three coefficient SRAMs, and every zone
+       gate below
+     - ``clear_active | bc_valid_q | busy | bist_mode``
+     - ``u_nlms/clear_done_q``, the port register ``bc_valid_q``,
+       ``u_nlms/busy``, the mode input ``bist_mode``
+     - open
+     - open
+   * - lane and accumulators
+     - zone, fine
+     - ``g_lane[0].u_lane``, ``accumulator_re_q``, ``accumulator_im_q``
+     - an operation in the lane
+     - ``op_valid_q[4]`` to ``op_valid_q[7]``
+     - shut
+     - shut
+   * - pass and divider banks, one gate each
+     - zone, fine
+     - ``own_capture_q``, ``own_use_q``, ``power_sum_q``, ``g_use_re_q``
+       with ``g_use_im_q``, ``error_last_q`` with ``divide_band_q``, the
+       divider's operands (``negative_*_q``, ``scaled_*_q``,
+       ``divisor_q``) and its step (``g_re_q``, ``g_im_q``)
+     - the bank's load condition
+     - the accepted slot (``bc_valid_q``, ``bc_kind_q``, ``bc_tap_q``),
+       the loading stage's ``op_valid_q``, ``op_kind_q``, ``op_tap_q`` and
+       ``op_ref_q``, ``divide_start_q``, ``divide_finish_q``
+     - shut
+     - shut
+   * - coefficient SRAM r
+     - zone, fine
+     - ``u_coef``\ r: the macro's clock pins, its capture register
+       ``rdata`` and its collar
+     - an access, a read in the previous cycle, the March, or the core
+       reset
+     - ``coef_read_en[r]``, ``coef_write_en[r]``, a new read register in
+       ``zic_sram``, ``running`` and ``draining`` of ``u_mbist``,
+       ``core_rst_n``
+     - open during the March
+     - open
+   * - error buffer b (1.2)
+     - zone, fine
+     - ``g_error[b]``, one 32-bit entry
+     - ``error_write`` of band b
+     - ``op_valid_q[9]``, ``op_kind_q[9]``, ``op_tap_q[9]``,
+       ``op_ref_q[9]``, ``op_band_q[9]``
+     - shut
+     - shut
+   * - power normalizer b (1.2)
+     - zone, fine
+     - ``g_power[b]``, one 32-bit entry
+     - ``power_update`` of band b, or the core reset
+     - ``op_valid_q[8]``, ``op_kind_q[8]``, ``op_ref_q[8]``,
+       ``op_band_q[8]``, ``core_rst_n``
+     - shut
+     - open
+   * - beamformer stage, one gate each
+     - top
+     - the data registers of ``u_beamformer``'s stages (``stage1_*`` to
+       ``stage5_*``, ``product_*``, ``sum_*``, ``partial_*``, ``total_*``)
+       and the beam (``beam_data`` and its fields)
+     - the valid bit of the stage that loads them
+     - ``sample_valid`` of ``u_ingress``, ``stage1_valid`` to
+       ``stage5_valid``
+     - shut
+     - shut
+   * - weight SRAM
+     - top
+     - ``u_beamformer/u_weights``: the macro's clock pins, ``rdata`` and
+       the collar
+     - an access, a read in the previous cycle, the March, or the core
+       reset
+     - ``sample_valid``, ``init_count`` of ``u_history``, ``pending`` of
+       ``u_beamformer``, the new read register, ``running`` and
+       ``draining`` of ``u_mbist``, ``core_rst_n``
+     - open during the March
+     - open
+   * - history SRAM s
+     - top
+     - ``u_history/u_hist``\ s: the macro's clock pins, ``rdata`` (R1) and
+       the collar
+     - an access, a read in the previous cycle, the March, or the core
+       reset
+     - ``read_enable`` of ``u_broadcast``, ``init_count`` and
+       ``hold_valid``, the new read register, ``running`` and ``draining`` of
+       ``u_mbist``, ``core_rst_n``
+     - open during the March
+     - open
+   * - slot counters
+     - top
+     - ``u_broadcast``: ``phase``, ``kind``, ``band``, ``tap``, ``group``,
+       ``read_frame``
+     - ``start | active``
+     - ``active``, and through ``start`` the pending flags and the hub's
+       zone-status registers
+     - shut
+     - shut
+   * - read and hub stage, one gate each
+     - top
+     - ``u_broadcast``: ``stage1_kind``, ``stage1_band``, ``stage1_tap``,
+       the ``stage2_*`` fields, and R2 (``bc_beams``, ``bc_kind``,
+       ``bc_band``, ``bc_tap``, ``bc_adapt``)
+     - the valid bit of the stage that loads them
+     - ``read_enable``, ``stage1_valid``, ``stage2_valid``
+     - shut
+     - shut
+   * - energy table entry (1.2)
+     - top
+     - ``g_seat[s].g_group[g]`` of ``u_energy``, one 32-bit entry
+     - an update of that seat and group, or the core reset
+     - ``group_valid``, ``group_seat``, ``group_band``, ``core_rst_n``
+     - shut
+     - open
+
+In ``mbist`` the coarse gates are open through ``bist_mode``, while the fine
+gates of the NLMS and the lane stay shut on their own enables. Each SRAM's
+gate follows the March of its controller from the first operation to the last
+compare in its collar. Registers with an asynchronous reset are cleared
+without a clock. A gate whose registers need a clock edge to clear is open
+during ``rst_n``, as the gates of the energy table and the power normalizer
+already are. The collars' fail flags are such registers. The power
+normalizer's gates also need the coarse gate above them open, which
+``clear_active`` provides. ``ring_rst_n`` resets only registers on
+``ring_clk``, which has no gate, so while it alone is asserted every gate
+follows its enable.
+
+Everything that no gate in the table names stays on the free-running clock.
+This includes the state machines, valid bits, pending flags, handshakes,
+status registers and counters that run between frames, because their events (a
+frame written, flags ready, a start, a ready, an output taken) arrive while
+the datapath is idle. In a zone these are the broadcast and output port
+registers (``bc_*_q``, ``zo_ready_q``, ``zo_valid_q``, ``zo_wait_q``,
+``zo_data_q``, ``zo_band_q``, ``count_q``, ``read_pointer_q``), ``zs_ready``,
+``zs_drained`` and ``zs_done``, the frame control (``frame_active_q`` and the
+settings that it latches from the configuration at P0), the coefficient clear,
+the valid bits of the passes and the divider (``slot_phase_q``,
+``op_valid_q``, ``coef_read_en``, ``coef_write_en`` and the ``divide_*``
+controls), ``busy``, the ring node's core side with its status mirror, the
+reset synchronizers and the MBIST controller. At the top, ``u_ingress``,
+``u_node``, ``u_egress`` and ``u_energy`` keep the clocking of release 1.2. In
+``u_broadcast`` the pending flags, the registers behind ``start``, the valid
+bits, the hub's zone-status registers, ``band_released`` and the latency
+counter stay on the free-running clock.
+
+Clock tree
+----------
+
+Each gate stands at the root of its subtree, so that the buffers below it
+stop too. A zone's fine gates and per-band gates sit in its coarse gate's
+subtree. A macro's clock pins (``A_CLK`` and ``A_BIST_CLK``) are driven from
+its gate's output ahead of its capture register, which sits about two buffer
+levels lower. The read path then keeps the lead that the 0.3 ns SRAM margin
+needs, as the top's SRAMs do in release 1.2 with their tap two levels above
+the nearest register leaf (section "Clocks, resets and modes"). The script
+that moves an SRAM's clock pin (``flow/zic_top/post_cts.tcl`` in release
+1.2) taps inside the macro's gated subtree and fails if the tap it finds
+lies above the gate.
+
+Timing rules
+------------
+
+The gates add these rules to the timing budgets:
+
+* Every enable is formed from registers, never from a port. The one input
+  in an enable is ``bist_mode``, which is constant in each mode.
+* An enable covers the edge after the last load that it serves, so that a
+  valid bit can return to 0 and a capture register can take the word of the
+  previous cycle's read.
+* The setup and hold of every enable at its gate are timed in every mode and
+  at every corner and must be met like a register's.
+* The lane's registers and the accumulators share one gate, so that the
+  launch and capture clocks of the zone's worst setup paths (+0.068 ns at
+  sign-off) keep a common path through it. Separate gates would leave about
+  1 ns of tree unshared, which costs about 0.1 ns at 5% OCV. The
+  accumulators keep their load condition as a multiplexer, because the
+  gate's enable is the lane's.
+
+Every other target of this specification must hold with the gates, among them
+the 0.3 ns SRAM margin, the port budgets, the 3,260 cycles of a frame, the
+10,254 cycles of MBIST, the broadcast's three equal cycles, the scan chains of
+at most 720 flops and the static IR drop shares.
+
+
 Floorplan
 =========
 
