@@ -386,7 +386,9 @@ bist-faults-spoiled:
 
 .PHONY: bist-faults bist-faults-spoiled
 
-# Sign-off of each level, and of each level's power in MBIST mode
+# Sign-off of each level, and of each level's power in MBIST mode. The
+# zone's MBIST run is a whole one, since the top's MBIST configuration
+# counts each zone at its power and takes only a run that passed.
 signoff-zone:
 	signoff run signoff/zic_zone.toml -j $(NUM_CORES)
 
@@ -394,7 +396,7 @@ signoff-top: signoff-zone
 	signoff run signoff/zic_top.toml -j $(NUM_CORES)
 
 signoff-mbist: signoff-top
-	signoff run signoff/zic_zone_mbist.toml -j $(NUM_CORES) --only power,ir
+	signoff run signoff/zic_zone_mbist.toml -j $(NUM_CORES)
 	signoff run signoff/zic_top_mbist.toml -j $(NUM_CORES) --only power,ir
 
 # Every result from a clean checkout: both levels to GDS, the hand-off views
@@ -414,33 +416,55 @@ signoff:
 .PHONY: signoff
 
 # Power baseline: the sign-off command's power check on the final databases
-# with the functional and the MBIST workload, each in a folder of its own,
-# split by unit (scripts/power_units.py), and the frame phases of each
-# workload's window (scripts/power_phases.py). The top's MBIST run counts
-# each zone with the power of the zone's functional run, as the sign-off
-# command does.
-POWER_OUT ?= $(BUILD)/power1
-power_run = signoff run signoff/$(1).toml -j $(NUM_CORES) --only power --out $(POWER_OUT)/$(2)
+# at both workloads, the full-load workload of the sign-off configurations
+# (32 frames back to back) and one frame period at the nominal rate
+# (+test=nominal), and the MBIST workload. At the top each zone counts with
+# the power of the zone's own run at the same workload, by reference to that
+# run, which must be a whole sign-off run that passed: power-zone-runs makes
+# the MBIST and nominal-rate ones (hours; the functional one is signoff-zone).
+# The tables split each run by unit (scripts/power_units.py) and frame phase
+# (scripts/power_phases.py), and estimate what each planned clock gate saves
+# (scripts/power_gates.py).
+POWER_OUT ?= $(BUILD)/power2
+ZONE_RUNS ?= $(BUILD)/signoff
+power_run = signoff run signoff/$(1).toml -j $(NUM_CORES) --only power$(3) --out $(POWER_OUT)/$(2)
+power-zone-runs:
+	signoff run signoff/zic_zone_mbist.toml -j $(NUM_CORES)
+	signoff run signoff/zic_zone_nominal.toml -j $(NUM_CORES)
+
 power-baseline:
-	$(call power_run,zic_zone,zone)
-	$(call power_run,zic_zone_mbist,zone_mbist)
+	@for run in zic_zone zic_zone_mbist zic_zone_nominal; do \
+	  python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); sys.exit(r["verdict"] != "PASS")' \
+	    $(ZONE_RUNS)/$$run/report.json || { echo "power-baseline: no passed run at $(ZONE_RUNS)/$$run"; exit 1; }; \
+	done
 	$(call power_run,zic_top,top)
-	$(call power_run,zic_top_mbist,top_mbist)
+	$(call power_run,zic_top_mbist,top_mbist,$(comma)ir)
+	$(call power_run,zic_top_nominal,top_nominal)
 	$(MAKE) --no-print-directory power-tables
 
+comma := ,
+power_units = python3 scripts/power_units.py --run $(1) --level $(2) --out $(POWER_OUT)/$(3).txt \
+  --instances $(POWER_OUT)/$(3)_instances.tsv $(if $(4),--zone-run $(4))
 power-tables:
-	python3 scripts/power_units.py --run $(POWER_OUT)/zone --level zone --out $(POWER_OUT)/zone.txt
-	python3 scripts/power_units.py --run $(POWER_OUT)/zone_mbist --level zone --out $(POWER_OUT)/zone_mbist.txt
-	python3 scripts/power_units.py --run $(POWER_OUT)/top --level top --zone-run $(POWER_OUT)/zone \
-	  --out $(POWER_OUT)/top.txt
-	python3 scripts/power_units.py --run $(POWER_OUT)/top_mbist --level top --zone-run $(POWER_OUT)/zone \
-	  --out $(POWER_OUT)/top_mbist.txt
+	$(call power_units,$(ZONE_RUNS)/zic_zone,zone,zone)
+	$(call power_units,$(ZONE_RUNS)/zic_zone_mbist,zone,zone_mbist)
+	$(call power_units,$(ZONE_RUNS)/zic_zone_nominal,zone,zone_nominal)
+	$(call power_units,$(POWER_OUT)/top,top,top,$(ZONE_RUNS)/zic_zone)
+	$(call power_units,$(POWER_OUT)/top_mbist,top,top_mbist,$(ZONE_RUNS)/zic_zone_mbist)
+	$(call power_units,$(POWER_OUT)/top_nominal,top,top_nominal,$(ZONE_RUNS)/zic_zone_nominal)
 	python3 scripts/power_phases.py --test workload --report $(POWER_OUT)/top/report.json \
 	  --out $(POWER_OUT)/phases_workload
 	python3 scripts/power_phases.py --test mbist --report $(POWER_OUT)/top_mbist/report.json \
 	  --out $(POWER_OUT)/phases_mbist
+	python3 scripts/power_phases.py --test nominal --figures nominal_from_ns nominal_to_ns \
+	  --out $(POWER_OUT)/phases_nominal
+	for level in zone top; do \
+	  python3 scripts/power_gates.py --level $$level --full $(POWER_OUT)/$${level}_instances.tsv \
+	    --nominal $(POWER_OUT)/$${level}_nominal_instances.tsv --full-phases $(POWER_OUT)/phases_workload/phases.txt \
+	    --nominal-phases $(POWER_OUT)/phases_nominal/phases.txt --out $(POWER_OUT)/gates_$$level.txt || exit 1; \
+	done
 
-.PHONY: power-baseline power-tables
+.PHONY: power-zone-runs power-baseline power-tables
 
 # Flat timing of the top with its four zones, from the sign-off outputs:
 # slack in every mode and corner, the zone port budgets, the SRAM margin

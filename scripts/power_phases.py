@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--window-ns", type=float)
     parser.add_argument("--report", help="a power run's report.json, whose workload_ns ends the window")
     parser.add_argument("--from-ns", type=float, default=0.0)
+    parser.add_argument("--figures", nargs=2, metavar=("FROM", "TO"),
+                        help="FIGURE lines of the run that start and end the window")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.report:
@@ -33,8 +35,8 @@ def main():
         if "workload_ns" not in figures:
             fail(f"no workload_ns in {args.report}")
         args.window_ns = figures["workload_ns"]
-    if args.window_ns is None:
-        fail("give --window-ns or --report")
+    if args.window_ns is None and not args.figures:
+        fail("give --window-ns, --report or --figures")
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
@@ -67,6 +69,20 @@ def main():
     text = (out / "run.log").read_text(errors="replace")
     if status != 0 or "BENCH PASS" not in text:
         fail(f"the run did not pass (exit {status}), see {out / 'run.log'}")
+
+    # Take the window from the run's own figures
+    if args.figures:
+        values = {}
+        for line in text.splitlines():
+            match = re.match(r"^FIGURE (\w+) ([\d.]+)$", line.strip())
+            if match:
+                values[match.group(1)] = float(match.group(2))
+        for name in args.figures:
+            if name not in values:
+                fail(f"the run prints no FIGURE {name}")
+        args.from_ns, args.window_ns = values[args.figures[0]], values[args.figures[1]]
+        if args.window_ns <= args.from_ns:
+            fail(f"the window ends at {args.window_ns} ns, before its start at {args.from_ns} ns")
 
     # Read the probe's lines
     inputs, done, outputs, events = [], [], [], {}

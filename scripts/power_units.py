@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(UNITS))
     parser.add_argument("--out", required=True)
     parser.add_argument("--zone-run", help="the zone's run, whose power each zone instance adds")
+    parser.add_argument("--instances", help="also write each register, macro and clock cell with its power")
     args = parser.parse_args()
     run = Path(args.run)
 
@@ -316,7 +317,7 @@ def main():
         enables.append((plain(instance), unit_of[instance], functional, in_bist, bist))
 
     # Write the tables
-    lines = [f"run {run}", f"level {args.level}", f"window 0 to {window_ns:.2f} ns, "
+    lines = [f"run {run}", f"level {args.level}", f"window {window_ns:.2f} ns, "
              f"{window_ns / PERIODS_NS['clk']:.0f} clk cycles", f"total {total:.3f} mW (run: {run_total:.3f} mW)",
              "", "unit\tclock_mw\tsequential_mw\tcombinational_mw\tmacro_mw\ttotal_mw\tregisters\tload_share_pct"]
     sums = defaultdict(float)
@@ -336,6 +337,34 @@ def main():
         lines.append(f"{name}\t{unit}\t{100 * functional:.2f}\t{100 * in_bist:.2f}\t{100 * bist:.2f}")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
+
+    # List registers, macros and clock cells for the gate estimates
+    if args.instances:
+        rows = ["instance\tunit\tkind\tclock\tpower_mw\tload_share"]
+        for instance, (cell_name, values) in sorted(power.items()):
+            match = instance if instance in netlist.instances else "\\" + instance
+            if match not in netlist.instances:
+                continue
+            kind = kind_of[match]
+            if match in clock_cells:
+                column = "clock"
+            elif kind in ("flop", "latch"):
+                column = "register"
+            elif kind == "macro":
+                column = "macro"
+            else:
+                continue
+            share = "-"
+            if column == "register":
+                output = "Q" if "Q" in cells[netlist.instances[match][0]].outputs else "Q_N"
+                rate = activity[plain(match).replace("/", ".") + "." + output][0]
+                share = f"{rate * PERIODS_NS[clock_of[match]] * 1e-9:.6f}"
+            elif column == "macro" and cell_name.startswith("RM_IHPSG13"):
+                share = f"{activity[plain(match).replace('/', '.') + '.A_MEN'][1]:.6f}"
+            clock = clock_of.get(match) or clock_cells.get(match) or "-"
+            rows.append(f"{plain(match)}\t{unit_of[match]}\t{column}\t{clock}\t{values[3] * 1e3:.6f}\t{share}")
+        Path(args.instances).write_text("\n".join(rows) + "\n")
+        print(f"power-units: {len(rows) - 1} instances written to {args.instances}")
     print("power-units: PASS")
 
 
