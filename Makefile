@@ -375,6 +375,40 @@ scan-sim-spoiled:
 
 .PHONY: xcheck xcheck-spoiled broadcast-check broadcast-check-spoiled scan-sim scan-sim-spoiled
 
+# The bench's run at the nominal frame rate (one input every 450 cycles),
+# which is too long for the sign-off bench's 40 s, built from the RTL with
+# the kit's SRAM and clock gate models. It fails unless the log ends with
+# BENCH PASS.
+BENCH_NOMINAL = $(BUILD)/bench_nominal
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+bench-nominal:
+	@mkdir -p $(BENCH_NOMINAL)
+	@echo "bench-nominal: building into $(BENCH_NOMINAL)"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --top-module zic_tb \
+	  --Mdir $(BENCH_NOMINAL)/obj -o bench -j 4 --x-initial unique --x-assign unique \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(foreach size,256x32 512x32 512x64,$(SRAM_MODELS)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+	  -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v \
+	  $(TOP_VERILOG) tb/zic_tb.sv >$(BENCH_NOMINAL)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_NOMINAL)/build.log; exit 1; }
+	@echo "bench-nominal: running +test=nominal, log in $(BENCH_NOMINAL)/run.log"
+	@start=$$(date +%s.%N); \
+	$(BENCH_NOMINAL)/obj/bench +verilator+seed+1 +test=nominal +period_ns=8.68 >$(BENCH_NOMINAL)/run.log 2>&1; \
+	status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep -e "latency:" -e "^FIGURE" -e "nominal idle:" -e "held off" -e "] ERROR " $(BENCH_NOMINAL)/run.log | head -80; \
+	last=$$(grep -v "^- " $(BENCH_NOMINAL)/run.log | grep . | tail -1); \
+	cycles=$$(sed -n 's/.*cycle \([0-9]*\)\] run nominal ends.*/\1/p' $(BENCH_NOMINAL)/run.log); \
+	printf 'bench-nominal: %s clk cycles in %.1f s\n' "$${cycles:-no}" "$$seconds"; \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] \
+	  || grep -q -e "BENCH FAIL" -e "] ERROR " -e "%Error" $(BENCH_NOMINAL)/run.log; then \
+	  echo "bench-nominal: FAIL"; exit 1; \
+	fi; \
+	echo "bench-nominal: PASS"
+
+.PHONY: bench-nominal
+
 # MBIST of the RTL and of both levels' final netlists, clean and with a
 # stuck-at bit on each of the 17 macros in turn, and on the RTL with the
 # bench expecting the next macro's bit (must fail)

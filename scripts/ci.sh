@@ -127,6 +127,9 @@ run "top: early sign-off on the synthesized netlist" signoff_check build/ci/top_
 run "four-state reset check" make --no-print-directory xcheck
 run_failing "four-state reset check on a spoiled RTL copy" "FAIL" make --no-print-directory xcheck-spoiled
 
+# The bench's run at the nominal frame rate, too long for the sign-off bench
+run "bench at the nominal frame rate" make --no-print-directory bench-nominal
+
 # Re-measure of minimum-area DRC markers on a drawn case: a Metal3
 # rectangle joined to a via's Metal3 passes, the rectangle alone must fail
 run "minimum-area re-measure on a drawn case" bash -c "klayout -b -r tests/drc_min_area/make_case.py \

@@ -3248,6 +3248,314 @@ module zic_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Run: nominal
+
+  // One frame every 115,200 cycles (1 kHz), one input every 450 cycles
+  localparam int NOMINAL_GAP = 450;
+  localparam int NOMINAL_PERIOD = 256 * NOMINAL_GAP;
+  localparam int LATENCY_LIMIT = 5000;
+
+  longint nominal_start = 0;
+  longint nominal_first[$];
+  longint nominal_last[$];
+  realtime nominal_first_ns[$];
+  int nominal_late = 0;
+  int nominal_latency = 0;
+
+  // Queue the expected errors of one frame of the case
+  function automatic void queue_expect_frame(int index);
+    for (int zone = 0; zone < 4; zone++) begin
+      foreach (case_expect[zone][i]) begin
+        if (case_expect[zone][i].frame == case_frames[index]) begin
+          out_expect[zone].push_back(case_expect[zone][i]);
+        end
+      end
+    end
+  endfunction
+
+  function automatic int frame_outputs_left(int number);
+    int left;
+    left = 0;
+    for (int zone = 0; zone < 4; zone++) begin
+      foreach (out_expect[zone][i]) begin
+        if (out_expect[zone][i].frame == number) begin
+          left++;
+        end
+      end
+    end
+    return left;
+  endfunction
+
+  // Offer every input in its own slot, 450 cycles apart from start
+  task automatic nominal_feed(input int first, input int count, input longint start);
+    transfer_t item;
+    longint slot;
+    longint offered;
+    int base;
+    int lines;
+    realtime edge_ns;
+    for (int frame = 0; frame < count; frame++) begin
+      base = case_lines_for(first + frame);
+      lines = case_lines_for(first + frame + 1) - base;
+      for (int i = 0; i < lines; i++) begin
+        slot = start + longint'(frame) * NOMINAL_PERIOD + longint'(i) * NOMINAL_GAP;
+        if (cycle > slot) begin
+          progress($sformatf("nominal: input %0d of frame %0d offered %0d cycles after its slot", i, first + frame, cycle - slot));
+        end else if (cycle < slot) begin
+          wait_clk(int'(slot - cycle));
+        end
+        item = case_input[base + i];
+        item.gap = 0;
+        in_queue.push_back(item);
+        offered = cycle;
+
+        // Wait for the edge that takes it. At this rate the hold-off ends
+        // within the previous frame's latency, so 5,000 cycles is a stall.
+        do begin
+          @(posedge clk);
+          if (cycle > slot + LATENCY_LIMIT) begin
+            fatal($sformatf("nominal: input %0d of frame %0d not taken %0d cycles after its slot, fb_in_ready %b", i, first + frame, LATENCY_LIMIT, fb_in_ready));
+          end
+        end while (!in_fire);
+        edge_ns = $realtime;
+        wait_clk(1);
+        if (in_last_accept != offered + 2) begin
+          nominal_late++;
+          progress($sformatf("nominal: input %0d of frame %0d held off for %0d cycles", i, first + frame, in_last_accept - offered - 2));
+        end
+        if (i == 0) begin
+          nominal_first.push_back(in_last_accept);
+          nominal_first_ns.push_back(edge_ns);
+        end
+        if (i == lines - 1) begin
+          nominal_last.push_back(in_last_accept);
+        end
+      end
+    end
+  endtask
+
+  // Read LATENCY as the interface asks: high, low, high again
+  task automatic read_latency(output int latency);
+    logic [7:0] high;
+    logic [7:0] low;
+    logic [7:0] again;
+    logic [7:0] status;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_read_retry(0, ADDR_LATENCY_HI, high, status);
+      reg_read_retry(0, ADDR_LATENCY_LO, low, status);
+      reg_read_retry(0, ADDR_LATENCY_HI, again, status);
+      if (high === again) begin
+        break;
+      end
+    end
+    if (status != RING_OK || high !== again) begin
+      fail($sformatf("LATENCY does not read steadily (%02h %02h %02h, %s)", high, low, again, status_name(status)));
+    end
+    latency = int'({high, low});
+  endtask
+
+  // After rst_n and before any frame the status reads its reset values
+  task automatic check_cleared(input string when);
+    logic [7:0] value;
+    logic [7:0] status;
+    for (int addr = ADDR_TAG_ERRORS; addr <= ADDR_FLAGS; addr++) begin
+      reg_read_retry(0, addr, value, status);
+      if (status != RING_OK || value !== 8'h00) begin
+        fail($sformatf("%s: top register %02h reads %02h (%s), expected 00 before any frame", when, addr, value, status_name(status)));
+      end
+    end
+    for (int node = 0; node < 5; node++) begin
+      reg_read_retry(node, ADDR_STATUS, value, status);
+      if (status != RING_OK || value !== 8'h01) begin
+        fail($sformatf("%s: node %0d STATUS reads %02h (%s), expected 01 before any frame", when, node, value, status_name(status)));
+      end
+    end
+    nominal_latency = 0;
+  endtask
+
+  // Frames first to first + count - 1 of the loaded case at the nominal
+  // rate, each checked for its errors, its latency, FLAGS and STATUS
+  task automatic nominal_frames(input int first, input int count, input longint start, input bit hold_last, input bit window, input string when);
+    longint last;
+    longint measured;
+    int number;
+    int latency;
+    nominal_first.delete();
+    nominal_last.delete();
+    nominal_first_ns.delete();
+    wait_clk(1);
+    nominal_start = (start < 0) ? cycle + 8 : start;
+    for (int frame = 0; frame < count; frame++) begin
+      queue_expect_frame(first + frame);
+      frame_out_cycle.delete(case_frames[first + frame]);
+    end
+    if (hold_last && count == 1) begin
+      out_ready_mode = 3;
+    end
+    progress($sformatf("%s: frames %0d to %0d, one input every %0d cycles from cycle %0d", when, first, first + count - 1, NOMINAL_GAP, nominal_start));
+    fork
+      nominal_feed(first, count, nominal_start);
+    join_none
+
+    for (int frame = 0; frame < count; frame++) begin
+      number = case_frames[first + frame];
+      while (nominal_last.size() <= frame) begin
+        wait_clk(1);
+      end
+      last = nominal_last[frame];
+      if (frame > 0 && nominal_first[frame] - nominal_first[frame - 1] != NOMINAL_PERIOD) begin
+        progress($sformatf("%s: frame %0d starts %0d cycles after the one before, not %0d", when, first + frame,
+                           nominal_first[frame] - nominal_first[frame - 1], NOMINAL_PERIOD));
+      end
+      if (window && frame == 1) begin
+        $display("FIGURE nominal_from_ns %0.3f", nominal_first_ns[1]);
+      end
+      if (window && frame == 2) begin
+        $display("FIGURE nominal_to_ns %0.3f", nominal_first_ns[2]);
+      end
+
+      // every error within the latency limit, unless fb_out is held
+      measured = -1;
+      if (!(hold_last && frame == count - 1)) begin
+        while (frame_outputs_left(number) > 0 && cycle <= last + LATENCY_LIMIT) begin
+          wait_clk(1);
+        end
+        if (frame_outputs_left(number) > 0) begin
+          fail($sformatf("%s: frame %0d has %0d errors missing %0d cycles after its last input", when, first + frame, frame_outputs_left(number), LATENCY_LIMIT));
+        end else begin
+          measured = frame_out_cycle[number] - last;
+        end
+        if (hold_last && frame == count - 2) begin
+          out_ready_mode = 3;
+        end
+      end
+
+      // LATENCY once the frame must have finished and a snapshot has passed
+      while (cycle < last + LATENCY_LIMIT + 200) begin
+        wait_clk(1);
+      end
+      read_latency(latency);
+      progress($sformatf("%s: frame %0d latency: LATENCY register %0d cycles, last error %s after the last input (cycle %0d)", when, first + frame,
+                         latency, measured < 0 ? "held on fb_out" : $sformatf("%0d cycles", measured), last));
+      if (latency > LATENCY_LIMIT || latency < BROADCAST_CYCLES) begin
+        fail($sformatf("%s: LATENCY %0d after frame %0d, expected %0d to %0d cycles", when, latency, first + frame, BROADCAST_CYCLES, LATENCY_LIMIT));
+      end
+
+      // Every frame at this rate starts at the same cycle after its last
+      // input, so the largest latency must not grow after the first frame.
+      if (nominal_latency > 0 && latency != nominal_latency) begin
+        fail($sformatf("%s: LATENCY moves from %0d to %0d cycles at frame %0d", when, nominal_latency, latency, first + frame));
+      end
+      nominal_latency = latency;
+      check_case_status($sformatf("%s, frame %0d", when, first + frame));
+    end
+  endtask
+
+  // Watch fb_out while it is held: a waiting error must stay unchanged
+  task automatic hold_outputs(input longint end_cycle, output longint held);
+    logic [31:0] data;
+    logic [6:0] tag;
+    bit seen;
+    bit broken;
+    seen = 1'b0;
+    broken = 1'b0;
+    held = 0;
+    while (cycle < end_cycle) begin
+      wait_clk(1);
+      if (fb_out_valid === 1'b1) begin
+        if (!seen) begin
+          seen = 1'b1;
+          data = fb_out_data;
+          tag = fb_out_tag;
+        end else if ((fb_out_data !== data || fb_out_tag !== tag) && !broken) begin
+          broken = 1'b1;
+          fail($sformatf("nominal idle: held error changed from %02h %08h to %02h %08h", tag, data, fb_out_tag, fb_out_data));
+        end
+        held++;
+      end else if (seen && !broken) begin
+        broken = 1'b1;
+        fail("nominal idle: fb_out_valid fell while fb_out_ready was low");
+      end
+    end
+  endtask
+
+  task automatic run_nominal();
+    longint held;
+    longint release_cycle;
+    longint length;
+    int latency;
+    int probe_id;
+    longint start;
+
+    // frames 0 to 3 from power-up, the errors of frame 3 held
+    power_up(1'b0);
+    setup_case("workload");
+    frame_end_cycle.delete();
+    nominal_latency = 0;
+    nominal_frames(0, 4, -1, 1'b1, 1'b1, "nominal");
+
+    // idle for a frame period with fb_out held, then frame 4
+    start = nominal_start;
+    hold_outputs(nominal_last[3] + NOMINAL_PERIOD, held);
+    if (held == 0) begin
+      fail("nominal idle: no error waited on fb_out");
+    end
+    out_ready_mode = 0;
+    release_cycle = cycle;
+
+    // Each zone shows a word at most every 8 cycles (zo_ready 2 in 8), so
+    // 32 words a zone drain in about 256 cycles.
+    while (frame_outputs_left(case_frames[3]) > 0 && cycle < release_cycle + 1000) begin
+      wait_clk(1);
+    end
+    if (frame_outputs_left(case_frames[3]) > 0) begin
+      fail($sformatf("nominal idle: %0d held errors of frame 3 missing 1000 cycles after fb_out_ready rose", frame_outputs_left(case_frames[3])));
+    end
+    progress($sformatf("nominal idle: %0d cycles between two inputs, an error waited %0d cycles, frame 3 drained in %0d cycles",
+                       start + 5 * NOMINAL_PERIOD + 2 - nominal_last[3], held, cycle - release_cycle));
+    nominal_frames(4, 1, start + 5 * NOMINAL_PERIOD, 1'b0, 1'b0, "nominal after the idle");
+
+    // rst_n while idle, then the case from frame 0
+    core_reset_assert();
+    wait_ring(RESET_RING_CYCLES);
+    core_reset_release();
+    wait_core_ready("nominal after rst_n");
+    check_config("nominal after rst_n", 1'b1);
+    check_cleared("nominal after rst_n");
+    frame_end_cycle.delete();
+    nominal_frames(0, 2, -1, 1'b0, 1'b0, "nominal after rst_n");
+
+    // a full March while idle, back to function, the case from frame 0
+    power_up(1'b1);
+    in_probe = 1'b1;
+    wait_clk(600);
+    bist_march("nominal", length);
+    in_probe = 1'b0;
+    power_up(1'b0);
+    if (bist_done !== 1'b0) begin
+      fail("nominal: bist_done stays high after the resets");
+    end
+    check_bist_results(1'b0, "nominal after mbist");
+    apply_config(1'b0);
+    check_config("nominal after mbist", 1'b1);
+    check_cleared("nominal after mbist");
+    frame_end_cycle.delete();
+    nominal_frames(0, 2, -1, 1'b0, 1'b0, "nominal after mbist");
+
+    // ring_rst_n while idle, then the next frame and the registers
+    read_latency(latency);
+    ring_reset_pulse(RESET_RING_CYCLES, 1'b0, probe_id);
+    wait_ring_ready("nominal after ring_rst_n");
+    check_config("nominal after ring_rst_n", 1'b1);
+    nominal_frames(2, 1, -1, 1'b0, 1'b0, "nominal after ring_rst_n");
+    check_config("nominal after ring_rst_n and a frame", 1'b1);
+    if (nominal_latency != latency) begin
+      fail($sformatf("nominal after ring_rst_n: LATENCY %0d, before the ring reset %0d", nominal_latency, latency));
+    end
+    progress($sformatf("nominal: %0d inputs held off, %0d outputs matched, %0d clk cycles", nominal_late, out_matched, cycle));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Watchdog and sequence
 
   task automatic watchdog();
@@ -3268,7 +3576,7 @@ module zic_tb;
       bist_expect = bist_fault;
     end
     if (!$value$plusargs("timeout_us=%f", timeout_us)) begin
-      timeout_us = 4000.0;
+      timeout_us = (test_name == "nominal") ? 16000.0 : 4000.0;
     end
     void'($urandom(seed));
     $display("run %s: clk %0.3f ns, ring_clk 40 ns from %0.3f ns, seed %0d, cases in %s", test_name, period_ns, ring_phase_ns, seed, case_dir);
@@ -3287,7 +3595,7 @@ module zic_tb;
       watchdog();
     join_none
     wait_clk(4);
-    if (!(test_name inside {"workload", "mbist", "weights", "paced", "adapt_all", "core_reset", "ring_reset", "cuts", "resets", "backpressure", "registers", "bounds"})) begin
+    if (!(test_name inside {"workload", "mbist", "weights", "paced", "adapt_all", "core_reset", "ring_reset", "cuts", "resets", "backpressure", "registers", "bounds", "nominal"})) begin
       fatal($sformatf("unknown run %s", test_name));
     end
     bench_started = 1'b1;
@@ -3387,6 +3695,14 @@ module zic_tb;
     wait (bench_started);
     if (test_name == "bounds") begin
       run_bounds();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "nominal") begin
+      run_nominal();
       finish_bench();
     end
   end
