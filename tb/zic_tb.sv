@@ -3248,6 +3248,240 @@ module zic_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Idle phases
+
+  // Queue frames first to first + count - 1 of the loaded case and their
+  // expected outputs, with the ingress at a frame boundary
+  task automatic queue_case_frames(input int first, input int count);
+    transfer_t item;
+    int low;
+    int high;
+    if (first + count > case_frames.size()) begin
+      fatal($sformatf("case %s has no frames %0d to %0d", case_name, first, first + count - 1));
+    end
+    low = (first > 0) ? case_frames[first - 1] : -1;
+    high = case_frames[first + count - 1];
+    frame_end_cycle.delete();
+    frame_out_cycle.delete();
+    out_compare = 1'b1;
+    for (int zone = 0; zone < 4; zone++) begin
+      foreach (case_expect[zone][i]) begin
+        if (case_expect[zone][i].frame > low && case_expect[zone][i].frame <= high) begin
+          out_expect[zone].push_back(case_expect[zone][i]);
+        end
+      end
+    end
+    for (int i = case_lines_for(first); i < case_lines_for(first + count); i++) begin
+      item = case_input[i];
+      item.gap = 0;
+      in_queue.push_back(item);
+    end
+  endtask
+
+  task automatic run_case_frames(input int first, input int count, input string when);
+    longint start;
+    longint matched;
+    start = cycle;
+    matched = out_matched;
+    queue_case_frames(first, count);
+    progress($sformatf("%s: frames %0d to %0d of %s, %0d expected outputs", when, first, first + count - 1, case_name, expected_left()));
+    wait_traffic(when);
+    if (out_matched - matched != 128 * count) begin
+      fail($sformatf("%s: %0d outputs matched, expected %0d", when, out_matched - matched, 128 * count));
+    end
+    progress($sformatf("%s: done in %0d cycles, %0d outputs matched", when, cycle - start, out_matched - matched));
+  endtask
+
+  // Wait with no input queued and no output expected, with fb_out quiet
+  task automatic idle_period(input int cycles, input string when);
+    int offered;
+    if (in_queue.size() != 0 || expected_left() != 0 || fb_out_valid !== 1'b0) begin
+      fail($sformatf("%s: idle period starts with %0d inputs queued, %0d outputs expected, fb_out_valid %b",
+                     when, in_queue.size(), expected_left(), fb_out_valid));
+    end
+    offered = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (fb_out_valid !== 1'b0) begin
+        if (offered == 0) begin
+          fail($sformatf("%s: fb_out_valid is %b in an idle period (tag %h data %h)", when, fb_out_valid, fb_out_tag, fb_out_data));
+        end
+        offered++;
+      end
+    end
+    #0.1;
+    if (rst_n && !bist_mode && fb_in_ready !== 1'b1) begin
+      fail($sformatf("%s: fb_in_ready is %b after %0d idle cycles", when, fb_in_ready, cycles));
+    end
+    progress($sformatf("%s: %0d idle cycles", when, cycles));
+  endtask
+
+  // Long idle gap after the paced frames, then the next frame
+  task automatic idle_gap_frame();
+    int next;
+    next = frame_end_cycle.size();
+    idle_period(20000, "paced, long gap");
+
+    // continue the case with its next frame
+    run_case_frames(next, 1, "paced, after the long gap");
+    check_frame_flags(next, "paced, after the long gap");
+  endtask
+
+  bit held_watch = 1'b0;
+
+  // While fb_out_ready is low, a word once offered must stay as it is
+  task automatic watch_held_output();
+    logic [31:0] data;
+    logic [6:0] tag;
+    bit offered;
+    bit changed;
+    offered = 1'b0;
+    changed = 1'b0;
+    while (held_watch) begin
+      @(negedge clk);
+      if (!held_watch) begin
+        break;
+      end
+      if (offered && !changed && (fb_out_valid !== 1'b1 || fb_out_data !== data || fb_out_tag !== tag)) begin
+        fail($sformatf("held fb_out changed from tag %h data %h to valid %b tag %h data %h", tag, data, fb_out_valid, fb_out_tag, fb_out_data));
+        changed = 1'b1;
+      end
+      if (!offered && fb_out_valid === 1'b1) begin
+        offered = 1'b1;
+        data = fb_out_data;
+        tag = fb_out_tag;
+      end
+    end
+  endtask
+
+  // fb_out_ready low from before a frame's outputs through an idle period
+  task automatic held_output_idle();
+    int next;
+    longint taken;
+    longint release_cycle;
+
+    // hold fb_out_ready low before the next frame enters
+    next = frame_end_cycle.size();
+    out_ready_mode = 3;
+    wait_clk(2);
+    taken = out_total;
+    held_watch = 1'b1;
+    fork
+      watch_held_output();
+    join_none
+    queue_case_frames(next, 1);
+    progress($sformatf("backpressure: frame %0d with fb_out_ready held low", next));
+    while (in_queue.size() > 0 && cycle < in_last_accept + stall_limit) begin
+      wait_clk(1);
+    end
+
+    // cover the frame's processing, then several thousand idle cycles
+    release_cycle = in_last_accept + BROADCAST_CYCLES + 400 + 3000;
+    while (cycle < release_cycle) begin
+      wait_clk(1);
+    end
+    if (in_queue.size() != 0 || fb_out_valid !== 1'b1) begin
+      fail($sformatf("backpressure: %0d inputs left and fb_out_valid %b after the hold", in_queue.size(), fb_out_valid));
+    end
+    if (out_total != taken) begin
+      fail($sformatf("backpressure: %0d outputs taken while fb_out_ready was low", out_total - taken));
+    end
+
+    // release and take every output in order
+    progress($sformatf("backpressure: fb_out_ready released %0d cycles after the last input", cycle - in_last_accept));
+    held_watch = 1'b0;
+    out_ready_mode = 0;
+    wait_traffic("backpressure, after the hold");
+    if (out_total - taken != 128) begin
+      fail($sformatf("backpressure: %0d outputs after the hold, expected 128", out_total - taken));
+    end
+    check_frame_flags(next, "backpressure, after the hold");
+  endtask
+
+  // rst_n with nothing in flight, then a frame from a fresh start
+  task automatic idle_core_reset();
+    idle_period(500, "core_reset, before the idle rst_n");
+
+    // reset at its minimum length
+    core_reset_assert();
+    wait_ring(RESET_RING_CYCLES);
+    core_reset_release();
+    progress("core_reset: rst_n released with the datapath idle");
+    wait_core_ready("after the idle rst_n");
+    check_config("after the idle rst_n", 1'b1);
+    check_weight(8'hC5, "after the idle rst_n");
+
+    // first frame of the case from the reset state
+    setup_case("workload");
+    run_case_frames(0, 1, "after the idle rst_n");
+    check_case_status("after the idle rst_n");
+  endtask
+
+  // ring_rst_n with nothing in flight, then register reads and a frame
+  task automatic idle_ring_reset();
+    logic [7:0] value;
+    logic [7:0] status;
+    int probe_id;
+
+    // start the case from rst_n
+    core_reset_assert();
+    wait_ring(RESET_RING_CYCLES);
+    core_reset_release();
+    wait_core_ready("before the idle ring_rst_n");
+    setup_case("workload");
+    idle_period(500, "ring_reset, before the idle ring_rst_n");
+
+    // reset the ring with no packet in flight
+    ring_reset_pulse(RESET_RING_CYCLES, 1'b0, probe_id);
+    progress("ring_reset: ring_rst_n released with the datapath idle");
+    wait_ring_ready("after the idle ring_rst_n");
+    check_config("after the idle ring_rst_n", 1'b1);
+    check_weight(8'h3A, "after the idle ring_rst_n");
+
+    // read the reset values, no frame processed yet
+    for (int addr = ADDR_TAG_ERRORS; addr <= ADDR_FLAGS; addr++) begin
+      reg_read_retry(0, addr, value, status);
+      if (status != RING_OK || value !== 8'h00) begin
+        fail($sformatf("after the idle ring_rst_n: top register %02h reads %02h (%s), expected 00", addr, value, status_name(status)));
+      end
+    end
+    for (int node = 0; node < 5; node++) begin
+      reg_read_retry(node, ADDR_STATUS, value, status);
+      if (status != RING_OK || value !== 8'h01) begin
+        fail($sformatf("after the idle ring_rst_n: node %0d STATUS reads %02h (%s), expected 01", node, value, status_name(status)));
+      end
+    end
+
+    // first frame of the case
+    run_case_frames(0, 1, "after the idle ring_rst_n");
+    check_case_status("after the idle ring_rst_n");
+  endtask
+
+  // A March entered and left with the datapath idle, then a frame
+  task automatic idle_mbist();
+    longint length;
+    idle_period(500, "cuts, before MBIST");
+
+    // full March with the results read over the ring
+    power_up(1'b1);
+    in_probe = 1'b1;
+    wait_clk(20);
+    check_bist_results(1'b0, "idle MBIST, before start");
+    bist_march("idle MBIST", length);
+    in_probe = 1'b0;
+
+    // back to function and straight to a frame
+    progress("cuts: back to function after MBIST");
+    power_up(1'b0);
+    if (bist_done !== 1'b0) begin
+      fail("cuts: bist_done stays high after the resets");
+    end
+    setup_case("workload");
+    run_case_frames(0, 1, "after MBIST");
+    check_case_status("after MBIST");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Watchdog and sequence
 
   task automatic watchdog();
@@ -3322,6 +3556,7 @@ module zic_tb;
     wait (bench_started);
     if (test_name == "paced") begin
       run_paced();
+      idle_gap_frame();
       finish_bench();
     end
   end
@@ -3338,6 +3573,7 @@ module zic_tb;
     wait (bench_started);
     if (test_name == "core_reset") begin
       run_core_reset();
+      idle_core_reset();
       finish_bench();
     end
   end
@@ -3347,6 +3583,7 @@ module zic_tb;
     if (test_name == "ring_reset") begin
       run_ring_reset();
       run_reset_at_commit();
+      idle_ring_reset();
       finish_bench();
     end
   end
@@ -3355,6 +3592,7 @@ module zic_tb;
     wait (bench_started);
     if (test_name == "cuts") begin
       run_cuts();
+      idle_mbist();
       finish_bench();
     end
   end
@@ -3371,6 +3609,7 @@ module zic_tb;
     wait (bench_started);
     if (test_name == "backpressure") begin
       run_backpressure();
+      held_output_idle();
       finish_bench();
     end
   end
