@@ -191,6 +191,13 @@ def run_bist_faults(name, copy):
             "log": str(log)}
 
 
+def shown(row):
+    """Name a verdict as a fault's, or as a pass or fail where no fault is expected."""
+    if row["case"] == "clean" or row["case"] in CONTROLS:
+        return {"missed": "pass", "caught": "FAIL"}.get(row["verdict"], row["verdict"])
+    return row["verdict"]
+
+
 def listed_runs():
     """The bench's listed runs by test name, with their plusargs."""
     design = json.loads((ROOT / "design.json").read_text())
@@ -237,35 +244,33 @@ def main():
     for name, patch, runs in cases:
         copy = work / name
         executable = copy / "obj" / "bench"
-        if args.reuse and executable.exists():
-            print(f"{name}: reusing the bench built in {copy}", flush=True)
+        tests = [test for test in runs if test != "bist_faults"]
+        if args.reuse and (executable.exists() or not tests and (copy / "rtl").is_dir()):
+            print(f"{name}: reusing the copy in {copy}", flush=True)
         else:
             copy = prepare(name, patch, work)
             print(f"{name}: copied the sources to {copy}" + (f" and applied {patch.name}" if patch else ""),
                   flush=True)
-            executable = build(name, copy, models)
+            if tests:
+                executable = build(name, copy, models)
 
         # Simulate the bench runs, at most JOBS at a time
-        jobs = [(name, executable, copy, test, listed.get(test, [f"+test={test}"]))
-                for test in runs if test != "bist_faults"]
+        jobs = [(name, executable, copy, test, listed.get(test, [f"+test={test}"])) for test in tests]
         with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
             for row in pool.map(run_bench, jobs):
                 rows.append(row)
-                print(f"{name} {row['run']}: {row['verdict']} in {row['seconds']:.0f} s ({row['line']})", flush=True)
+                print(f"{name} {row['run']}: {shown(row)} in {row['seconds']:.0f} s ({row['line']})", flush=True)
 
         # The MBIST stuck-at runs use all JOBS threads themselves
         if "bist_faults" in runs:
             row = run_bist_faults(name, copy)
             rows.append(row)
-            print(f"{name} bist_faults: {row['verdict']} in {row['seconds']:.0f} s ({row['line']})", flush=True)
+            print(f"{name} bist_faults: {shown(row)} in {row['seconds']:.0f} s ({row['line']})", flush=True)
 
     # Summarize
     lines = [f"{'case':8} {'run':13} {'verdict':8} {'seconds':>7}  line"]
     for row in rows:
-        verdict = row["verdict"]
-        if row["case"] in ("clean",) + tuple(CONTROLS):
-            verdict = {"missed": "pass", "caught": "FAIL"}.get(verdict, verdict)
-        lines.append(f"{row['case']:8} {row['run']:13} {verdict:8} {row['seconds']:7.1f}  {row['line']}")
+        lines.append(f"{row['case']:8} {row['run']:13} {shown(row):8} {row['seconds']:7.1f}  {row['line']}")
     problems = []
     for name, _, _ in cases:
         own = [row for row in rows if row["case"] == name]
