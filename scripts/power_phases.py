@@ -142,11 +142,15 @@ def main():
         if not starts:
             fail(f"bist_done at cycle {end} without a bist_start")
         start = starts[-1]
+        if start > last or end < first:
+            continue
         inside = max(0, min(end, last) - max(start, first))
         lines.append(f"phase MBIST March: cycles {start} to {end}, {inside} cycles, "
                      f"{100 * inside / (window + 1):.2f}% of the window")
     starts = events.get("bist_start", [])
     for index, start in enumerate(starts):
+        if start > last:
+            continue
         following = starts[index + 1] if index + 1 < len(starts) else last + 1
         if not any(start < end <= following for end in events.get("bist_done", [])):
             resets = [cycle for cycle in events.get("reset_release", []) if start < cycle < following]
