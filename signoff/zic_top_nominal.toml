@@ -17,6 +17,6 @@ report = "$zone_run/report.json"
 extra_rules = false
 
 [power]
-workload = "+test=nominal"
+workload = "+test=nominal +frames=3"
 from_ns = "nominal_from_ns"
 to_ns = "nominal_to_ns"

@@ -3721,11 +3721,23 @@ module zic_tb;
     int probe_id;
     longint start;
 
-    // frames 0 to 3 from power-up, the errors of frame 3 held
     power_up(1'b0);
     setup_case("workload");
     frame_end_cycle.delete();
     nominal_latency = 0;
+
+    // With +frames=N, only the first N frames, which hold the power window.
+    // A gate-level simulation of the whole run takes over 40 minutes.
+    if (frame_limit > 0) begin
+      if (frame_limit < 3) begin
+        fatal($sformatf("nominal: the power window needs 3 frames, +frames=%0d", frame_limit));
+      end
+      nominal_frames(0, frame_limit, -1, 1'b0, 1'b1, "nominal");
+      progress($sformatf("nominal: %0d frames only, %0d outputs matched, %0d clk cycles", frame_limit, out_matched, cycle));
+      return;
+    end
+
+    // frames 0 to 3 from power-up, the errors of frame 3 held
     nominal_frames(0, 4, -1, 1'b1, 1'b1, "nominal");
 
     // idle for a frame period with fb_out held, then frame 4
