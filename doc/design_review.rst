@@ -376,7 +376,9 @@ says so.
 
 Five more faults, PR-1 to PR-5, were found in the power management of the
 next release (*Torpoint-ZIC Specification*, section "Power management")
-before it was built.
+before it was built. Run bench-5 made each of PR-1 to PR-4 in a copy of the
+RTL with real clock gates and showed that the bench catches it
+(``scripts/gating_faults.py``).
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +432,6 @@ before it was built.
        the free-running clock, and every enable covers the edge after its
        last load.
      - run bench-5: ``nominal`` and the finish latency that it prints
-       (``finish_cycles``)
    * - PR-4
      - With ``bist_mode`` at 1 no broadcast comes, so the collars and macros
        below a shut coarse gate get no clock, while the controller on the
@@ -440,8 +441,9 @@ before it was built.
      - serious
      - ``bist_mode`` opens the coarse gate, and each collar's gate follows
        its macro's BIST access.
-     - run bench-5: the BIST fault runs of ``scripts/bist_faults.py`` on the
-       gated final netlists
+     - run bench-5: the BIST fault runs of ``scripts/bist_faults.py``,
+       shown on the RTL with the fault made; on the gated final netlists in
+       the power release
    * - PR-5
      - The history macros meet the 0.3 ns SRAM margin (+0.421 to +0.723 ns
        in release-1.2) only because ``A_CLK`` is tapped two buffer levels
