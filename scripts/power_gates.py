@@ -13,28 +13,32 @@ from pathlib import Path
 # unless the exclusion matches.
 NLMS_FREE = (r"^u_nlms/(clear_|zs_|zo_|count_q|read_pointer_q|frame_active_q|adapt_frame_q|mu_frame_q"
              r"|delta_frame_q|adapted_q)")
+# The open share of a gate comes from its enable registers where named: the
+# largest share of cycles in which one is high, plus the edge after each load.
 GATES = {
     "zone": [
-        ("zone datapath", None, r"^(u_nlms/|g_lane\[|u_coef\d/)", NLMS_FREE),
-        ("lane and accumulators", "zone datapath", r"^(g_lane\[|u_nlms/accumulator_)", None),
+        ("zone datapath", None, r"^(u_nlms/|g_lane\[|u_coef\d/)", NLMS_FREE, None),
+        ("lane and accumulators", "zone datapath", r"^(g_lane\[|u_nlms/accumulator_)", None,
+         r"^u_nlms/op_valid_q\[[4-7]\]"),
         ("pass and divider banks", "zone datapath",
          r"^u_nlms/(own_capture_q|own_use_q|power_sum_q|g_use_|error_last_q|divide_band_q|negative_"
-         r"|scaled_|divisor_q|g_re_q|g_im_q)", None),
-        ("coefficient SRAM 0", "zone datapath", r"^u_coef0/", None),
-        ("coefficient SRAM 1", "zone datapath", r"^u_coef1/", None),
-        ("coefficient SRAM 2", "zone datapath", r"^u_coef2/", None),
+         r"|scaled_|divisor_q|g_re_q|g_im_q)", None, None),
+        ("coefficient SRAM 0", "zone datapath", r"^u_coef0/", None, None),
+        ("coefficient SRAM 1", "zone datapath", r"^u_coef1/", None, None),
+        ("coefficient SRAM 2", "zone datapath", r"^u_coef2/", None, None),
     ],
     "top": [
         ("beamformer stages", None,
-         r"^u_beamformer/(stage\d_|product_|sum_|partial_|total_|beam_data)", r"_valid"),
-        ("weight SRAM", None, r"^u_beamformer/u_weights/", None),
-        ("history SRAM 0", None, r"^u_history/u_hist0/", None),
-        ("history SRAM 1", None, r"^u_history/u_hist1/", None),
-        ("history SRAM 2", None, r"^u_history/u_hist2/", None),
-        ("history SRAM 3", None, r"^u_history/u_hist3/", None),
+         r"^u_beamformer/(stage\d_|product_|sum_|partial_|total_|beam_data)", r"_valid",
+         r"^u_beamformer/(stage\d_valid|beam_valid)"),
+        ("weight SRAM", None, r"^u_beamformer/u_weights/", None, None),
+        ("history SRAM 0", None, r"^u_history/u_hist0/", None, None),
+        ("history SRAM 1", None, r"^u_history/u_hist1/", None, None),
+        ("history SRAM 2", None, r"^u_history/u_hist2/", None, None),
+        ("history SRAM 3", None, r"^u_history/u_hist3/", None, None),
         ("broadcast counters and data", None,
          r"^u_broadcast/(tap|band|kind|group|phase|count|stage\d_(tap|kind|band)|bc_beams|bc_tap|bc_kind|bc_band"
-         r"|bc_adapt)", r"_valid"),
+         r"|bc_adapt)", r"_valid", r"^u_broadcast/(stage\d_valid|bc_valid)"),
     ],
 }
 
@@ -51,14 +55,15 @@ def read_instances(path):
     rows = {}
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
-        if header != ["instance", "unit", "kind", "clock", "power_mw", "load_share"]:
+        if header != ["instance", "unit", "kind", "clock", "power_mw", "load_share", "high_share"]:
             fail(f"unexpected header in {path}: {header}")
         for line in table:
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 6:
+            if len(fields) != 7:
                 fail(f"unread line in {path}: {line[:80]}")
             share = None if fields[5] == "-" else float(fields[5])
-            rows[fields[0]] = (fields[1], fields[2], fields[3], float(fields[4]), share)
+            high = None if fields[6] == "-" else float(fields[6])
+            rows[fields[0]] = (fields[1], fields[2], fields[3], float(fields[4]), share, high)
     if not rows:
         fail(f"no instances in {path}")
     return rows
@@ -150,7 +155,7 @@ def main():
              "gate\tparent\tregisters\tmacros\tsinks\tbank_full_mw\tbank_nominal_mw\tclock_part_mw\t"
              "open_full_pct\topen_nominal_pct\tsaves_full_mw\tsaves_nominal_mw"]
     totals = defaultdict(float)
-    for name, parent, pattern, exclude in GATES[args.level]:
+    for name, parent, pattern, exclude, enable in GATES[args.level]:
         names = members(rows, pattern, exclude)
         if not names:
             fail(f"gate {name}: no register or macro matches")
@@ -166,6 +171,11 @@ def main():
             # for a macro its enable share and the capture in the next cycle
             if parent is None and args.level == "zone":
                 share = busy[workload]
+            elif enable:
+                sources = members(runs[workload], enable, None)
+                if not sources:
+                    fail(f"gate {name}: no enable register matches")
+                share = min(1.0, max(runs[workload][item][5] + runs[workload][item][4] / 2 for item in sources))
             elif macros:
                 share = min(1.0, 2 * max(runs[workload][item][4] or 0.0 for item in macros))
             else:

@@ -340,7 +340,7 @@ def main():
 
     # List registers, macros and clock cells for the gate estimates
     if args.instances:
-        rows = ["instance\tunit\tkind\tclock\tpower_mw\tload_share"]
+        rows = ["instance\tunit\tkind\tclock\tpower_mw\tload_share\thigh_share"]
         for instance, (cell_name, values) in sorted(power.items()):
             match = instance if instance in netlist.instances else "\\" + instance
             if match not in netlist.instances:
@@ -355,14 +355,16 @@ def main():
             else:
                 continue
             share = "-"
+            high = "-"
             if column == "register":
                 output = "Q" if "Q" in cells[netlist.instances[match][0]].outputs else "Q_N"
-                rate = activity[plain(match).replace("/", ".") + "." + output][0]
+                rate, probability = activity[plain(match).replace("/", ".") + "." + output]
                 share = f"{rate * PERIODS_NS[clock_of[match]] * 1e-9:.6f}"
+                high = f"{probability if output == 'Q' else 1 - probability:.6f}"
             elif column == "macro" and cell_name.startswith("RM_IHPSG13"):
                 share = f"{activity[plain(match).replace('/', '.') + '.A_MEN'][1]:.6f}"
             clock = clock_of.get(match) or clock_cells.get(match) or "-"
-            rows.append(f"{plain(match)}\t{unit_of[match]}\t{column}\t{clock}\t{values[3] * 1e3:.6f}\t{share}")
+            rows.append(f"{plain(match)}\t{unit_of[match]}\t{column}\t{clock}\t{values[3] * 1e3:.6f}\t{share}\t{high}")
         Path(args.instances).write_text("\n".join(rows) + "\n")
         print(f"power-units: {len(rows) - 1} instances written to {args.instances}")
     print("power-units: PASS")
