@@ -239,14 +239,42 @@ drc-min-area:
 	klayout -b -r scripts/drc_min_area.py -rd gds=$(call results_of,zic_top)/6_final.gds \
 	  -rd lyrdb=$(DRC_MARKERS) -rd top=zic_top -rd out=$(BUILD)/drc_min_area.txt
 
-# The kit's extra DRC rules by the kit's own driver in deep mode on the
-# top's hand-off GDS (scripts/drc_extra.py), at low priority; and on a drawn
-# Metal3 rectangle under the minimum area (must fail)
-DRC_EXTRA_THREADS ?= 6
+# The kit's extra DRC deck, unchanged, on windows of the top's hand-off GDS
+# (scripts/drc_windows.py): six single-thread KLayout runs in deep mode at low
+# priority. Each window is a clip of every level with a halo wider than the
+# deck's longest bounded reach, and only markers that touch its own core
+# count (runs/drc-extra-4). The whole top needs about 7 h; DRC_EXTRA_STOP
+# (s) ends the run earlier, and a window that did not finish is an error.
+# drc-extra-windows-spoiled draws Metal3 across the line between two windows
+# and must fail with one M3.d marker. drc-extra-whole runs the kit's own
+# driver on the whole GDS (drc-extra-3, did not finish in 3 h 46 min), and
+# drc-extra-spoiled runs it on a drawn M3.d violation (must fail).
 DRC_EXTRA_GDS ?= $(HANDOFF)/zic_top/zic_top.gds
+DRC_EXTRA_JOBS ?= 6
+DRC_EXTRA_WINDOW ?= 400
+DRC_EXTRA_HALO ?= 60
+DRC_EXTRA_MODE ?= deep
+DRC_EXTRA_STOP ?= 0
 drc-extra:
+	nice -n 19 $(PYTHON_EXE) scripts/drc_windows.py --gds $(DRC_EXTRA_GDS) --top zic_top \
+	  --window $(DRC_EXTRA_WINDOW) --halo $(DRC_EXTRA_HALO) --mode $(DRC_EXTRA_MODE) \
+	  --jobs $(DRC_EXTRA_JOBS) --later zic_zone --stop-after $(DRC_EXTRA_STOP) --out $(BUILD)/drc_extra
+
+DRC_SPOIL_HALO ?= $(DRC_EXTRA_HALO)
+drc-extra-windows-spoiled:
+	nice -n 19 $(PYTHON_EXE) scripts/drc_windows.py --spoil --window 10 --halo $(DRC_SPOIL_HALO) \
+	  --mode $(DRC_EXTRA_MODE) --jobs 2 --timeout 600 --out $(BUILD)/drc_windows_spoiled; status=$$?; \
+	summary=$(BUILD)/drc_windows_spoiled/summary.txt; \
+	if [ $$status -ne 1 ]; then echo "drc-extra-windows-spoiled: exited $$status, not 1"; exit 1; fi; \
+	grep -q "^windows 2$$" $$summary || { echo "drc-extra-windows-spoiled: not split in two windows"; exit 1; }; \
+	grep -q "^rule M3.d 1$$" $$summary || { echo "drc-extra-windows-spoiled: M3.d not reported once"; exit 1; }; \
+	grep -q "^markers 1$$" $$summary || { echo "drc-extra-windows-spoiled: markers other than M3.d"; exit 1; }; \
+	echo "drc-extra-windows-spoiled: the M3.d violation across two windows failed once"
+
+DRC_EXTRA_THREADS ?= 6
+drc-extra-whole:
 	nice -n 19 $(PYTHON_EXE) scripts/drc_extra.py --gds $(DRC_EXTRA_GDS) --top zic_top \
-	  --threads $(DRC_EXTRA_THREADS) --out $(BUILD)/drc_extra
+	  --threads $(DRC_EXTRA_THREADS) --out $(BUILD)/drc_extra_whole
 
 drc-extra-spoiled:
 	$(PYTHON_EXE) scripts/drc_extra.py --spoil --threads 2 --out $(BUILD)/drc_extra_spoiled; status=$$?; \
@@ -255,7 +283,8 @@ drc-extra-spoiled:
 	  { echo "drc-extra-spoiled: M3.d not reported once"; exit 1; }; \
 	echo "drc-extra-spoiled: the drawn M3.d violation failed"
 
-.PHONY: antenna-edge antenna-edge-spoiled drc-extra-zone drc-extra-top drc-min-area drc-extra drc-extra-spoiled
+.PHONY: antenna-edge antenna-edge-spoiled drc-extra-zone drc-extra-top drc-min-area drc-extra drc-extra-windows-spoiled \
+  drc-extra-whole drc-extra-spoiled
 
 # Scan shift through every chain of the placed zone
 zone-scan-sim: zone-place

@@ -140,6 +140,10 @@ run_failing "minimum-area re-measure on the rectangle alone" "0 cleared, 1 confi
 # the minimum area, which must fail with one M3.d marker
 run "extra DRC driver on a drawn violation" make --no-print-directory drc-extra-spoiled
 
+# The extra deck on windows: Metal3 under the minimum area drawn across the
+# line between two windows must fail with exactly one M3.d marker
+run "extra DRC windows on a violation across two windows" make --no-print-directory drc-extra-windows-spoiled
+
 collect "zone: lock, design, bench, coverage, mutants" build/ci/zone_function $zone_function
 collect "top: lock, design, bench, coverage, mutants" build/ci/top_function $top_function
 
