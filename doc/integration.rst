@@ -419,10 +419,18 @@ must fail where it has one. ``make drc-extra-zone`` and
 ``make drc-extra-top`` run the sign-off command's DRC with the kit's extra
 rules, which a release of this size leaves out, and take hours.
 ``make drc-min-area`` measures each minimum-area marker of such a run again
-on the top's own GDS. ``make drc-extra`` runs the kit's own DRC driver with
-its extra rules in deep mode on the top's hand-off GDS
-(``scripts/drc_extra.py``), and ``make drc-extra-spoiled`` runs it on a
-drawn violation, which must fail. ``make power-baseline`` runs the
+on the top's own GDS. ``make drc-extra`` runs the kit's extra deck,
+unchanged, on windows of the top's hand-off GDS (``scripts/drc_windows.py``):
+cores of 400 um, each clipped out of every level with a halo of 60 um and
+checked in deep mode, six windows at a time. Only markers that touch a
+window's core count, and a window that does not finish is an error. The
+whole top needs about 7 h, and ``DRC_EXTRA_STOP`` (s) ends the run earlier.
+``make drc-extra-windows-spoiled`` draws a Metal3 violation across the line
+between two windows and must fail with exactly one M3.d marker. Note that a
+window cannot hold the latch-up and abutted-tie rules (LU, pSD.e to pSD.g)
+along the standard-cell rows (drc-extra-4). ``make drc-extra-whole`` runs
+the kit's own DRC driver on the whole GDS (``scripts/drc_extra.py``), and
+``make drc-extra-spoiled`` runs it on a drawn violation, which must fail. ``make power-baseline`` runs the
 sign-off command's power check alone on both levels with both workloads and
 splits each run by unit and frame phase (run power-1).
 
@@ -462,13 +470,17 @@ In release 1.2 they are these.
        deck flat on one thread, and it did not finish within 5 h 5 min
        (drc-extra-2). The kit's own driver in deep mode did not finish
        within a session either (drc-extra-3: stopped after 3 h 46 min in
-       the deck's layer derivations, before its first rule, with no marker). One M3.d marker
+       the deck's layer derivations, before its first rule, with no marker).
+       On windows of 400 um (drc-extra-4) the deck finished 76 of 108
+       windows in 4 h with no marker, every window of the top's own layout
+       among them. The 32 windows left out lie in the zones, and the whole
+       top needs about 7 h. One M3.d marker
        (0.114 um2 of Metal3) inside ``u_zone1`` comes from the sign-off
        command's copy of the top, which keeps only part of each zone and
        leaves out two vias beside the Metal3 rectangle. In the top's GDS the
        polygon is 0.1459 um2 (limit 0.144). The zone passes all 862 rules in
        its own run.
-     - drc-extra-1, drc-min-area-1, drc-extra-2, drc-extra-3
+     - drc-extra-1, drc-min-area-1, drc-extra-2, drc-extra-3, drc-extra-4
    * - density
      - not judged by the block: it carries no fill (section "Views")
      -

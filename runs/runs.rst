@@ -532,3 +532,13 @@ Checks and sign-off
        reached the same line; ``make drc-extra-spoiled`` fails on a drawn
        M3.d violation
      - :doc:`drc-extra-3`
+   * - drc-extra-4
+     - ``make drc-extra``: the kit's extra deck unchanged on 108 windows of
+       400 um with a 60 um halo, deep mode, six at a time, on release 1.2's
+       top GDS, limited to 4 h; ``make drc-extra-windows-spoiled``
+     - 76 of 108 windows finished with no marker (the top's own layout and
+       SRAMs, the channels, the zones' edges towards the top), 6 stopped at
+       the limit, 26 inside the zones not run: verdict ERROR; a whole run
+       needs about 7 h; the drawn M3.d across two windows fails once, and
+       with no halo three times
+     - :doc:`drc-extra-4`
