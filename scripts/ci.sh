@@ -4,6 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 THREADS=${THREADS:-8}
+started=$(date +%s)
 passed=0
 failed=0
 results=()
@@ -153,5 +154,5 @@ collect "top: lock, design, bench, coverage, mutants" build/ci/top_function $top
 echo
 echo "== summary"
 printf '%s\n' "${results[@]}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(( $(date +%s) - started )) s at $THREADS threads"
 [ "$failed" -eq 0 ]
