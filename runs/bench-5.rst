@@ -289,5 +289,12 @@ The faults were made on the RTL with a zero-delay gate model, not on a
 netlist, and only the control's enable was simulated as the correct gating.
 The correct top-level gates of PR-1 and PR-3 were not made. The nominal
 run was not run on a netlist by the bench, and it is outside the command's
-coverage and mutant checks. The sign-off command's power check runs it on
-the final netlists (run power-2).
+coverage and mutant checks. The sign-off command's power check runs its
+first three frames on the final netlists (run power-2).
+
+The runs above used the bench of commit e5c9c84. Commit 7ede180 then added
+``+frames=N`` to the nominal run, which stops it after its first N frames
+for the power check, and changed nothing else. CI (``bash .ci/run`` on a
+clean clone with an empty home, ``THREADS=8``), which runs the bench with
+coverage and mutants at both levels and ``make bench-nominal``, passed 20
+of 20 steps in 1,565 s on commit 7e2dc5e.
