@@ -255,24 +255,33 @@ section "Power"), which leaves no share for the grid outside the block. The
 ``mbist`` figures come from the MBIST workload, in which all 17 SRAMs work
 in every cycle.
 
-.. table:: Power and static IR drop
+.. table:: Power and static IR drop at the typical corner
 
-   ===========================  ========  =======================  ========  =========  =========
-   level                        IR share  IR drop, func and mbist  ``func``  ``mbist``  run
-   ===========================  ========  =======================  ========  =========  =========
-   ``zic_zone``                 2.0%      0.12%                    38.6 mW   41.4 mW    release-1.2
-   ``zic_top`` with four zones  1.0%      0.946%                   194.1 mW  202.8 mW   release-1.2
-   ===========================  ========  =======================  ========  =========  =========
+   ===========================  ========  =======================  =========  ============  =========  =======
+   level                        IR share  IR drop, func and mbist  full load  nominal rate  ``mbist``  run
+   ===========================  ========  =======================  =========  ============  =========  =======
+   ``zic_zone``                 2.0%      0.12%, 0.12%             38.6 mW    25.4 mW       41.4 mW    power-2
+   ``zic_top`` with four zones  1.0%      0.946%, 1.016%           194.1 mW   141.0 mW      214.3 mW   power-2
+   ``zic_top``'s own logic                                         39.8 mW    39.4 mW       48.5 mW    power-2
+   ===========================  ========  =======================  =========  ============  =========  =======
 
-Both figures are averages over the bench's workloads at the typical corner.
-The functional workload runs 32 frames back to back, at the highest input
-rate that the block accepts, so the zones compute in 97.5% of its cycles. A
-frame at the nominal rate of 1 kHz spends about 97% of its 115,200 cycles
-with the zones idle, and your average power will be lower. Run power-1
-splits these figures by unit. The top's ``mbist`` figure counts each zone at
-its ``func`` power, as the sign-off command does. Counted at the zone's own
-``mbist`` figure, the top would draw 214.3 mW in ``mbist``.
-The block's clock gates are described in *Torpoint-ZIC Specification*,
+The full-load figures come from the sign-off workload, 32 frames back to
+back at the highest input rate that the block accepts, so the zones compute
+in 97.5% of its cycles. The static drop is judged at it. The nominal-rate
+figures are the average over one frame period in steady state at 1 kHz,
+one input every 450 cycles, in which the zones compute in 2.8% of the
+cycles. At the top each zone counts at its own run of
+the same workload. In ``mbist`` the top's VSS drop is 1.016%, over its 1.0%
+share (an open item of ``signoff/pending``). Run power-2 splits every
+figure by unit. At the nominal rate the clock trees and the registers'
+clock pins keep toggling in every cycle, so the zone still draws 66% of
+its full-load power. The top's own logic draws 99%, because its ingress and
+beamformer registers load ``fb_in_data`` in every cycle, valid or not, and
+the bench drives random data there while ``fb_in_valid`` is 0. If your
+filter-bank block holds ``fb_in_data`` while it is not valid, the top draws
+less. The power release's clock gates are expected to take the zone to
+about 4.6 mW and the top with its zones to about 44 mW at the nominal rate
+(run power-2). The block's clock gates are described in *Torpoint-ZIC Specification*,
 section "Power management".
 
 

@@ -276,6 +276,14 @@ Bench runs
        20; no survivor caught, each has a written argument in the survivor
        table; bench 35.3 s of 40
      - :doc:`bench-4`
+   * - bench-5
+     - ``--only lock,design,bench,coverage,mutants,gatesim`` at both levels
+       on release 1.2's databases; ``make bench-nominal``;
+       ``python3 scripts/gating_faults.py``
+     - both levels pass, every run on both netlists; mutants and coverage as
+       in bench-4; the nominal-rate run passes (1,309,999 cycles, LATENCY
+       3,260 after every frame); PR-1 to PR-4 each caught once made
+     - :doc:`bench-5`
 
 Checks and sign-off
 ===================
@@ -542,3 +550,11 @@ Checks and sign-off
        needs about 7 h; the drawn M3.d across two windows fails once, and
        with no halo three times
      - :doc:`drc-extra-4`
+   * - power-2
+     - ``make power-zone-runs power-baseline``: whole sign-off runs of the
+       zone's MBIST and nominal-rate configurations, the top's power at
+       each workload with each zone counted at its own run, tables and gate
+       estimates
+     - zone 25.4 mW and top with zones 141.0 mW at the nominal rate;
+       MBIST 41.45 and 214.25 mW, top VSS drop 1.016% against 1.0% (open)
+     - :doc:`power-2`

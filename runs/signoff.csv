@@ -44,3 +44,18 @@ zic_zone_mbist,setup_slack_ns,0.068161
 zic_zone_mbist,synth_cells,26579
 zic_zone_mbist,timed_endpoints,30191
 zic_zone_mbist,wire_length_um,1.82876e+06
+zic_zone_nominal,bench_finish_cycles,3260
+zic_zone_nominal,bench_mbist_cycles,10254
+zic_zone_nominal,cell_area_um2,603723
+zic_zone_nominal,core_area_um2,2.05074e+06
+zic_zone_nominal,die_area_um2,2.11416e+06
+zic_zone_nominal,excepted_endpoints,3874
+zic_zone_nominal,exceptions,49
+zic_zone_nominal,hold_slack_ns,0.044978
+zic_zone_nominal,max_delays_ns,8.68
+zic_zone_nominal,period_ns,8.68
+zic_zone_nominal,power_mw,25.3841
+zic_zone_nominal,setup_slack_ns,0.068161
+zic_zone_nominal,synth_cells,26579
+zic_zone_nominal,timed_endpoints,30191
+zic_zone_nominal,wire_length_um,1.82876e+06

@@ -14,10 +14,10 @@ have March C- BIST.
 **Release 1.2 is commit 7fdc510, signed off at both levels with the
 release bars** (run release-1.2: SIGNOFF PASS for `zic_zone` and `zic_top`,
 lock compared, 21 of 21 steps of `make signoff`). The figures below come
-from commit 7fdc510, except those of runs bench-4 (commit 1f66018, bench
-and documents only), power-1 (f2e3c4d) and drc-extra-3, which were measured
-on release 1.2's layouts by the commits that add their records. Release
-notes are in `doc/release_notes.rst`, integration details in
+from commit 7fdc510, except those of runs bench-5, power-2 and drc-extra-4,
+which were measured on release 1.2's unchanged layouts by the commits that
+add their records (bench, scripts, sign-off configurations and documents
+only). Release notes are in `doc/release_notes.rst`, integration details in
 `doc/integration.rst`.
 
 ## Targets and results
@@ -31,14 +31,16 @@ notes are in `doc/release_notes.rst`, integration details in
 | frame latency | at most 5,000 cycles | 3,260 cycles | release-1.2 |
 | MBIST time | under 12,000 cycles | 10,254 cycles, a fault in each macro caught (36 of 36) | release-1.2 |
 | broadcast | 3 cycles, hub paths within 20% | 3 cycles, 13.5% | release-1.2 |
-| static IR drop | zone 2.0%, top 1.0% | zone 0.12%, top 0.946% (func and mbist) | release-1.2 |
-| power, func | | zone 38.6 mW, top with zones 194.1 mW, split by unit | release-1.2, power-1 |
+| static IR drop | zone 2.0%, top 1.0% | zone 0.12%; top 0.946% in func, **1.016% in mbist** | release-1.2, power-2 |
+| power, full load | | zone 38.6 mW, top with zones 194.1 mW | release-1.2 |
+| power, nominal rate | | zone 25.4 mW, top with zones 141.0 mW | power-2 |
+| power, mbist | | zone 41.4 mW, top with zones 214.3 mW | power-2 |
 | scan chains | at most 32 of 720 flops | 32, all shifted on the final databases | release-1.2 |
 | antennas into the zones | ratio 200 (stricter deck) | worst 195.8 | release-1.2 |
-| DRC, LVS | clean | clean on the kit's main rules at both levels; extra rules clean at the zone, unfinished at the top | release-1.2, drc-extra-1, drc-extra-3 |
+| DRC, LVS | clean | clean on the kit's main rules at both levels; extra rules clean at the zone, unfinished at the top (76 of 108 windows clean) | release-1.2, drc-extra-1, drc-extra-4 |
 | zone utilization | 52% | 51.4% | release-1 |
-| coverage | 90% lines and branches | zone 99.7%, top 99.8% | bench-4 |
-| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 | bench-4 |
+| coverage | 90% lines and branches | zone 99.7%, top 99.8% | bench-5 |
+| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 | bench-5 |
 
 `runs/runs.rst` lists every run with its record.
 
@@ -48,27 +50,34 @@ notes are in `doc/release_notes.rst`, integration details in
   and every own check of `make signoff` passes (release-1.2).
 * The layouts of release 1.2 are byte-identical to zone-route-7 and
   top-route-14.
-* The bench tests a core reset in mid-traffic and ring resets at a
-  register commit (bench-4), and a power baseline by unit and frame phase
-  can be measured again with `make power-baseline` (power-1).
+* The bench is ready for the power release (bench-5). A run at the nominal
+  frame rate (`make bench-nominal`, in CI) and idle, reset and MBIST phases
+  pass, every bench run passes on both levels' netlists, and the bench
+  catches the clock-gating faults PR-1 to PR-4 once they are made
+  (`scripts/gating_faults.py`).
+* The power at the nominal rate and in MBIST is measured with each zone
+  counted at its own run, and the planned gates' savings are estimated
+  (power-2).
 
 ## Open
 
 `signoff/pending` lists each open item with its figure.
 
+* The top's VSS drop in `mbist` is 1.016% against 1.0%, once each zone
+  counts at its own MBIST power (power-2). The power release must bring it
+  back.
 * The kit's extra DRC rules at the top have never finished. The sign-off
-  command runs the extra deck flat on one thread and had not finished
-  after 5 h 5 min (drc-extra-2, a tool row). Its stand-in, the kit's own
-  driver in deep mode (`make drc-extra`), was stopped after 3 h 46 min
-  still deriving layers, before its first rule, with no marker
-  (drc-extra-3). The command also checks a copy of the top that keeps only
+  command runs the deck flat on one thread (5 h 5 min unfinished,
+  drc-extra-2, a tool row). Its stand-in now checks windows of the GDS in
+  parallel (`make drc-extra`): 76 of 108 windows were clean when it was
+  stopped after 4 h, and a whole run takes about 7 h on six threads
+  (drc-extra-4). The command also checks a copy of the top that keeps only
   part of each zone, which makes one false M3.d marker (a tool row;
   stand-in `make drc-min-area`).
 * The antenna margin into the zones is 195.8 against 200 on the stricter
   deck.
-* Mutant survivors: seven at each level, none caught by the new reset
-  tests. Each has a written argument, not a proof, in the survivor table
-  of run bench-4.
+* Mutant survivors: seven at each level, each with a written argument, not
+  a proof, in the survivor table of run bench-4.
 
 ## Documents
 
