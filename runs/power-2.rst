@@ -104,7 +104,7 @@ The two zone runs of this record were started by hand with ``-j 8`` and
      - 140.95 mW, each zone at 25.38 mW; the top's own logic 39.42 mW
 
 Counted at the zones' functional power, as before, the top's MBIST drop was
-0.946% (release-1.2). At the zones' own MBIST power the top draws 20.1 mW
+0.946% (release-1.2). At the zones' own MBIST power the top draws 11.5 mW
 more and its VSS drop passes the top's share of 1.0%, so the MBIST drop is
 an open item that the power release must bring back.
 
