@@ -4,8 +4,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned 12,000 cells of the top's own logic; the ceiling is twice that.
-cells = 24000
+# Planned size: 12,000 cells of the top's own logic.
+cells = 12000
 
 [limits]
 # The 3% static drop of each rail is shared between the levels:

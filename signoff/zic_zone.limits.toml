@@ -4,8 +4,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned 16,000 cells per partition; the ceiling is twice that.
-cells = 32000
+# Planned size: 16,000 cells per partition, with one lane.
+cells = 16000
 
 [limits]
 # The 3% static drop of each rail is shared between the levels:
