@@ -438,6 +438,14 @@ bench-nominal:
 
 .PHONY: bench-nominal
 
+# Probes of the RTL's reset and ring timing, measurements behind the figures
+# of the interface document (runs probe-1 and probe-2), not checks of the
+# bench
+probe-resets probe-ring: probe-%:
+	python3 scripts/probe_$*.py
+
+.PHONY: probe-resets probe-ring
+
 # MBIST of the RTL and of both levels' final netlists, clean and with a
 # stuck-at bit on each of the 17 macros in turn, and on the RTL with the
 # bench expecting the next macro's bit (must fail)

@@ -230,8 +230,8 @@ modes".
 * After ``ring_rst_n`` is released, wait 32 ``ring_clk`` periods before the
   first packet.
 * After ``rst_n`` is released, the memories are initialized for 512 ``clk``
-  cycles and the configuration is reloaded. ``fb_in_ready`` rises 564 to 588
-  ``clk`` cycles after the release (bench-1).
+  cycles and the configuration is reloaded before ``fb_in_ready`` rises
+  (*Torpoint-ZIC Interface*, section "Resets").
 * With ``test_mode`` at 1 the synchronizers are bypassed and both resets act
   directly on the registers.
 

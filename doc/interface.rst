@@ -97,7 +97,7 @@ Top ports
    * - ``bist_start``
      - in
      - 1
-     - starts the memory test, asynchronous
+     - starts the memory test, asynchronous, ignored while ``bist_mode`` is 0
    * - ``bist_done``, ``bist_fail``
      - out
      - 1 each
@@ -166,8 +166,10 @@ advances neither frame number, so the next attempt takes its place.
   the weight SRAM free for the ring's access in the next cycle (see "Weight
   access").
 
-While the ingress is waiting for tag 0 after a drop, the hold-off applies as for
-band 0.
+In every other cycle ``fb_in_ready`` is 1, except the cycle after a transfer
+with an unexpected tag, in which the hold-off of the band after the expected tag
+can also hold it at 0. While the ingress is waiting for tag 0 after a drop, the
+hold-off applies as for band 0.
 
 
 Output
@@ -407,7 +409,8 @@ The addressed node decides the status by the first rule that matches:
 #. The packet reads or writes a RW core register, reads ``STATUS``,
    ``TAG_ERRORS``, ``LATENCY_LO``, ``LATENCY_HI`` or ``FLAGS``, or writes
    ``W_CMD``, and the core side is in reset or not yet reloaded (which covers
-   the initialization of 512 cycles), or ``bist_mode`` is 1: BUSY.
+   the initialization of 512 cycles), or ``bist_mode`` is 1: BUSY. The node
+   sees the assertion of ``rst_n`` up to 3 ``ring_clk`` cycles late.
 #. The packet writes a RW core register or ``W_CMD`` while a request of this
    node is open: BUSY, and the ring copy and the held data stay unchanged.
 #. The packet reads ``BIST_RESULT`` while the core side is in reset or before
@@ -500,7 +503,7 @@ registers live in the ring side only.
      - RO ring
      - 0
      - bit 0 a request of this node is open, bit 1 read data valid (cleared by
-       the next accepted ``W_CMD``)
+       the next accepted ``W_CMD`` of 0x01 or 0x02)
    * - 0x18 to 0x1B
      - ``W_RDATA0`` to ``W_RDATA3``
      - RO ring
@@ -575,11 +578,12 @@ A write to a RW core register that is answered OK updates the ring copy at the
 ``ring_clk`` edge that samples the packet's status byte, and opens a request to
 the core. The core's value changes at the fourth ``clk`` edge after that edge,
 about 26 to 35 ns later. The request stays open for 6 ``ring_clk`` cycles after
-that edge. While it is open, every further write to a RW core register of the
-same node, and every ``W_CMD``, is answered BUSY and changes neither the ring
-copy nor the held request. A write in the next packet on the ring, 4 cycles
-later, is therefore answered BUSY, and one sent 12 or more cycles later is
-always accepted. To know that a write has been applied, repeat the same write
+that edge, or 7 after a ``W_CMD``, and up to 3 cycles longer when its
+synchronizers resolve late. While it is open, every further write to a RW core
+register of the same node, and every ``W_CMD``, is answered BUSY and changes
+neither the ring copy nor the held request. A write in the next packet on the
+ring, 4 cycles later, is therefore answered BUSY, and one sent 11 or more
+cycles later is always accepted. To know that a write has been applied, repeat the same write
 until it is answered OK, because a second OK shows that the first request had
 closed.
 
@@ -587,7 +591,7 @@ A read of a RW core register returns the ring copy at once, so it shows the new
 value even before the core has applied it. A read of an RO register returns the
 status mirror's last snapshot, which is a complete and consistent copy of the
 core's status. The mirror takes a snapshot about every 6 ``ring_clk`` cycles, so
-the value read is at most about 12 ``ring_clk`` cycles old. Two bytes read in two
+the value read is at most 12 ``ring_clk`` cycles old. Two bytes read in two
 packets can come from different snapshots. Because ``LATENCY`` only grows, read
 ``LATENCY_HI``, ``LATENCY_LO`` and ``LATENCY_HI`` again, and repeat if the two
 ``LATENCY_HI`` values differ.
@@ -631,17 +635,19 @@ reset:
   reload have finished,
 * a packet that reaches a node while its ring side is held in reset is lost, or
   passes on without its frame bit, and is applied nowhere,
-* core registers and ``W_CMD`` answer BUSY while the core side is in reset or
-  not yet reloaded.
+* core registers and ``W_CMD`` answer BUSY while the node sees the core side in
+  reset or not yet reloaded.
 
 After ``ring_rst_n`` is released, wait 32 ``ring_clk`` periods before the first
 packet. A packet sent earlier can be lost. After ``ring_rst_n`` alone the ring
 copies are valid 3 to 4 ``ring_clk`` cycles after the release, well inside this
 wait. After ``rst_n`` is released, the core initializes its memories for 512
 ``clk`` cycles and then reloads its configuration through the ring node in one
-request that carries the whole configuration word. ``fb_in_ready`` rises 564 to
-588 ``clk`` cycles after the release of ``rst_n`` (bench run bench-1, all runs
-that release ``rst_n``).
+request that carries the whole configuration word. ``fb_in_ready`` rises 576 to
+581 ``clk`` cycles after the release of ``rst_n`` alone. When ``ring_rst_n`` is
+also asserted before ``fb_in_ready`` has risen, it rises at least 564 cycles
+after the release of ``rst_n``, and at most 591 cycles after it or 61 cycles
+after the release of ``ring_rst_n``, whichever is later (run probe-1).
 
 Each side keeps a valid flag for its copy of the configuration. A side's flag is
 cleared by its own reset and set when its load completes. A side loads from the
@@ -672,10 +678,13 @@ default values of the register maps.
        including one whose request was still open
    * - ring copies, ``W_ADDR``, ``W_DATA``, ``W_RDATA``
      - unchanged
-   * - weight command open at the assertion
-     - abandoned, ``W_STATUS`` bit 0 returns to 0 and bit 1 stays 0
+   * - weight command open at the assertion, or answered OK in the 3
+       ``ring_clk`` cycles after it
+     - abandoned, ``W_STATUS`` bit 0 returns to 0, and bit 1 is 0 or, for a
+       command answered OK 2 to 3 cycles after the assertion, as it was
    * - packets during the reset and reload
-     - core registers and ``W_CMD`` answer BUSY, ring registers answer normally
+     - core registers and ``W_CMD`` answer BUSY from 3 ``ring_clk`` cycles
+       after the assertion, ring registers answer normally
 
 ``ring_rst_n`` alone
 --------------------
@@ -706,12 +715,16 @@ Both resets
 When both resets are asserted together, or overlap, or one is asserted while the
 other side is still loading, neither side is valid and both take the defaults.
 When the second reset is asserted after the first side's load has completed, the
-outcome is that of the second reset alone. For ``rst_n`` after ``ring_rst_n``,
-the ring side's load completes when it captures its first status snapshot after
-the release, about 90 ns after it. If ``rst_n`` is asserted before that, both
-sides take the defaults, and otherwise the written values are kept. After both
-resets the configuration is either entirely as written or entirely the default,
-never a mixture.
+outcome is that of the second reset alone. If ``rst_n`` is asserted 80 ns or
+less after the release of ``ring_rst_n``, both sides take the defaults. If it
+is asserted 160 ns (4 ``ring_clk`` cycles) or more after it, the written values
+are kept. In between, either can happen.
+
+After both resets the configuration of each node is either entirely as written
+or entirely its default. The top's node loads last, once every zone is ready,
+so a ``ring_rst_n`` asserted in the 32 ``clk`` cycles before ``fb_in_ready``
+would rise can leave the top's node at its defaults while the zones keep the
+written values.
 
 
 Memory BIST
@@ -921,8 +934,8 @@ The hub raises each zone's ``zo_ready`` for 2 consecutive cycles in every 8,
 zones 0 to 3 in turn, while its two-entry skid buffer has room, so a shown word
 always meets one of them. No combinational path leads from ``fb_out_ready`` to
 ``zo_ready``. For the F_b slot of tap 15 at the zone's port in cycle T, the
-error of band b is in the error buffer at T+13, and ``zo_valid`` can rise at
-T+14.
+error of band b is in the error buffer at T+13, and ``zo_valid`` rises at T+14
+if every earlier word has been taken by T+12.
 
 Status
 ------

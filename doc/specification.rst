@@ -514,8 +514,9 @@ slowest clock is 40 ns, so four periods reach every synchronizer, pipeline and
 handshake with one period to spare. After ``ring_rst_n`` is released, the ring
 nodes need their synchronizers and a reload of their copies from the core
 through about two turns of the status mirror, so the first packet waits 32
-``ring_clk`` periods. ``bist_mode`` and ``test_mode`` change only while both
-resets are asserted. The outcome of each reset alone and of both together is
+``ring_clk`` periods. ``ring_clk`` can stop at any time outside a reset and the
+reload that follows it. The ring then pauses, and the data path goes on.
+``bist_mode`` and ``test_mode`` change only while both resets are asserted. The outcome of each reset alone and of both together is
 given in *Torpoint-ZIC Interface*, section "Resets".
 
 
@@ -533,9 +534,9 @@ core. A write updates the copy and opens a request to the core. Status reaches
 the ring side through a status mirror, a continuous four-phase loop that
 carries a complete snapshot about every 6 ``ring_clk`` cycles. After a reset of
 one side, the other side's values are reloaded, so neither a core reset nor a
-ring reset loses the configuration. A reload is one request that carries the
-whole configuration word, so after both resets the configuration is either
-entirely as written or entirely the default, never a mixture.
+ring reset loses the configuration. A reload is one request that carries a
+node's whole configuration word, so after both resets each node's
+configuration is either entirely as written or entirely its default.
 The register maps, packet rules and BUSY rules are in *Torpoint-ZIC Interface*,
 section "Configuration ring".
 

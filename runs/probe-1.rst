@@ -299,3 +299,21 @@ Not measured
   was not measured.
 * Run bench-1, which the interface cites for 564 to 588, was not repeated on
   the RTL of its time. Today's bench gives 570 to 588 over all its runs.
+
+Figures in the documents
+========================
+
+*Torpoint-ZIC Interface* takes these figures from this run. In section
+"Resets", ``fb_in_ready`` rises 576 to 581 cycles after ``rst_n`` alone (M0),
+and with ``ring_rst_n`` asserted before the rise at least 564 cycles after
+``rst_n``, and at most 591 cycles after it or 61 cycles after the release of
+``ring_rst_n``, whichever is later. Every trial of M1 and M2 (18,040) lies
+within that bound: with k below 512 the rise is 564 to 591 after ``rst_n``,
+and from k = 512 it is at most 61 after ``ring_rst_n``. In section "Both
+resets", the mixture window of M3 (27 or 28 values of k ending 4 cycles before
+M0's rise) gives "in the 32 ``clk`` cycles before ``fb_in_ready`` would rise".
+M5's switch is given as 80 ns or less for the defaults, which held at every
+phase, and 160 ns or more for the written values, one ``ring_clk`` period more
+than the 120 ns measured, because the ring side's load passes a two-flop
+synchronizer that can resolve one cycle late on silicon. Rule 3 of section
+"Configuration ring" and the ``rst_n`` table give M4's 3 ``ring_clk`` cycles.

@@ -372,3 +372,19 @@ Not measured
 * ``bist_start`` pulses during a reset or the initialization.
 * The RTL's immediate assertions, which the bench build also leaves off
   (no ``--assert``).
+
+Figures in the documents
+========================
+
+*Torpoint-ZIC Interface*, section "Writes and reads of core registers", takes
+R1 as a request open for 6 ``ring_clk`` cycles after the status edge, or 7
+after a ``W_CMD`` (the largest spacing answered BUSY), and allows 3 cycles more
+for synchronizers that resolve late. The request closes only after four
+crossings (``req`` into the core, ``ack`` back, and both falling again). On
+silicon each of the two crossings into the ring side can take one more
+``ring_clk`` cycle, and the two into the core one more ``clk`` cycle each,
+17.4 ns together, which can move the close past at most one more ``ring_clk``
+edge. A write sent 11 or more cycles after the previous one is therefore
+always accepted. The document keeps 12 cycles as the bound on the age of an
+RO read (9.56 measured), which leaves the same allowance for the status
+mirror's two ring-side crossings.
