@@ -583,9 +583,9 @@ synchronizers resolve late. While it is open, every further write to a RW core
 register of the same node, and every ``W_CMD``, is answered BUSY and changes
 neither the ring copy nor the held request. A write in the next packet on the
 ring, 4 cycles later, is therefore answered BUSY, and one sent 11 or more
-cycles later is always accepted. To know that a write has been applied, repeat the same write
-until it is answered OK, because a second OK shows that the first request had
-closed.
+cycles later is always accepted. To know that a write has been applied, repeat
+the same write until it is answered OK, because a second OK shows that the
+first request had closed.
 
 A read of a RW core register returns the ring copy at once, so it shows the new
 value even before the core has applied it. A read of an RO register returns the

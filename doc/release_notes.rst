@@ -7,7 +7,9 @@ builds and signs off with ``SIGNOFF_ARGS=--release make signoff
 NUM_CORES=8``. Its run record in ``runs/`` holds the figures. To rebuild a
 release, check out its commit in a clean clone beside the locked limits and
 run that command. The layouts then come out byte-identical to those named
-below.
+below. Releases 1.0 to 1.2 were compared with the locked limits of their
+time. The locked limits now hold the specification's planned cell counts,
+so the lock comparison of those commits fails today.
 
 Release 1.2
 ===========
@@ -25,7 +27,9 @@ Release 1.2
   extra DRC rules again on the top's own GDS. The zone's layout, the RTL,
   the bench and the constraints are those of 1.0.
 * Signed off: both levels, with the release bars and the lock compared
-  (zone 30 passed, top 31 passed). Every step of ``make signoff`` passed
+  (zone 30 passed, top 31 passed), under limits that planned 32,000 cells a
+  zone and 24,000 at the top. At the specification's planned sizes (16,000
+  and 12,000) the size check fails at both levels. Every step of ``make signoff`` passed
   (21 of 21, 5 h 22 min).
 * Listed in ``signoff/pending`` at the release: one tool row, the M3.d
   marker of the top's extra DRC rules that the sign-off command's partial

@@ -86,13 +86,15 @@ them.
      - zone
      - port registers and the zone's assembly
 
-The plan estimated 16,000 cells per zone and 12,000 in the top's own logic,
-which gives 28,000 unique and 76,000 placed cells. The built design is larger,
-mainly because the kit has no full-adder cell and every partial product of a
+The specification plans 16,000 cells per zone and 12,000 in the top's own
+logic, which gives 28,000 unique and 76,000 placed cells. A synthesized netlist
+may hold at most 1.5 times its level's planned cells, buffers and ties aside
+(24,000 per zone and 18,000 at the top). Both levels exceed this limit, and the
+miss is open. The kit has no full-adder cell, so every partial product of a
 multiplier is built from simple gates. The lane alone is about 7,600 cells
 (radix-4 Booth digits and a carry-save tree; the first lane, built from two
-18x9 halves, took 10,200 and missed the period after routing). At
-the top, the five 16x16 multipliers of the beamformer and the energy unit and the
+18x9 halves, took 10,200 and missed the period after routing). At the top,
+the five 16x16 multipliers of the beamformer and the energy unit and the
 1,024 flops of the smoothed energies account for most of the excess.
 
 .. list-table:: Cell counts
@@ -100,33 +102,35 @@ the top, the five 16x16 multipliers of the beamformer and the energy unit and th
 
    * - level
      - plan
+     - limit after synthesis
      - after synthesis
      - flops
-     - after placement
+     - placed
    * - ``zic_zone``
      - 16,000
-     - 27,176 (29,147 with buffers and ties)
-     - 4,126
-     - 34,342 with scan
+     - 24,000
+     - 24,630 (26,579 with buffers and ties)
+     - 4,157
+     - 34,941
    * - top's own logic
      - 12,000
-     - 22,115 (23,537 with buffers and ties)
+     - 18,000
+     - 22,181 (23,620 with buffers and ties)
      - 3,476
-     - 23,697 before scan
-   * - design, placed
+     - 32,812
+   * - design
      - 76,000
      -
      -
-     - about 161,000
+     -
+     - 172,576
 
-Synthesis counts logic cells without buffers and ties, mapped for area (flow
-runs zone-synth-1 and top-synth-1). The zone's placed count is from flow run
-zone-place-2, with scan, and the top's from flow run top-place-1, before scan
-and with the top's movable cells only. The zone's
+The synthesized counts are those of the sign-off command's size check, and
+the placed counts are every standard cell of the final databases but fill,
+decap and antenna cells, buffers and ties included, and the design's is four
+zones and the top's own cells (run size-1). The zone's
 synthesized area is 891,274 um2, of which 450,307 um2 are macros (flow run
-zone-synth-1). Both synthesized counts are within the specification's
-ceilings of 32,000 cells per zone and 24,000 at the top, which a synthesis may
-exceed by at most a factor of 1.5.
+zone-synth-1).
 
 
 Arithmetic
@@ -516,8 +520,9 @@ nodes need their synchronizers and a reload of their copies from the core
 through about two turns of the status mirror, so the first packet waits 32
 ``ring_clk`` periods. ``ring_clk`` can stop at any time outside a reset and the
 reload that follows it. The ring then pauses, and the data path goes on.
-``bist_mode`` and ``test_mode`` change only while both resets are asserted. The outcome of each reset alone and of both together is
-given in *Torpoint-ZIC Interface*, section "Resets".
+``bist_mode`` and ``test_mode`` change only while both resets are asserted. The
+outcome of each reset alone and of both together is given in *Torpoint-ZIC
+Interface*, section "Resets".
 
 
 Configuration ring

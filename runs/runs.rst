@@ -284,6 +284,26 @@ Bench runs
        in bench-4; the nominal-rate run passes (1,309,999 cycles, LATENCY
        3,260 after every frame); PR-1 to PR-4 each caught once made
      - :doc:`bench-5`
+   * - probe-1
+     - ``make probe-resets``: a probe testbench of its own around the top's
+       RTL, both resets swept over 20 ``ring_clk`` phases (36,480 trials)
+     - ``fb_in_ready`` rises 576 to 581 cycles after ``rst_n`` alone, 564
+       to 591 with ``ring_rst_n`` near it, at most 61 after ``ring_rst_n``
+       during the reload; a ``ring_rst_n`` in the 32 cycles before the rise
+       leaves the top's node at its defaults and the zones as written; the
+       node sees ``rst_n`` up to 3 ``ring_clk`` cycles late; ``rst_n`` 80 ns
+       or less after ``ring_rst_n`` gives the defaults, 120 ns or more keeps
+       the values
+     - :doc:`probe-1`
+   * - probe-2
+     - ``make probe-ring``: probe testbenches of their own around the top
+       and the zone, ring and port timing over 5 phases
+     - a second write is BUSY up to 6 cycles after the first (7 after
+       ``W_CMD``); an RO read is at most 9.56 ``ring_clk`` cycles old;
+       ``ring_clk`` stopped for 20,000 cycles leaves the stream unchanged;
+       ``bist_start`` is ignored with ``bist_mode`` 0; ``zo_valid`` rises at
+       T+14 when the word before was taken by T+12
+     - :doc:`probe-2`
 
 Checks and sign-off
 ===================
@@ -558,3 +578,16 @@ Checks and sign-off
      - zone 25.4 mW and top with zones 141.0 mW at the nominal rate;
        MBIST 41.45 and 214.25 mW, top VSS drop 1.016% against 1.0% (open)
      - :doc:`power-2`
+   * - size-1
+     - the sign-off command's size check at both levels with the
+       specification's planned sizes (16,000 cells a zone, 12,000 at the
+       top), and placed counts (``scripts/cell_count.py``)
+     - zone 24,630 logic cells against 24,000, top's own logic 22,181
+       against 18,000: both miss, listed as open; placed 34,941 a zone, 32,812 at the top, 172,576 in all
+     - :doc:`size-1`
+   * - rebuild-2
+     - ``make zone-views`` and ``make top-final`` at ``NUM_CORES=8`` from an
+       empty build folder on a replaced machine, commit 3b5e2c4
+     - both final databases byte-identical to release 1.2 (zone 32baa31c,
+       top f550d372); zone 76 min, top 73 min
+     - :doc:`rebuild-2`

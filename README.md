@@ -11,13 +11,18 @@ have March C- BIST.
 
 <img src="runs/images/zic_top_final.png" width="420" alt="Routed zic_top with its four zones (top-route-14)">
 
-**Release 1.2 is commit 7fdc510, signed off at both levels with the
-release bars** (run release-1.2: SIGNOFF PASS for `zic_zone` and `zic_top`,
-lock compared, 21 of 21 steps of `make signoff`). The figures below come
-from commit 7fdc510, except those of runs bench-5, power-2 and drc-extra-4,
-which were measured on release 1.2's unchanged layouts by the commits that
-add their records (bench, scripts, sign-off configurations and documents
-only). Release notes are in `doc/release_notes.rst`, integration details in
+**The design is not signed off at the specification's planned sizes.** The
+size check allows a synthesized netlist 1.5 times its level's planned cells,
+and both levels exceed it (run size-1): the zone has 24,630 logic cells
+against 24,000, and the top's own logic 22,181 against 18,000. Release 1.2
+(commit 7fdc510) was signed off at both levels with the release bars (run
+release-1.2: SIGNOFF PASS for `zic_zone` and `zic_top`, lock compared, 21 of
+21 steps of `make signoff`) under the limits of that time, which planned
+32,000 cells a zone and 24,000 at the top, twice the specification's
+figures. The figures below come from commit 7fdc510, except those of runs
+bench-5, power-2, drc-extra-4 and size-1, which were measured on release
+1.2's unchanged layouts by the commits that add their records (bench,
+scripts, sign-off configurations, limits and documents only). Release notes are in `doc/release_notes.rst`, integration details in
 `doc/integration.rst`.
 
 ## Targets and results
@@ -39,6 +44,9 @@ only). Release notes are in `doc/release_notes.rst`, integration details in
 | antennas into the zones | ratio 200 (stricter deck) | worst 195.8 | release-1.2 |
 | DRC, LVS | clean | clean on the kit's main rules at both levels; extra rules clean at the zone, unfinished at the top (76 of 108 windows clean) | release-1.2, drc-extra-1, drc-extra-4 |
 | zone utilization | 52% | 51.4% | release-1 |
+| size, zone | 16,000 planned, at most 24,000 synthesized | **24,630** synthesized, 34,941 placed | size-1 |
+| size, top's own logic | 12,000 planned, at most 18,000 synthesized | **22,181** synthesized, 32,812 placed | size-1 |
+| size, placed in all | 76,000 planned | 172,576 (four zones and the top's own cells) | size-1 |
 | coverage | 90% lines and branches | zone 99.7%, top 99.8% | bench-5 |
 | mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 | bench-5 |
 
@@ -46,10 +54,14 @@ only). Release notes are in `doc/release_notes.rst`, integration details in
 
 ## Closed
 
-* Both levels signed off by the sign-off command with the release bars,
-  and every own check of `make signoff` passes (release-1.2).
+* Both levels signed off by the sign-off command with the release bars
+  under release 1.2's limits (32,000 and 24,000 planned cells), and every
+  own check of `make signoff` passes (release-1.2). With the
+  specification's planned sizes the size check fails at both levels (see
+  Open).
 * The layouts of release 1.2 are byte-identical to zone-route-7 and
-  top-route-14.
+  top-route-14, and a rebuild from an empty build folder on a replaced
+  machine gave the same databases again (rebuild-2).
 * The bench is ready for the power release (bench-5). A run at the nominal
   frame rate (`make bench-nominal`, in CI) and idle, reset and MBIST phases
   pass, every bench run passes on both levels' netlists, and the bench
@@ -63,6 +75,14 @@ only). Release notes are in `doc/release_notes.rst`, integration details in
 
 `signoff/pending` lists each open item with its figure.
 
+* Size: both levels exceed 1.5 times their planned cells after synthesis
+  (zone 24,630 against 24,000, the top's own logic 22,181 against 18,000,
+  run size-1). The kit has no full-adder cell, so every partial product of
+  a multiplier is built from simple gates. While this item is open, no
+  sign-off run of this design can pass. `make signoff` therefore ends
+  nonzero, and `make power-baseline` stops, because the top counts a zone's
+  power only from a zone run that passed. The power figures of power-2 were
+  made under release 1.2's limits.
 * The top's VSS drop in `mbist` is 1.016% against 1.0%, once each zone
   counts at its own MBIST power (power-2). The power release must bring it
   back.
