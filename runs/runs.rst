@@ -591,3 +591,14 @@ Checks and sign-off
      - both final databases byte-identical to release 1.2 (zone 32baa31c,
        top f550d372); zone 76 min, top 73 min
      - :doc:`rebuild-2`
+   * - signoff-11
+     - ``signoff run`` of both levels of rebuild-2 with the planned sizes
+     - zone and top SIGNOFF OPEN, 29 passed each; open: size, and the top's
+       levels, since the zone's run is open; every figure as in release 1.2
+     - :doc:`signoff-11`
+   * - drc-extra-5
+     - the sign-off command's DRC with the extra rules on the top of
+       rebuild-2, tried again
+     - the command's copy still leaves the M3.d rectangle alone (0.114 um2);
+       the extra deck stopped unfinished after DECK_MIN minutes
+     - :doc:`drc-extra-5`

@@ -20,10 +20,12 @@ release-1.2: SIGNOFF PASS for `zic_zone` and `zic_top`, lock compared, 21 of
 21 steps of `make signoff`) under the limits of that time, which planned
 32,000 cells a zone and 24,000 at the top, twice the specification's
 figures. The figures below come from commit 7fdc510, except those of runs
-bench-5, power-2, drc-extra-4 and size-1, which were measured on release
-1.2's unchanged layouts by the commits that add their records (bench,
-scripts, sign-off configurations, limits and documents only). Release notes are in `doc/release_notes.rst`, integration details in
-`doc/integration.rst`.
+bench-5, power-2, drc-extra-4, size-1 and signoff-11, which were measured on
+release 1.2's layouts by the commits that add their records (bench, scripts,
+sign-off configurations, limits and documents only). Those layouts were
+rebuilt byte-identical from an empty build folder on commit 3b5e2c4
+(rebuild-2). Release notes are in `doc/release_notes.rst`, integration
+details in `doc/integration.rst`.
 
 ## Targets and results
 
@@ -79,10 +81,11 @@ scripts, sign-off configurations, limits and documents only). Release notes are 
   (zone 24,630 against 24,000, the top's own logic 22,181 against 18,000,
   run size-1). The kit has no full-adder cell, so every partial product of
   a multiplier is built from simple gates. While this item is open, no
-  sign-off run of this design can pass. `make signoff` therefore ends
-  nonzero, and `make power-baseline` stops, because the top counts a zone's
-  power only from a zone run that passed. The power figures of power-2 were
-  made under release 1.2's limits.
+  sign-off run of this design can pass: both levels end in SIGNOFF OPEN,
+  the top with its `levels` check open too, since the zone's run is open
+  (signoff-11). `make signoff` therefore ends nonzero, and `make
+  power-baseline` stops, because it takes only zone runs that passed. The
+  power figures of power-2 were made under release 1.2's limits.
 * The top's VSS drop in `mbist` is 1.016% against 1.0%, once each zone
   counts at its own MBIST power (power-2). The power release must bring it
   back.
