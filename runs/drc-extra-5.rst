@@ -22,5 +22,9 @@ was run on that copy with the marker of drc-extra-1::
   0 cleared, 1 confirmed, 0 not judged: FAIL
 
 The copy again leaves the Metal3 rectangle of ``u_zone1`` alone, as in
-drc-extra-2, so the M3.d row stays a tool row. The extra deck itself still
-runs flat on one thread (``drc/extra.log.cmd``). The run was stopped unfinished at DECK_STOP UTC, after DECK_MIN minutes of the extra deck, to land this round; its verdict is not known, and the deck row stays a tool row.
+drc-extra-2, so the M3.d row stays a tool row. Its main-rule decks (wells,
+front end, back end) finished with no marker (``drc/*.lyrdb``, 0 items each).
+The extra deck itself still runs flat on one thread (``drc/extra.log.cmd``).
+The run was stopped unfinished at 21:50 UTC, after 52 minutes of the extra deck
+(from 20:58), to land this round; its verdict is not known, and the deck row
+stays a tool row.

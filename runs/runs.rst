@@ -600,5 +600,5 @@ Checks and sign-off
      - the sign-off command's DRC with the extra rules on the top of
        rebuild-2, tried again
      - the command's copy still leaves the M3.d rectangle alone (0.114 um2);
-       the extra deck stopped unfinished after DECK_MIN minutes
+       main-rule decks clean; the extra deck stopped unfinished after 52 minutes
      - :doc:`drc-extra-5`
