@@ -9,6 +9,9 @@ module zic_ring_node #(
   input  logic        clk,
   input  logic        core_rst_n,
   // verilator lint_on SYNCASYNCNET
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        rst_n,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        test_mode,
   input  logic        bist_mode,
   input  logic [2:0]  node_id,
@@ -78,6 +81,9 @@ module zic_ring_node #(
   logic                   answer_busy;
   logic                   answer_error;
   logic                   answer_commit;
+  logic                   weight_late;
+  logic                   weight_pending;
+  logic                   weight_pending_write;
   logic [23:0]            copies;
   logic                   copies_valid;
   logic                   reload_check;
@@ -126,6 +132,7 @@ module zic_ring_node #(
   logic                   ring_up_sync;
   logic                   core_up;
   logic                   ring_up;
+  logic                   core_live;
 
   // decode
   logic [7:0]             address_now;
@@ -147,6 +154,7 @@ module zic_ring_node #(
   logic                   weight_command;
   logic                   weight_write;
   logic                   launch_config;
+  logic                   accept_weight;
   logic                   launch_weight;
   logic                   launch_reload;
   logic                   reload_needed;
@@ -193,7 +201,7 @@ module zic_ring_node #(
       if (reply_read) begin
         ring_out_data <= (decode_busy | decode_error) ? 8'h00 : read_value;
       end else if (reply_status) begin
-        ring_out_data <= {5'b00000, answer_error, answer_busy, 1'b1};
+        ring_out_data <= {5'b00000, answer_error, answer_busy | weight_late, 1'b1};
       end else begin
         ring_out_data <= ring_in_data;
       end
@@ -459,10 +467,42 @@ module zic_ring_node #(
   // start a transfer only while the core is out of reset
   assign open = req | ack_ring;
   assign launch_config = commit & config_write & core_up;
-  assign launch_weight = commit & weight_command & core_up;
   assign reload_needed = copies_valid & mirror_valid & !mirror_cfg_valid & status_copy[0] & !reload_sent;
-  assign launch_reload = reload_needed & core_up & !open & !answer;
+  assign launch_reload = reload_needed & core_up & !open & !answer & !weight_pending;
   assign complete = req & ack_ring & core_up;
+
+  // The top node sees rst_n at once for its weight commands, through a
+  // synchronizer of its own, while core_up lags it by up to 3 ring_clk edges
+  if (TOP) begin : g_core_live
+    zic_reset_sync u_core_live (
+      .clk       (ring_clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (core_live)
+    );
+  end else begin : g_no_core_live
+    assign core_live = 1'b1;
+  end
+
+  // A W_CMD whose status byte is sampled with rst_n asserted answers BUSY
+  assign weight_late = TOP & command_write & (address == ADDRESS_W_CMD) & !core_live;
+
+  // Start a weight command one edge after its status byte, from the busy bit
+  // that went out, so that the answer and the launch agree even when rst_n
+  // is asserted at the status edge.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      weight_pending <= 1'b0;
+      weight_pending_write <= 1'b0;
+    end else begin
+      weight_pending <= commit & weight_command & !ring_in_frame;
+      if (commit) begin
+        weight_pending_write <= weight_write;
+      end
+    end
+  end
+  assign accept_weight = weight_pending & !ring_out_data[1];
+  assign launch_weight = accept_weight & core_up;
 
   // a commit was granted only with the channel idle
   always @(posedge ring_clk) begin
@@ -503,7 +543,7 @@ module zic_ring_node #(
       end
 
       // keep the word of a weight read
-      if (TOP & launch_weight) begin
+      if (TOP & accept_weight) begin
         rdata_valid <= 1'b0;
       end else if (TOP & complete & (held_kind == KIND_READ)) begin
         weight_rdata <= response;
@@ -547,7 +587,7 @@ module zic_ring_node #(
       held_kind <= KIND_CONFIG;
       held_data <= {8'h00, copies_written};
     end else if (launch_weight) begin
-      held_kind <= weight_write ? KIND_WRITE : KIND_READ;
+      held_kind <= weight_pending_write ? KIND_WRITE : KIND_READ;
       held_address <= weight_address;
       held_data <= weight_data;
     end else if (launch_reload) begin

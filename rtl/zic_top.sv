@@ -138,6 +138,7 @@ module zic_top (
     .ring_rst_n     (ring_reset_n),
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .rst_n          (rst_n),
     .test_mode      (test_mode),
     .bist_mode      (bist_mode),
     .node_id        (3'd0),
