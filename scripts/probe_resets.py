@@ -30,6 +30,7 @@ SWEEPS = {
     "m4a": [step + 0.5 for step in range(-80, 200)],
     "m4b": [step + 0.5 for step in range(-80, 200)],
     "m5": list(range(0, 241, 2)),
+    "m6": list(range(1, 17)),
 }
 NODE_NAMES = ["top", "zone 0", "zone 1", "zone 2", "zone 3"]
 
@@ -156,7 +157,7 @@ def run_one(binary, probe, phase):
 # ---------------------------------------------------------------------------
 # Parsing
 
-TRIAL = re.compile(r"^TRIAL (m0|m1|m2|m3|m4a|m4b|m5) ((?:\S+=\S+ ?)+)$")
+TRIAL = re.compile(r"^TRIAL (m0|m1|m2|m3|m4a|m4b|m5|m6) ((?:\S+=\S+ ?)+)$")
 FIELDS = {
     "m0": ["phase", "shift", "ring_offset", "rise", "in_reset", "unknown", "out_valid"],
     "m1": ["phase", "g", "rise", "rise_ring", "in_reset", "unknown", "out_valid"],
@@ -164,11 +165,12 @@ FIELDS = {
     "m3": ["phase", "k", "rise", "rise_ring", "ring_pulse", "drops", "nodes", "values", "in_reset", "unknown",
            "out_valid"],
     "m4a": ["phase", "d", "answer", "rise", "old", "new", "mu", "kept", "in_reset", "unknown", "out_valid"],
-    "m4b": ["phase", "d", "answer", "rise", "w_status_rise", "w_status", "weight", "in_reset", "unknown",
-            "out_valid"],
+    "m4b": ["phase", "d", "answer", "rise", "w_status_before", "w_status_rise", "w_status", "weight", "accepted",
+            "launched", "reached", "in_reset", "unknown", "out_valid"],
     "m5": ["phase", "g", "rise", "rise_ring", "nodes", "values", "in_reset", "unknown", "out_valid"],
+    "m6": ["phase", "j", "offset", "id", "reg", "values", "valid", "in_reset", "unknown", "out_valid"],
 }
-SWEPT = {"m0": "shift", "m1": "g", "m2": "k", "m3": "k", "m4a": "d", "m4b": "d", "m5": "g"}
+SWEPT = {"m0": "shift", "m1": "g", "m2": "k", "m3": "k", "m4a": "d", "m4b": "d", "m5": "g", "m6": "j"}
 
 
 def parse(probe, phase, expected, output, status, log):
@@ -440,17 +442,11 @@ def table_m4(results, probe):
             busy_kept = [float(trial["d"]) for trial in trials if trial["answer"] == "BUSY" and trial["mu"] != trial["old"]]
             row.append(ranges(busy_kept))
         else:
-            outcomes = {}
-            for trial in ok:
-                outcomes.setdefault(f"{trial['w_status_rise']}/{trial['w_status']} {trial['weight']}", []).append(
-                    float(trial["d"]))
-            row.append("; ".join(f"{name}: {ranges(values)}" for name, values in sorted(outcomes.items())) or "-")
-            outcomes = {}
-            for trial in trials:
-                if trial["answer"] != "OK":
-                    outcomes.setdefault(f"{trial['w_status_rise']}/{trial['w_status']} {trial['weight']}",
-                                        []).append(float(trial["d"]))
-            row.append("; ".join(f"{name}: {ranges(values)}" for name, values in sorted(outcomes.items())) or "-")
+            for chosen in (ok, [trial for trial in trials if trial["answer"] != "OK"]):
+                outcomes = {}
+                for trial in chosen:
+                    outcomes.setdefault(weight_outcome(trial), []).append(float(trial["d"]))
+                row.append("; ".join(f"{name}: {ranges(values)}" for name, values in sorted(outcomes.items())) or "-")
         row.append(span([number(trial["rise"]) for trial in trials]))
         row.append(monitor_faults(trials))
         rows.append(row)
@@ -459,9 +455,9 @@ def table_m4(results, probe):
                   "BUSY, changed", "rise", "monitor faults"]
         title = "M4a  MU write at zone 0 (node 1), rst_n asserted d ns before the commit edge (d -79.5..199.5, step 1)"
     else:
-        header = ["phase ns", "d answered OK", "d answered BUSY", "other", "OK: W_STATUS[1:0] at rise/settled, weight",
-                  "BUSY: W_STATUS[1:0] at rise/settled, weight", "rise", "monitor faults"]
-        title = "M4b  W_CMD 0x01 at the top (node 0), rst_n asserted d ns before the commit edge (d -79.5..199.5, " \
+        header = ["phase ns", "d answered OK", "d answered BUSY", "other",
+                  "OK: W_STATUS[1:0] before/rise/settled, weight, path", "BUSY: the same", "rise", "monitor faults"]
+        title = "M4b  W_CMD 0x01 at the top (node 0), rst_n asserted d ns before the status edge (d -79.5..199.5, " \
             "step 1)"
     ok = [float(trial["d"]) for trial in every if trial["answer"] == "OK"]
     largest_ok = max(ok) if ok else None
@@ -471,8 +467,29 @@ def table_m4(results, probe):
             busy_from = value
         else:
             break
-    return table(title, header, rows) + f"\n  largest d answered OK: {cycles(largest_ok)}; " \
+    text = table(title, header, rows) + f"\n  largest d answered OK: {cycles(largest_ok)}; " \
         f"smallest d from which every trial is BUSY: {cycles(busy_from)}"
+    if probe == "m4a":
+        lost = [trial for trial in every if trial["answer"] == "OK" and trial["kept"] != "1"]
+        return text + f"\n  OK answers not kept after the reload: {len(lost)}"
+
+    # answers against the new rule for the top node's weight commands
+    late_ok = [trial for trial in every if trial["answer"] == "OK" and float(trial["d"]) > 0]
+    early_busy = [trial for trial in every if trial["answer"] != "OK" and float(trial["d"]) < 0]
+    stale = [trial for trial in every if trial["answer"] == "OK" and trial["w_status"][0] != "0"]
+    busy_changed = [trial for trial in every if trial["answer"] != "OK"
+                    and (trial["accepted"] != "0" or trial["w_status"][0] != trial["w_status_before"][0])]
+    open_left = [trial for trial in every if trial["w_status"][1] != "0"]
+    return text + f"\n  OK with the status byte sampled after the assertion (d > 0): {len(late_ok)}; " \
+        f"BUSY with d < 0: {len(early_busy)}; OK with W_STATUS bit 1 at 1 after the reload: {len(stale)}; " \
+        f"BUSY that was accepted or changed W_STATUS bit 1: {len(busy_changed)}; W_STATUS bit 0 still 1 at the " \
+        f"second read: {len(open_left)}"
+
+
+def weight_outcome(trial):
+    path = "".join(letter for letter, key in (("a", "accepted"), ("l", "launched"), ("r", "reached"))
+                   if trial[key] == "1") or "none"
+    return f"{trial['w_status_before']}/{trial['w_status_rise']}/{trial['w_status']} {trial['weight']} {path}"
 
 
 def table_m5(results):
@@ -492,13 +509,82 @@ def table_m5(results):
         f"every trial keeps the written values: {written_from} ns; rise {span(rises)}; monitor faults {faults}"
 
 
+def answer_runs(answers):
+    runs = []
+    for index, letter in enumerate(answers, start=1):
+        if runs and runs[-1][0] == letter:
+            runs[-1][2] = index
+        else:
+            runs.append([letter, index, index])
+    return " ".join(f"{letter}{first}" + (f"-{last}" if last != first else "") for letter, first, last in runs)
+
+
+def table_m6(results):
+    rows = []
+    summary = {}
+    for phase in PHASES:
+        trials = sorted(results[("m6", phase)], key=lambda trial: int(trial["j"]))
+        offset = float(trials[0]["offset"])
+        for node in range(5):
+            row = [f"{phase:.3f}" if node == 0 else "", f"{offset:.3f}" if node == 0 else "", NODE_NAMES[node]]
+            entry = summary.setdefault(node, {"valid": [], "busy_after": 0, "values": set()})
+            for key in ("id", "reg"):
+                answers = [trial[key][node] for trial in trials]
+                row.append(answer_runs(answers))
+                answered = [int(trial["j"]) for trial in trials if trial[key][node] not in ("B", "L")]
+                first = min(answered) if answered else None
+                if first is not None:
+                    entry.setdefault(key, []).append((first, offset + RING_NS * (first - 1)))
+                    entry["busy_after"] += sum(1 for trial in trials if int(trial["j"]) > first
+                                               and trial[key][node] != "O")
+                else:
+                    entry.setdefault(key, []).append((None, None))
+            valid = {int(trial["valid"].split(",")[node]) for trial in trials}
+            entry["valid"] += list(valid)
+            entry["values"] |= {trial["values"][node] for trial in trials if trial["reg"][node] == "O"}
+            row.append(span(list(valid)))
+            rows.append(row)
+    text = table("M6  ring_rst_n alone 160 ns, one read whose status edge is the j-th rising ring_clk edge after the "
+                 "release (j 1..16; O OK, B BUSY, L lost)",
+                 ["phase ns", "release to edge 1 ns", "node", "ID read by j", "register read by j", "copies_valid at edge"],
+                 rows)
+    rows = []
+    for node in range(5):
+        entry = summary[node]
+        row = [NODE_NAMES[node]]
+        for key in ("id", "reg"):
+            firsts = [first for first, _ in entry[key]]
+            times = [when for _, when in entry[key]]
+            if None in firsts:
+                row += ["never in some phase", "-"]
+            else:
+                row += [span(firsts), f"{min(times):.3f}..{max(times):.3f}"]
+        row += [span(entry["valid"]), entry["busy_after"], "".join(sorted(entry["values"])) or "-"]
+        rows.append(row)
+    faults = sum(monitor_faults(results[("m6", phase)]) for phase in PHASES)
+    return text + "\n\n" + table("M6  first answer other than BUSY or lost, every phase",
+                                  ["node", "ID, first j", "ID, ns after release", "register, first j",
+                                   "register, ns after release", "copies_valid at edge", "not OK after the first",
+                                   "register values"], rows) + f"\n  monitor faults {faults}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reset probe of zic_top")
     parser.add_argument("--jobs", type=int, default=2, choices=[1, 2])
     parser.add_argument("--no-build", action="store_true", help="reuse the built probe")
     parser.add_argument("--bench", action="store_true", help="also collect the signed-off bench's rise lines")
     parser.add_argument("--phases", help="comma-separated ring_clk phases in ns instead of the 20 standard ones")
+    parser.add_argument("--probes", help="comma-separated subset of m0..m6 (m2 brings m0 for its reference)")
     arguments = parser.parse_args()
+    chosen = ["m3", "m2", "m4a", "m4b", "m1", "m5", "m6", "m0"]
+    if arguments.probes:
+        wanted = set(arguments.probes.split(","))
+        unknown = wanted - set(chosen)
+        if unknown:
+            fail(f"unknown probes {', '.join(sorted(unknown))}")
+        if "m2" in wanted:
+            wanted.add("m0")
+        chosen = [probe for probe in chosen if probe in wanted]
     if arguments.phases:
         PHASES[:] = [float(phase) for phase in arguments.phases.split(",")]
 
@@ -518,7 +604,7 @@ def main():
             handle.write("\n".join(str(point) for point in points) + "\n")
 
     # run every sweep at every phase, the longest first
-    jobs = [(probe, phase) for probe in ("m3", "m2", "m4a", "m4b", "m1", "m5", "m0") for phase in PHASES]
+    jobs = [(probe, phase) for probe in chosen for phase in PHASES]
     results = {}
     progress(f"{len(jobs)} simulations, {arguments.jobs} at a time, logs in {os.path.join(OUT, 'logs')}")
     pool = ThreadPoolExecutor(max_workers=arguments.jobs)
@@ -532,8 +618,10 @@ def main():
     finally:
         pool.shutdown(wait=True, cancel_futures=True)
 
-    tables = [table_m0(results), table_m1(results), table_m2(results), table_m3(results),
-              table_m4(results, "m4a"), table_m4(results, "m4b"), table_m5(results)]
+    makers = [("m0", table_m0), ("m1", table_m1), ("m2", table_m2), ("m3", table_m3),
+              ("m4a", lambda found: table_m4(found, "m4a")), ("m4b", lambda found: table_m4(found, "m4b")),
+              ("m5", table_m5), ("m6", table_m6)]
+    tables = [maker(results) for probe, maker in makers if probe in chosen]
     if arguments.bench:
         tables.append(bench_figures(arguments.jobs))
     minutes = (time.time() - start) / 60.0

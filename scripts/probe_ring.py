@@ -299,9 +299,11 @@ def report_spacing(results):
         second_kind = "W_CMD" if fields["kind"] == "command_second" else ("zone" if fields["kind"] == "zone" else "top")
         core = "frames" if fields["traffic"] == "1" else "idle"
         if fields["first"] == "OK":
-            samples[(first_kind, core, phase)].append((int(fields["open_first"]), float(fields["offset_first"])))
+            samples[(first_kind, core, phase)].append((int(fields["open_first"]), float(fields["offset_first"]),
+                                                       int(fields["start_first"])))
         if fields["second"] == "OK":
-            samples[(second_kind, core, phase)].append((int(fields["open_second"]), float(fields["offset_second"])))
+            samples[(second_kind, core, phase)].append((int(fields["open_second"]), float(fields["offset_second"]),
+                                                        int(fields["start_second"])))
     rows = []
     for request in ("top", "zone", "W_CMD"):
         for core in ("idle", "frames"):
@@ -310,14 +312,16 @@ def report_spacing(results):
                 items = samples[(request, core, phase)]
                 every += items
                 if core == "idle":
-                    rows.append([request, core, f"{PHASES[phase]:.3f}", len(items), span([i[0] for i in items]),
+                    rows.append([request, core, f"{PHASES[phase]:.3f}", len(items), span([i[2] for i in items]),
+                                 span([i[0] for i in items]),
                                  f"{len({round(i[1], 3) for i in items})} of {OFFSETS_PER_PHASE}",
                                  span([i[1] for i in items], 3)])
-            rows.append([request, core, "all", len(every), span([i[0] for i in every]),
+            rows.append([request, core, "all", len(every), span([i[2] for i in every]), span([i[0] for i in every]),
                          f"{len({round(i[1], 3) for i in every})} of {OFFSETS_PER_PHASE * len(PHASES)}",
                          span([i[1] for i in every], 3)])
     text += table("R1 request open after the status edge (ring_clk edges at which a further write is BUSY)",
-                  ["request", "core", "phase (ns)", "requests", "edges open", "clk offsets seen", "offset range (ns)"], rows)
+                  ["request", "core", "phase (ns)", "requests", "first open edge", "last open edge",
+                   "clk offsets seen", "offset range (ns)"], rows)
     applied = [t for t in trials if t["applied"] != "1"]
     traffic = [fields for _, fields in records_of(results, "_spacing_traffic", "spacing_traffic")]
     line = (f"R1 check: {len(trials)} trials, {len(applied)} with a core value or ring copy other than the writes "

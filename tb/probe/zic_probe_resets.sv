@@ -673,6 +673,34 @@ module zic_probe_resets;
   endtask
 
   // ---------------------------------------------------------------------
+  // Weight command monitors of the top node
+
+  bit weight_accepted = 1'b0;
+  bit weight_launched = 1'b0;
+  bit weight_reached = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (dut.u_node.accept_weight === 1'b1) begin
+      weight_accepted = 1'b1;
+    end
+    if (dut.u_node.launch_weight === 1'b1) begin
+      weight_launched = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dut.u_node.w_req === 1'b1) begin
+      weight_reached = 1'b1;
+    end
+  end
+
+  function automatic void weight_clear();
+    weight_accepted = 1'b0;
+    weight_launched = 1'b0;
+    weight_reached = 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------
   // M4: rst_n asserted d ns ahead of the edge at which the addressed node
   // samples the status byte (negative d: after that edge)
 
@@ -726,10 +754,12 @@ module zic_probe_resets;
     logic [7:0] read_status;
     logic [7:0] state;
     logic [7:0] settled;
+    logic [7:0] state_before;
     bit risen;
     bit done;
     bit write_done;
     string fields;
+    string path;
 
     // set up the packet's target
     address = trial_count % 256;
@@ -741,6 +771,7 @@ module zic_probe_resets;
       for (int part = 0; part < 4; part++) begin
         write_applied(0, ADDR_W_DATA + part, int'(word[8 * part +: 8]), write_done);
       end
+      read_settled(0, ADDR_W_STATUS, state_before, write_done);
     end
 
     // send so that the packet leaves at a falling ring_clk edge 400 ns or more into the slot
@@ -756,6 +787,7 @@ module zic_probe_resets;
     if (ring_queue.size() != 0 || ring_byte != 0) begin
       probe_error("the ring queue is not empty before the probe packet");
     end
+    weight_clear();
     if (weight_kind) begin
       id = ring_post(0, OP_WRITE, ADDR_W_CMD, 1);
     end else begin
@@ -769,6 +801,9 @@ module zic_probe_resets;
     wait_until(commit_ns - lead_ns + RESET_NS + 1.0);
     wait_rise(risen);
 
+    // take the command's path before the read-back sends commands of its own
+    path = $sformatf("accepted=%0d launched=%0d reached=%0d", weight_accepted, weight_launched, weight_reached);
+
     // read back after the reload
     if (weight_kind) begin
       read_settled(0, ADDR_W_STATUS, state, done);
@@ -777,8 +812,10 @@ module zic_probe_resets;
       done &= write_done;
       weight_fetch(address, seen_word, write_done);
       done &= write_done;
-      fields = $sformatf("w_status_rise=%0d%0d w_status=%0d%0d weight=%s", state[1], state[0], settled[1], settled[0],
-                         seen_word === word ? "written" : (seen_word === WEIGHT_DEFAULT ? "default" : $sformatf("%08h", seen_word)));
+      fields = $sformatf("w_status_before=%0d%0d w_status_rise=%0d%0d w_status=%0d%0d weight=%s %s", state_before[1], state_before[0],
+                         state[1], state[0], settled[1], settled[0],
+                         seen_word === word ? "written" : (seen_word === WEIGHT_DEFAULT ? "default" : $sformatf("%08h", seen_word)),
+                         path);
     end else begin
       read_settled(1, ADDR_MU, value, done);
       trial_mu = done ? int'(value) : -1;
@@ -817,6 +854,135 @@ module zic_probe_resets;
     trial_count++;
     $display("TRIAL m5 phase=%0.3f g=%0d rise=%s rise_ring=%s nodes=%s values=%s %s", ring_phase_ns, gap_ns,
              edges_after(core_release_edge), edges_after(ring_release_edge), node_classes(), config_values(), monitor_fields());
+  endtask
+
+  // ---------------------------------------------------------------------
+  // M6: ring_rst_n alone, one read whose status edge is the j-th rising
+  // ring_clk edge after the release
+
+  longint ring_edges_after = -1;
+  int valid_edge[5];
+
+  function automatic logic node_copies_valid(int node);
+    case (node)
+      0: return dut.u_node.copies_valid;
+      1: return dut.u_zone0.u_ring_node.copies_valid;
+      2: return dut.u_zone1.u_ring_node.copies_valid;
+      3: return dut.u_zone2.u_ring_node.copies_valid;
+      default: return dut.u_zone3.u_ring_node.copies_valid;
+    endcase
+  endfunction
+
+  // Count ring_clk edges from the release of ring_rst_n, the first is edge 1
+  always @(posedge ring_rst_n) begin
+    ring_edges_after = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_edges_after = -1;
+      foreach (valid_edge[node]) begin
+        valid_edge[node] = -1;
+      end
+    end else if (ring_edges_after >= 0) begin
+      ring_edges_after++;
+    end
+
+    // read copies_valid once the edge's flop updates have settled
+    #0.001;
+    for (int node = 0; node < 5; node++) begin
+      if (ring_edges_after > 0 && valid_edge[node] < 0 && node_copies_valid(node) === 1'b1) begin
+        valid_edge[node] = int'(ring_edges_after);
+      end
+    end
+  end
+
+  function automatic string answer_letter(logic [7:0] status);
+    case (status)
+      RING_OK: return "O";
+      RING_BUSY: return "B";
+      RING_ERROR: return "E";
+      RING_LOST: return "L";
+      default: return "X";
+    endcase
+  endfunction
+
+  task automatic ring_alone_read(input int edge_index, input int node, input int addr, output logic [7:0] value,
+                                 output logic [7:0] status, output real offset, output int valid);
+    real base;
+    real first_edge;
+    real release_ns;
+    real send_ns;
+    int id;
+    next_slot(base);
+    trial_clear();
+    fork
+      ring_pulse(base + ASSERT_NS, RESET_NS);
+    join_none
+
+    // place the read so that its status edge is edge_index
+    release_ns = base + ASSERT_NS + RESET_NS;
+    first_edge = ring_phase_ns + RING_PERIOD_NS * $ceil((release_ns - ring_phase_ns) / RING_PERIOD_NS);
+    offset = first_edge - release_ns;
+    send_ns = first_edge + RING_PERIOD_NS * (edge_index - 1) - 140.0 - RING_PERIOD_NS * node;
+    if (send_ns - 10.0 < $realtime) begin
+      probe_error($sformatf("edge %0d of node %0d needs a packet sent before the trial starts", edge_index, node));
+    end
+    wait_until(send_ns - 10.0);
+    if (ring_queue.size() != 0 || ring_byte != 0) begin
+      probe_error("the ring queue is not empty before the probe packet");
+    end
+    id = ring_post(node, OP_READ, addr, 0);
+    #11.0;
+    if (!ring_sent_ns.exists(id) || ring_sent_ns[id] - send_ns > 0.001 || send_ns - ring_sent_ns[id] > 0.001) begin
+      probe_error($sformatf("the probe packet did not leave at %0.3f ns", send_ns));
+    end
+    ring_collect(id, value, status);
+    wait_until(release_ns + RING_WAIT_CYCLES * RING_PERIOD_NS);
+    valid = valid_edge[node];
+  endtask
+
+  task automatic trial_ring_alone(input int edge_index);
+    string id_answers;
+    string register_answers;
+    string register_values;
+    string valid_edges;
+    logic [7:0] value;
+    logic [7:0] status;
+    logic [7:0] wanted;
+    real offset;
+    int valid;
+    int index;
+    id_answers = "";
+    register_answers = "";
+    register_values = "";
+    valid_edges = "";
+    for (int node = 0; node < 5; node++) begin
+      ring_alone_read(edge_index, node, ADDR_ID, value, status, offset, valid);
+      wanted = (node == 0) ? 8'h5A : 8'(node - 1);
+      id_answers = {id_answers, answer_letter(status)};
+      if (status == RING_OK && value !== wanted) begin
+        probe_error($sformatf("ID of node %0d reads %02h", node, value));
+      end
+      valid_edges = (node == 0) ? $sformatf("%0d", valid) : $sformatf("%s,%0d", valid_edges, valid);
+
+      // the first register of the node in the settings table
+      index = (node == 0) ? 0 : 2 + 3 * (node - 1);
+      ring_alone_read(edge_index, node, config_addr[index], value, status, offset, valid);
+      register_answers = {register_answers, answer_letter(status)};
+      if (status != RING_OK) begin
+        register_values = {register_values, "-"};
+      end else if (value === config_written[index]) begin
+        register_values = {register_values, "W"};
+      end else if (value === config_default[index]) begin
+        register_values = {register_values, "D"};
+      end else begin
+        register_values = {register_values, "X"};
+      end
+    end
+    trial_count++;
+    $display("TRIAL m6 phase=%0.3f j=%0d offset=%0.3f id=%s reg=%s values=%s valid=%s %s", ring_phase_ns, edge_index,
+             offset, id_answers, register_answers, register_values, valid_edges, monitor_fields());
   endtask
 
   // ---------------------------------------------------------------------
@@ -870,7 +1036,7 @@ module zic_probe_resets;
     if (slot_ns == 0.0) begin
       probe_fatal("no common slot of the two clock periods");
     end
-    if (!(probe inside {"m0", "m1", "m2", "m3", "m4a", "m4b", "m5"})) begin
+    if (!(probe inside {"m0", "m1", "m2", "m3", "m4a", "m4b", "m5", "m6"})) begin
       probe_fatal($sformatf("unknown probe %s", probe));
     end
     if (probe != "m0") begin
@@ -929,6 +1095,11 @@ module zic_probe_resets;
       "m4a", "m4b": begin
         foreach (points[index]) begin
           trial_commit(probe == "m4b", points[index], healthy);
+        end
+      end
+      "m6": begin
+        foreach (points[index]) begin
+          trial_ring_alone(int'(points[index]));
         end
       end
       default: begin

@@ -427,14 +427,32 @@ module zic_probe_ring;
     return sent + node + 3;
   endfunction
 
-  // Edges after the status edge at which the node still holds a request open
+  // Last edge after the status edge at which the node still holds a request
+  // open. A weight command opens its request one edge after the status edge,
+  // so a single idle edge before the request is skipped.
   function automatic int open_after(longint mark, int node);
     int count;
     count = 0;
+    if (open_history[int'((mark + 1) % HISTORY)][node] !== 1'b1) begin
+      if (open_history[int'((mark + 2) % HISTORY)][node] !== 1'b1) begin
+        return 0;
+      end
+      count = 1;
+    end
     while (count < 200 && open_history[int'((mark + count + 1) % HISTORY)][node] === 1'b1) begin
       count++;
     end
     return count;
+  endfunction
+
+  // First edge after the status edge at which the request is open, 0 if none
+  function automatic int open_start(longint mark, int node);
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      if (open_history[int'((mark + edge_index) % HISTORY)][node] === 1'b1) begin
+        return edge_index;
+      end
+    end
+    return 0;
   endfunction
 
   task automatic wait_closed(input int node, input longint after);
@@ -774,6 +792,8 @@ module zic_probe_ring;
     int expected[5][8];
     int open_first;
     int open_second;
+    int start_first;
+    int start_second;
     real offset_first;
     real offset_second;
     bit applied;
@@ -834,6 +854,8 @@ module zic_probe_ring;
       // request length after each OK
       open_first = -1;
       open_second = -1;
+      start_first = -1;
+      start_second = -1;
       offset_first = -1.0;
       offset_second = -1.0;
       if (first_status == RING_OK) begin
@@ -841,10 +863,12 @@ module zic_probe_ring;
           fault($sformatf("node %0d was not idle before a spacing trial", node));
         end
         open_first = open_after(status_edge(at, node), node);
+        start_first = open_start(status_edge(at, node), node);
         offset_first = clk_offset(rise_time[int'(status_edge(at, node) % HISTORY)]);
       end
       if (second_status == RING_OK) begin
         open_second = open_after(status_edge(at + spacing, node), node);
+        start_second = open_start(status_edge(at + spacing, node), node);
         offset_second = clk_offset(rise_time[int'(status_edge(at + spacing, node) % HISTORY)]);
       end
 
@@ -874,9 +898,9 @@ module zic_probe_ring;
         problem($sformatf("node %0d holds values other than the writes answered OK", node));
       end
 
-      $display("PROBE spacing traffic=%0d kind=%s node=%0d s=%0d first=%s second=%s open_first=%0d offset_first=%0.3f open_second=%0d offset_second=%0.3f applied=%0d",
+      $display("PROBE spacing traffic=%0d kind=%s node=%0d s=%0d first=%s second=%s open_first=%0d start_first=%0d offset_first=%0.3f open_second=%0d start_second=%0d offset_second=%0.3f applied=%0d",
                traffic, kinds[kind], node, spacing, status_name(first_status), status_name(second_status),
-               open_first, offset_first, open_second, offset_second, applied);
+               open_first, start_first, offset_first, open_second, start_second, offset_second, applied);
     end
     $display("PROBE spacing_traffic traffic=%0d inputs=%0d outputs=%0d cycles=%0d", traffic, in_accepted, out_count, cycle);
   endtask
