@@ -409,8 +409,11 @@ The addressed node decides the status by the first rule that matches:
 #. The packet reads or writes a RW core register, reads ``STATUS``,
    ``TAG_ERRORS``, ``LATENCY_LO``, ``LATENCY_HI`` or ``FLAGS``, or writes
    ``W_CMD``, and the core side is in reset or not yet reloaded (which covers
-   the initialization of 512 cycles), or ``bist_mode`` is 1: BUSY. The node
-   sees the assertion of ``rst_n`` up to 3 ``ring_clk`` cycles late.
+   the initialization of 512 cycles), or ``bist_mode`` is 1: BUSY. For the
+   core registers the node sees the assertion of ``rst_n`` up to 3
+   ``ring_clk`` cycles late. The top's node sees it at once for ``W_CMD``, so
+   a ``W_CMD`` whose status byte it samples with ``rst_n`` asserted is
+   answered BUSY.
 #. The packet writes a RW core register or ``W_CMD`` while a request of this
    node is open: BUSY, and the ring copy and the held data stay unchanged.
 #. The packet reads ``BIST_RESULT`` while the core side is in reset or before
@@ -578,12 +581,13 @@ A write to a RW core register that is answered OK updates the ring copy at the
 ``ring_clk`` edge that samples the packet's status byte, and opens a request to
 the core. The core's value changes at the fourth ``clk`` edge after that edge,
 about 26 to 35 ns later. The request stays open for 6 ``ring_clk`` cycles after
-that edge, or 7 after a ``W_CMD``, and up to 3 cycles longer when its
-synchronizers resolve late. While it is open, every further write to a RW core
-register of the same node, and every ``W_CMD``, is answered BUSY and changes
-neither the ring copy nor the held request. A write in the next packet on the
-ring, 4 cycles later, is therefore answered BUSY, and one sent 11 or more
-cycles later is always accepted. To know that a write has been applied, repeat
+that edge, or 8 after a ``W_CMD``, whose request opens one edge later, and up
+to 3 cycles longer when its synchronizers resolve late. While it is open, every
+further write to a RW core register of the same node, and every ``W_CMD``, is
+answered BUSY and changes neither the ring copy nor the held request. A write
+in the next packet on the ring, 4 cycles later, is therefore answered BUSY, and
+one sent 11 or more cycles later, or 12 or more after a ``W_CMD``, is always
+accepted. To know that a write has been applied, repeat
 the same write until it is answered OK, because a second OK shows that the
 first request had closed.
 
@@ -635,19 +639,21 @@ reset:
   reload have finished,
 * a packet that reaches a node while its ring side is held in reset is lost, or
   passes on without its frame bit, and is applied nowhere,
-* core registers and ``W_CMD`` answer BUSY while the node sees the core side in
-  reset or not yet reloaded.
+* ``W_CMD`` answers BUSY from the assertion of ``rst_n``, and core registers
+  while the node sees the core side in reset, until the reload has finished.
 
 After ``ring_rst_n`` is released, wait 32 ``ring_clk`` periods before the first
 packet. A packet sent earlier can be lost. After ``ring_rst_n`` alone the ring
-copies are valid 3 to 4 ``ring_clk`` cycles after the release, well inside this
-wait. After ``rst_n`` is released, the core initializes its memories for 512
-``clk`` cycles and then reloads its configuration through the ring node in one
-request that carries the whole configuration word. ``fb_in_ready`` rises 576 to
-581 ``clk`` cycles after the release of ``rst_n`` alone. When ``ring_rst_n`` is
-also asserted before ``fb_in_ready`` has risen, it rises at least 564 cycles
-after the release of ``rst_n``, and at most 591 cycles after it or 61 cycles
-after the release of ``ring_rst_n``, whichever is later (run probe-1).
+copies are valid 6 ``ring_clk`` cycles after the release, and a node answers a
+packet whose status byte it samples 8 or more ``ring_clk`` edges after the
+release, well inside this wait. After ``rst_n`` is released, the core
+initializes its memories for 512 ``clk`` cycles and then reloads its
+configuration through the ring node in one request that carries the whole
+configuration word. ``fb_in_ready`` rises 576 to 581 ``clk`` cycles after the
+release of ``rst_n`` alone. When ``ring_rst_n`` is also asserted before
+``fb_in_ready`` has risen, it rises at least 564 cycles after the release of
+``rst_n``, and at most 591 cycles after it or 61 cycles after the release of
+``ring_rst_n``, whichever is later (runs probe-1 and probe-3).
 
 Each side keeps a valid flag for its copy of the configuration. A side's flag is
 cleared by its own reset and set when its load completes. A side loads from the
@@ -678,13 +684,11 @@ default values of the register maps.
        including one whose request was still open
    * - ring copies, ``W_ADDR``, ``W_DATA``, ``W_RDATA``
      - unchanged
-   * - weight command open at the assertion, or answered OK in the 3
-       ``ring_clk`` cycles after it
-     - abandoned, ``W_STATUS`` bit 0 returns to 0, and bit 1 is 0 or, for a
-       command answered OK 2 to 3 cycles after the assertion, as it was
+   * - weight command answered OK before the assertion and not yet done
+     - abandoned, ``W_STATUS`` bit 0 returns to 0, and bit 1 is 0
    * - packets during the reset and reload
-     - core registers and ``W_CMD`` answer BUSY from 3 ``ring_clk`` cycles
-       after the assertion, ring registers answer normally
+     - ``W_CMD`` answers BUSY from the assertion, core registers from 3
+       ``ring_clk`` cycles after it, ring registers answer normally
 
 ``ring_rst_n`` alone
 --------------------

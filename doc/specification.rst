@@ -511,7 +511,12 @@ unconstrained.
 ``rst_n`` resets the core (``clk`` domain) and ``ring_rst_n`` the ring side.
 Each is asserted asynchronously and released through ``zic_reset_sync`` in its
 own domain at each level, and each domain's synchronized reset is synchronized
-into the other domain. Under ``test_mode`` the synchronizers are bypassed. The
+into the other domain. The top's node also passes the raw ``rst_n`` through a
+``zic_reset_sync`` of its own in ``ring_clk``, so that it sees the assertion at
+once and answers a ``W_CMD`` BUSY from then on. A weight command starts one
+``ring_clk`` edge after its status byte, from the busy bit that went out, so
+the answer and the command agree even when ``rst_n`` falls at the status edge.
+Under ``test_mode`` the synchronizers are bypassed. The
 minimum assertion of each reset is 4 ``ring_clk`` periods (160 ns). A two-flop
 synchronizer needs up to three periods of its clock to see a reset, and the
 slowest clock is 40 ns, so four periods reach every synchronizer, pipeline and
