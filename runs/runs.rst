@@ -602,3 +602,13 @@ Checks and sign-off
      - the command's copy still leaves the M3.d rectangle alone (0.114 um2);
        main-rule decks clean; the extra deck stopped unfinished after 52 minutes
      - :doc:`drc-extra-5`
+   * - probe-3
+     - ``make probe-ring`` and ``make probe-resets`` on the RTL of commit
+       1f803ef, whose top node answers a ``W_CMD`` BUSY from the assertion of
+       ``rst_n``; M4b and the new M6 also on commit e6efe01
+     - ``W_CMD`` OK up to 0.5 ns before the assertion and BUSY from 0.5 ns
+       after it at all 20 phases, no OK command dropped; its request opens
+       one edge later (BUSY up to 8 cycles, OK from 9); after ``ring_rst_n``
+       alone the copies are valid 6 cycles after the release, first answer at
+       status edge 8; every other figure of probe-1 and probe-2 unchanged
+     - :doc:`probe-3`
