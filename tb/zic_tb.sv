@@ -3802,6 +3802,340 @@ module zic_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Run: command_reset
+
+  int command_trials = 0;
+  int command_failures = 0;
+  int lag_writes_ok = 0;
+
+  // Distance from a time to the nearest edge of clk or ring_clk
+  function automatic real edge_margin(real at);
+    real half;
+    real clk_rest;
+    real ring_rest;
+    half = period_ns / 2.0;
+    clk_rest = at - half * $floor(at / half);
+    ring_rest = (at - ring_phase_ns) - 20.0 * $floor((at - ring_phase_ns) / 20.0);
+    clk_rest = (clk_rest < half - clk_rest) ? clk_rest : half - clk_rest;
+    ring_rest = (ring_rest < 20.0 - ring_rest) ? ring_rest : 20.0 - ring_rest;
+    return (clk_rest < ring_rest) ? clk_rest : ring_rest;
+  endfunction
+
+  // First falling edge of ring_clk after a time, when the bench drives a byte
+  function automatic real next_ring_fall(real after);
+    real edge_time;
+    edge_time = ring_phase_ns + 20.0 + 40.0 * $floor((after - ring_phase_ns - 20.0) / 40.0);
+    while (edge_time <= after + 0.001) begin
+      edge_time += 40.0;
+    end
+    return edge_time;
+  endfunction
+
+  // Read W_STATUS and W_RDATA0 to W_RDATA3 in back-to-back packets
+  task automatic read_weight_state(output logic [7:0] state, output logic [31:0] word, output bit answered);
+    int ids[5];
+    logic [7:0] value;
+    logic [7:0] status;
+    answered = 1'b1;
+    ids[0] = ring_post(0, OP_READ, ADDR_W_STATUS, 0);
+    for (int i = 0; i < 4; i++) begin
+      ids[i + 1] = ring_post(0, OP_READ, ADDR_W_RDATA + i, 0);
+    end
+    ring_collect(ids[0], state, status);
+    answered &= (status == RING_OK);
+    for (int i = 0; i < 4; i++) begin
+      ring_collect(ids[i + 1], value, status);
+      answered &= (status == RING_OK);
+      word[8 * i +: 8] = value;
+    end
+  endtask
+
+  // W_ADDR and W_DATA0 to W_DATA3, then an optional W_CMD, in back-to-back packets
+  task automatic load_word(input int address, input logic [31:0] word, input int command, output bit answered);
+    int ids[6];
+    int count;
+    logic [7:0] value;
+    logic [7:0] status;
+    answered = 1'b1;
+    ids[0] = ring_post(0, OP_WRITE, ADDR_W_ADDR, address);
+    for (int i = 0; i < 4; i++) begin
+      ids[i + 1] = ring_post(0, OP_WRITE, ADDR_W_DATA + i, int'(word[8 * i +: 8]));
+    end
+    count = 5;
+    if (command != 0) begin
+      ids[5] = ring_post(0, OP_WRITE, ADDR_W_CMD, command);
+      count = 6;
+    end
+    for (int i = 0; i < count; i++) begin
+      ring_collect(ids[i], value, status);
+      answered &= (status == RING_OK);
+    end
+    model.write(0, ADDR_W_ADDR, address, ring_cycle);
+    for (int i = 0; i < 4; i++) begin
+      model.write(0, ADDR_W_DATA + i, int'(word[8 * i +: 8]), ring_cycle);
+    end
+    if (command != 0) begin
+      model.write(0, ADDR_W_CMD, command, ring_cycle);
+    end
+  endtask
+
+  // Poll W_STATUS until the masked bits match
+  task automatic poll_weight_state(input logic [7:0] mask, input logic [7:0] wanted, output logic [7:0] state, output logic [31:0] word, output bit answered);
+    for (int poll = 0; poll < 30; poll++) begin
+      read_weight_state(state, word, answered);
+      if (answered && (state & mask) == wanted) begin
+        return;
+      end
+    end
+  endtask
+
+  // Post a packet so that its status byte reaches a node at a given offset
+  // after the assertion of rst_n, then assert rst_n. The packet leaves at the
+  // next falling ring_clk edge and node n samples its status byte 3.5 + n
+  // ring cycles later. A slot whose assertion falls within 0.5 ns of a clock
+  // edge is skipped, because the order of the two events in one time step
+  // would then decide the outcome.
+  task automatic post_at_reset(input int node, input int addr, input int data, input real offset_ns, input string when,
+                               output int id, output real sample_ns, output real assert_ns);
+    longint send_cycle;
+    real send_ns;
+    int tries;
+    tries = 0;
+    do begin
+      wait_ring(1);
+      send_ns = next_ring_fall($realtime);
+      sample_ns = send_ns + 140.0 + 40.0 * node;
+      assert_ns = sample_ns - offset_ns;
+      tries++;
+    end while (edge_margin(assert_ns) < 0.5 && tries < 40);
+    if (ring_queue.size() != 0 || ring_byte != 0 || assert_ns <= $realtime || edge_margin(assert_ns) < 0.5) begin
+      fatal($sformatf("%s: no clean slot for the packet (queue %0d, byte %0d, margin %0.2f ns)", when, ring_queue.size(), ring_byte, edge_margin(assert_ns)));
+    end
+    send_cycle = ring_cycle + 1;
+    id = ring_post(node, OP_WRITE, addr, data);
+    #(assert_ns - $realtime);
+    rst_n = 1'b0;
+    core_reset_note();
+    while (!ring_sent_cycle.exists(id)) begin
+      wait_ring(1);
+    end
+    if (ring_sent_cycle[id] != send_cycle) begin
+      fail($sformatf("%s: the packet left in ring cycle %0d, not %0d", when, ring_sent_cycle[id], send_cycle));
+    end
+  endtask
+
+  // Release rst_n no earlier than the minimum length and wait for the reload
+  task automatic release_after(input real assert_ns, input string when);
+    while ($realtime < assert_ns + RESET_RING_CYCLES * 40.0) begin
+      wait_ring(1);
+    end
+    core_reset_release();
+    wait_core_ready(when);
+  endtask
+
+  // One W_CMD whose status byte node 0 samples offset_ns after rst_n falls.
+  // A read trial first reads another address, so that W_STATUS holds 0x02
+  // and W_RDATA a word that differs from the default.
+  task automatic command_trial(input real offset_ns, input bit read, input int index);
+    int address;
+    int other;
+    int id;
+    bit late;
+    bit answered;
+    string kind;
+    string when;
+    string problems;
+    real sample_ns;
+    real assert_ns;
+    logic [31:0] word;
+    logic [31:0] seen;
+    logic [31:0] weight_seen;
+    logic [31:0] weight_wanted;
+    logic [31:0] data_before;
+    logic [31:0] data_hold;
+    logic [31:0] data_after;
+    logic [7:0] state_before;
+    logic [7:0] state_hold;
+    logic [7:0] state_after;
+    logic [7:0] value;
+    logic [7:0] answer;
+
+    kind = read ? "read" : "write";
+    when = $sformatf("command_reset: %s, status byte %0.1f ns (%0.3f cycles) after rst_n", kind, offset_ns, offset_ns / 40.0);
+    late = (offset_ns > 0.0);
+    problems = "";
+    command_trials++;
+
+    // set up the command
+    if (read) begin
+      other = 8'h60 + index;
+      address = 8'hA0 + index;
+      word = 32'h2E71_0000 | (index << 8) | other;
+      load_word(other, word, 1, answered);
+      if (!answered) begin
+        problems = {problems, " weight write before the trial not answered OK;"};
+      end
+      weight_read(other, seen);
+      if (seen !== word) begin
+        problems = {problems, $sformatf(" weight %02h read %08h before the trial, written %08h;", other, seen, word)};
+      end
+      reg_write_retry(0, ADDR_W_ADDR, address);
+    end else begin
+      other = -1;
+      address = 8'h20 + index;
+      word = 32'hC35A_0000 | (index << 8) | address;
+      load_word(address, word, 0, answered);
+      if (!answered) begin
+        problems = {problems, " W_ADDR or W_DATA not answered OK;"};
+      end
+    end
+    read_weight_state(state_before, data_before, answered);
+    if (!answered || state_before[0] !== 1'b0 || (read && (state_before !== 8'h02 || data_before !== word))) begin
+      problems = {problems, $sformatf(" before the trial W_STATUS %02h W_RDATA %08h%s;", state_before, data_before, answered ? "" : " (not answered OK)")};
+    end
+
+    // send the command at the swept time, then read W_STATUS and W_RDATA while rst_n is held
+    post_at_reset(0, ADDR_W_CMD, read ? 2 : 1, offset_ns, when, id, sample_ns, assert_ns);
+    ring_collect(id, value, answer);
+    read_weight_state(state_hold, data_hold, answered);
+    if (!answered) begin
+      problems = {problems, " W_STATUS or W_RDATA not answered OK during rst_n;"};
+    end
+    if (rst_n !== 1'b0) begin
+      fatal($sformatf("%s: rst_n released before the reads", when));
+    end
+    release_after(assert_ns, when);
+
+    // wait for a command that is carried out after the reload
+    if (read && late && answer == RING_OK) begin
+      poll_weight_state(8'h03, 8'h02, state_after, data_after, answered);
+    end else begin
+      poll_weight_state(8'h01, 8'h00, state_after, data_after, answered);
+    end
+    if (!answered) begin
+      problems = {problems, " W_STATUS or W_RDATA not answered OK after the reload;"};
+    end
+
+    // check the answer
+    if (answer != RING_OK && answer != RING_BUSY) begin
+      problems = {problems, " answer neither OK nor BUSY;"};
+    end else if (!late && answer == RING_BUSY) begin
+      problems = {problems, " BUSY although sampled before rst_n;"};
+    end
+
+    // check W_STATUS and W_RDATA
+    if (answer == RING_BUSY) begin
+      if (state_hold !== state_before || data_hold !== data_before) begin
+        problems = {problems, " BUSY command changed W_STATUS or W_RDATA during rst_n;"};
+      end
+      if (state_after !== state_before || data_after !== data_before) begin
+        problems = {problems, " BUSY command changed W_STATUS or W_RDATA after the reload;"};
+      end
+    end else if (!read) begin
+      if (state_hold[1] !== 1'b0 || (!late && state_hold[0] !== 1'b0) || data_hold !== data_before) begin
+        problems = {problems, " W_STATUS or W_RDATA wrong during rst_n;"};
+      end
+      if (state_after !== 8'h00 || data_after !== data_before) begin
+        problems = {problems, " W_STATUS or W_RDATA wrong after the reload;"};
+      end
+    end else if (late) begin
+      if (state_hold[1] !== 1'b0 || data_hold !== word) begin
+        problems = {problems, " W_STATUS bit 1 or W_RDATA wrong during rst_n after an accepted read;"};
+      end
+      if (state_after !== 8'h02 || data_after !== WEIGHT_DEFAULT) begin
+        problems = {problems, " accepted read not carried out after the reload;"};
+      end
+    end else begin
+      if (!((state_hold === 8'h00 && data_hold === word) || (state_hold === 8'h02 && data_hold === WEIGHT_DEFAULT))) begin
+        problems = {problems, " open read neither abandoned nor complete during rst_n;"};
+      end
+      if (state_after !== state_hold || data_after !== data_hold) begin
+        problems = {problems, " W_STATUS or W_RDATA changed after the reload;"};
+      end
+    end
+
+    // check the weight after the reload
+    weight_wanted = (!read && late && answer == RING_OK) ? word : WEIGHT_DEFAULT;
+    weight_read(read ? other : address, weight_seen);
+    if (weight_seen !== weight_wanted) begin
+      problems = {problems, $sformatf(" weight %02h reads %08h, expected %08h;", read ? other : address, weight_seen, weight_wanted)};
+    end
+
+    // report the trial
+    if (problems != "") begin
+      command_failures++;
+      fail($sformatf("%s: answered %s, sampled at %0.3f ns, rst_n at %0.3f ns, W_STATUS %02h before, %02h during rst_n, %02h after; W_RDATA %08h, %08h, %08h; weight %08h:%s",
+                     when, status_name(answer), sample_ns, assert_ns, state_before, state_hold, state_after, data_before, data_hold, data_after, weight_seen, problems));
+    end else begin
+      progress($sformatf("%s: answered %s, sampled at %0.3f ns, W_STATUS %02h/%02h/%02h, W_RDATA %08h/%08h/%08h, weight %08h", when,
+                         status_name(answer), sample_ns, state_before, state_hold, state_after, data_before, data_hold, data_after, weight_seen));
+    end
+  endtask
+
+  // A write of zone 0's MU whose status byte node 1 samples offset_ns after
+  // rst_n falls. One answered OK must come back from the ring copy after the
+  // reload.
+  task automatic register_trial(input real offset_ns, input int index);
+    int id;
+    string when;
+    real sample_ns;
+    real assert_ns;
+    logic [7:0] written;
+    logic [7:0] old;
+    logic [7:0] wanted;
+    logic [7:0] value;
+    logic [7:0] answer;
+    logic [7:0] status;
+
+    when = $sformatf("command_reset: MU write, status byte %0.1f ns (%0.3f cycles) after rst_n", offset_ns, offset_ns / 40.0);
+    command_trials++;
+    old = model.value[1][ADDR_MU];
+    written = 8'(11 + 3 * index);
+    wait_ring(12);
+    post_at_reset(1, ADDR_MU, written, offset_ns, when, id, sample_ns, assert_ns);
+    ring_collect(id, value, answer);
+    release_after(assert_ns, when);
+
+    wanted = (answer == RING_OK) ? written : old;
+    reg_read_retry(1, ADDR_MU, value, status);
+    if ((answer != RING_OK && answer != RING_BUSY) || status != RING_OK || value !== wanted) begin
+      command_failures++;
+      fail($sformatf("%s: answered %s, sampled at %0.3f ns, rst_n at %0.3f ns; MU reads %02h (%s) after the reload, expected %02h",
+                     when, status_name(answer), sample_ns, assert_ns, value, status_name(status), wanted));
+    end else begin
+      progress($sformatf("%s: answered %s, sampled at %0.3f ns, MU reads %02h after the reload", when, status_name(answer), sample_ns, value));
+    end
+    if (answer == RING_OK) begin
+      lag_writes_ok++;
+      model.write(1, ADDR_MU, written, ring_cycle);
+    end
+  endtask
+
+  task automatic run_command_reset();
+    real offset_ns;
+    power_up(1'b0);
+
+    // sweep W_CMD from 1 ring cycle before rst_n to 4 after, in quarter cycles
+    progress("command_reset: W_CMD against the assertion of rst_n");
+    for (int index = 0; index < 20; index++) begin
+      offset_ns = -34.0 + 10.0 * index;
+      command_trial(offset_ns, 1'b0, index);
+      command_trial(offset_ns, 1'b1, index);
+    end
+
+    // write MU in the lag of the ring side
+    progress("command_reset: MU writes in the 3 ring cycles after rst_n");
+    for (int index = 0; index < 6; index++) begin
+      register_trial(6.0 + 20.0 * index, index);
+    end
+    if (lag_writes_ok == 0) begin
+      fail("command_reset: no MU write after rst_n was answered OK, so none was checked through the reload");
+    end
+
+    progress($sformatf("command_reset: %0d trials, %0d failed", command_trials, command_failures));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Watchdog and sequence
 
   task automatic watchdog();
@@ -3841,7 +4175,7 @@ module zic_tb;
       watchdog();
     join_none
     wait_clk(4);
-    if (!(test_name inside {"workload", "mbist", "weights", "paced", "adapt_all", "core_reset", "ring_reset", "cuts", "resets", "backpressure", "registers", "bounds", "nominal"})) begin
+    if (!(test_name inside {"workload", "mbist", "weights", "paced", "adapt_all", "core_reset", "ring_reset", "cuts", "resets", "backpressure", "registers", "bounds", "command_reset", "nominal"})) begin
       fatal($sformatf("unknown run %s", test_name));
     end
     bench_started = 1'b1;
@@ -3946,6 +4280,14 @@ module zic_tb;
     wait (bench_started);
     if (test_name == "bounds") begin
       run_bounds();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "command_reset") begin
+      run_command_reset();
       finish_bench();
     end
   end
