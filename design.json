@@ -66,8 +66,7 @@
       "+test=resets +seed=7 +ring_phase_ns=29.5",
       "+test=backpressure +seed=3",
       "+test=registers +ring_phase_ns=17.9",
-      "+test=bounds",
-      "+test=command_reset +ring_phase_ns=11.3"
+      "+test=bounds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4228,6 +4228,7 @@ module zic_tb;
     if (test_name == "core_reset") begin
       run_core_reset();
       idle_core_reset();
+      run_command_reset();
       finish_bench();
     end
   end
