@@ -612,3 +612,10 @@ Checks and sign-off
        alone the copies are valid 6 cycles after the release, first answer at
        status edge 8; every other figure of probe-1 and probe-2 unchanged
      - :doc:`probe-3`
+   * - bench-6
+     - ``signoff run --only bench`` at the top with the ``W_CMD`` sweep
+       against ``rst_n`` in the ``core_reset`` run, on the RTL of e6efe01
+       and of 1f803ef
+     - e6efe01: 24 of 46 trials fail (OK and dropped from 6 to 116 ns after
+       the assertion); 1f803ef: 0 of 46, BUSY from 6 ns
+     - :doc:`bench-6`
