@@ -58,7 +58,7 @@ module zic_tb;
 
   // Ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic fb_in_valid = 1'b0;
   logic fb_in_ready;
   logic [31:0] fb_in_data = '0;
@@ -68,7 +68,7 @@ module zic_tb;
   logic [31:0] fb_out_data;
   logic [6:0] fb_out_tag;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic [7:0] ring_in_data = '0;
   logic ring_in_frame = 1'b0;
   logic [7:0] ring_out_data;
@@ -4179,6 +4179,16 @@ module zic_tb;
       fatal($sformatf("unknown run %s", test_name));
     end
     bench_started = 1'b1;
+  end
+
+  // Assert both resets with an edge 1 ns into the run, before any clock edge.
+  // A level that is low from time 0 reaches the asynchronous resets only at
+  // the first clock edge in simulation, so a run that starts from all ones
+  // would otherwise clock the registers once before their reset.
+  initial begin
+    #1.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
   end
 
   // One process per run keeps each run's code apart
