@@ -21,6 +21,14 @@ zone-route-7 (the zone of every release so far) and top-route-14, so the
 figures below that name those runs, or release-1.1 for the zone, are
 figures of release 1.2.
 
+The main line after release 1.2 changes the top's ring node so that a
+``W_CMD`` answers BUSY from the assertion of ``rst_n`` (*Torpoint-ZIC Release
+Notes*, "After release 1.2"). Its layouts come from the flow runs
+zone-route-8 and top-route-15 and differ from release 1.2's. Their
+sign-off state is that of run signoff-12, given in the README. The layout
+figures in this guide stay those of release 1.2 unless they name a later
+run.
+
 .. table:: Sign-off state (release-1.2)
 
    =========================  ================  ===========  ==========

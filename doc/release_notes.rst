@@ -11,12 +11,34 @@ below. Releases 1.0 to 1.2 were compared with the locked limits of their
 time. The locked limits now hold the specification's planned cell counts,
 so the lock comparison of those commits fails today.
 
+After release 1.2
+=================
+
+These changes are on the main line and in no release yet.
+
+* The top's ring node answers a ``W_CMD`` BUSY once ``rst_n`` is asserted,
+  and starts a weight command one ``ring_clk`` edge after the status byte
+  that accepted it (commit 1f803ef). Before, a ``W_CMD`` whose status byte
+  came up to about 3 ``ring_clk`` cycles after the assertion could be
+  answered OK and then dropped, and a read could leave ``W_STATUS`` bit 1
+  set with another weight's word. *Torpoint-ZIC Interface*, section
+  "Resets", gives the rules that now hold (runs probe-3 and bench-6).
+* The bench's ``core_reset`` run sweeps a ``W_CMD`` against the assertion of
+  ``rst_n``, and every run asserts both resets with an edge before the
+  first clock edge.
+* The change perturbs synthesis at both levels, so both were laid out
+  again (flow runs zone-route-8 and top-route-15) and signed off again
+  (signoff-12). The layouts of release 1.2 no longer follow from the main
+  line. The flow, the constraints and the sign-off configurations are
+  unchanged.
+
 Release 1.2
 ===========
 
 * Commit 7fdc510 (tagged ``v1.2`` where the tag could be pushed), run
-  release-1.2 (``runs/release-1.2.rst``). The commits after it add only run
-  records, documents, tests and the wording of rows of ``signoff/pending``.
+  release-1.2 (``runs/release-1.2.rst``). The commits after it up to
+  e6efe01 add only run records, documents, tests and the wording of rows of
+  ``signoff/pending``.
 * Layouts byte-identical to zone-route-7 (``6_final.odb`` MD5 32baa31c) and
   top-route-14 (MD5 f550d372).
 * Changed since 1.1: the top's ECO parts a clock net over 300 fF that is
