@@ -6,10 +6,10 @@ The zone to GDS on the RTL of commit 1f803ef, whose ring node gains the
 top's ``W_CMD`` mend. The zone's node has no ``W_CMD``, and its logic is
 unchanged, but any edit of ``rtl/zic_ring_node.sv`` moved the zone's
 synthesis. Trial syntheses in scratch folders showed it: the unchanged RTL
-gave release 1.2's netlist again (equal but for source paths), one blank
+gave release 1.2's count of 26,582 cells again, one blank
 line in the node or an unused port gave the same cell count, and every
 change that declared a new signal gave another count (26,571 to 26,688
-cells against 26,582), since ABC's result follows the order of the
+cells), since ABC's result follows the order of the
 netlist.
 The flow, the constraints and the sign-off configuration are those of
 release 1.2. Run by ``make top-final NUM_CORES=8`` from 22:47 UTC, which
