@@ -9,23 +9,29 @@ three-reference subband NLMS filter and adapts while its seat is silent. An
 8-bit ring on its own 25 MHz clock configures the block, and all 17 SRAMs
 have March C- BIST.
 
-<img src="runs/images/zic_top_final.png" width="420" alt="Routed zic_top with its four zones (top-route-14)">
+<img src="runs/images/zic_top_final.png" width="420" alt="Routed zic_top with its four zones (top-route-15)">
 
-**The design is not signed off at the specification's planned sizes.** The
-size check allows a synthesized netlist 1.5 times its level's planned cells,
-and both levels exceed it (run size-1): the zone has 24,630 logic cells
-against 24,000, and the top's own logic 22,181 against 18,000. Release 1.2
-(commit 7fdc510) was signed off at both levels with the release bars (run
-release-1.2: SIGNOFF PASS for `zic_zone` and `zic_top`, lock compared, 21 of
-21 steps of `make signoff`) under the limits of that time, which planned
-32,000 cells a zone and 24,000 at the top, twice the specification's
-figures. The figures below come from commit 7fdc510, except those of runs
-bench-5, power-2, drc-extra-4, size-1 and signoff-11, which were measured on
-release 1.2's layouts by the commits that add their records (bench, scripts,
-sign-off configurations, limits and documents only). Those layouts were
-rebuilt byte-identical from an empty build folder on commit 3b5e2c4
-(rebuild-2). Release notes are in `doc/release_notes.rst`, integration
-details in `doc/integration.rst`.
+**The design is not signed off.** The top's ring node now answers a
+`W_CMD` BUSY once `rst_n` is asserted, so that a weight command is never
+answered OK and then dropped (commit 1f803ef, runs bench-6 and probe-3).
+The change moved the synthesis of both levels, so both were laid out again
+from it (flow runs zone-route-8 and top-route-15) and signed off again
+(run signoff-12). The zone's run ends @@ZONE_VERDICT@@, and the top's
+@@TOP_VERDICT@@. Besides the size check, which fails at the
+specification's planned sizes at both levels, the new zone layout has two
+electrical misses, both listed in `signoff/pending`: four output pins of
+the ECO's split buffers over 300 fF (318.1 fF at most) and `scan_out[5]`
+driven by a register with no port buffer. Mending either changes the
+zone's layout and views and so rebuilds the top. Release 1.2 (commit
+7fdc510) was signed off at both levels with the release bars (run
+release-1.2) under the limits of that time, which planned 32,000 cells a
+zone and 24,000 at the top, twice the specification's figures. Its layouts
+no longer follow from the main line. The figures below come from the
+layouts of zone-route-8 and top-route-15, built from the sources of commit
+1f803ef (flow, constraints and sign-off configurations as in release 1.2),
+and the sign-off runs of signoff-12 on commit 76c310c, except where a row
+names another run. Release notes are in `doc/release_notes.rst`,
+integration details in `doc/integration.rst`.
 
 ## Targets and results
 
@@ -56,51 +62,55 @@ details in `doc/integration.rst`.
 
 ## Closed
 
-* Both levels signed off by the sign-off command with the release bars
-  under release 1.2's limits (32,000 and 24,000 planned cells), and every
-  own check of `make signoff` passes (release-1.2). With the
-  specification's planned sizes the size check fails at both levels (see
-  Open).
-* The layouts of release 1.2 are byte-identical to zone-route-7 and
-  top-route-14, and a rebuild from an empty build folder on a replaced
-  machine gave the same databases again (rebuild-2).
-* The bench is ready for the power release (bench-5). A run at the nominal
-  frame rate (`make bench-nominal`, in CI) and idle, reset and MBIST phases
-  pass, every bench run passes on both levels' netlists, and the bench
-  catches the clock-gating faults PR-1 to PR-4 once they are made
-  (`scripts/gating_faults.py`).
-* The power at the nominal rate and in MBIST is measured with each zone
-  counted at its own run, and the planned gates' savings are estimated
+* A `W_CMD` whose status byte the top's node samples after the assertion
+  of `rst_n` is answered BUSY at every `ring_clk` phase, and one answered
+  OK before it is abandoned with `W_STATUS` bit 1 at 0 (probe-3). The
+  bench's `core_reset` run sweeps it and fails on the RTL before the mend
+  (bench-6). *Torpoint-ZIC Interface*, section "Resets", states the rules.
+* Both levels laid out again on the mended RTL with the flow of release
+  1.2, and the top's layout rebuilt byte-identical in a second build
+  (top-route-15).
+* Release 1.2 was signed off at both levels under the limits of its time
+  (release-1.2), and its layouts were rebuilt byte-identical from an empty
+  build folder (rebuild-2).
+* The bench is ready for the power release (bench-5), and the power at the
+  nominal rate and in MBIST was measured on release 1.2's layouts
   (power-2).
 
 ## Open
 
 `signoff/pending` lists each open item with its figure.
 
+* Zone electrical (zone-route-8, signoff-12): four output pins of the
+  ECO's second-round split buffers are over 300 fF (318.1, 310.7, 308.4 and
+  301.5 fF), and `scan_out[5]` is driven by a register that also feeds
+  logic, with no port buffer. The ECO runs two fixed rounds and does not
+  extract the second one's result, and only the top's ECO buffers output
+  ports. Either fix changes the zone's layout and views, which rebuilds
+  the top (about 75 minutes) and needs a new sign-off of both levels.
+@@TOP_OPEN@@
 * Size: both levels exceed 1.5 times their planned cells after synthesis
-  (zone 24,630 against 24,000, the top's own logic 22,181 against 18,000,
-  run size-1). The kit has no full-adder cell, so every partial product of
-  a multiplier is built from simple gates. While this item is open, no
-  sign-off run of this design can pass: both levels end in SIGNOFF OPEN,
-  the top with its `levels` check open too, since the zone's run is open
-  (signoff-11). `make signoff` therefore ends nonzero, and `make
-  power-baseline` stops, because it takes only zone runs that passed. The
-  power figures of power-2 were made under release 1.2's limits.
-* The top's VSS drop in `mbist` is 1.016% against 1.0%, once each zone
-  counts at its own MBIST power (power-2). The power release must bring it
-  back.
+  (zone @@ZONE_LOGIC@@ against 24,000, the top's own logic @@TOP_LOGIC@@
+  against 18,000, signoff-12). The kit has no full-adder cell, so every
+  partial product of a multiplier is built from simple gates. While this
+  item is open, no sign-off run of this design can pass, `make signoff`
+  ends nonzero, and `make power-baseline` stops, because it takes only
+  zone runs that passed.
+* The top's VSS drop in `mbist` @@MBIST_IR@@.
 * The kit's extra DRC rules at the top have never finished. The sign-off
   command runs the deck flat on one thread (5 h 5 min unfinished,
-  drc-extra-2, a tool row). Its stand-in now checks windows of the GDS in
-  parallel (`make drc-extra`): 76 of 108 windows were clean when it was
-  stopped after 4 h, and a whole run takes about 7 h on six threads
-  (drc-extra-4). The command also checks a copy of the top that keeps only
+  drc-extra-2, a tool row). Its stand-in checks windows of the GDS in
+  parallel (`make drc-extra`): on release 1.2's top, 76 of 108 windows
+  were clean when it was stopped after 4 h (drc-extra-4). It was not run on
+  top-route-15. The command also checks a copy of the top that keeps only
   part of each zone, which makes one false M3.d marker (a tool row;
   stand-in `make drc-min-area`).
-* The antenna margin into the zones is 195.8 against 200 on the stricter
-  deck.
-* Mutant survivors: seven at each level, each with a written argument, not
-  a proof, in the survivor table of run bench-4.
+* @@ANTENNA@@
+* Mutant survivors: @@MUTANTS@@, each an argument, not a proof.
+* The zone's MBIST and nominal-rate configurations were not run whole on
+  the new layouts, so their rows of `runs/signoff.csv` other than power
+  and IR are those of release 1.2, and the nominal-rate power figures are
+  those of power-2.
 
 ## Documents
 
