@@ -619,3 +619,21 @@ Checks and sign-off
      - e6efe01: 24 of 46 trials fail (OK and dropped from 6 to 116 ns after
        the assertion); 1f803ef: 0 of 46, BUSY from 6 ns
      - :doc:`bench-6`
+   * - zone-route-8
+     - ``make top-final NUM_CORES=8`` (zone part) on the RTL of commit
+       1f803ef, whose node change moved the zone's synthesis
+     - routed with no overflow or violation; ECO from -0.187 ns on
+       sign-off's parasitics; 35,093 placed cells; four split-buffer pins
+       over 300 fF and ``scan_out[5]`` without a port buffer (open)
+     - :doc:`zone-route-8`
+   * - top-route-15
+     - the top on zone-route-8, built twice with the same sources, since
+       the first make keyed the top's stamps on the old zone views
+     - the same databases from the detailed route on; ECO from +0.016 ns;
+       32,145 placed cells of the top's own
+     - :doc:`top-route-15`
+   * - signoff-12
+     - whole sign-off runs of zone-route-8 and top-route-15 and the own
+       checks of ``make signoff``, run lane by lane
+     - see the record
+     - :doc:`signoff-12`
