@@ -302,8 +302,7 @@ Scan
 The block has 32 scan chains. Bits 6z to 6z+5 of ``scan_in`` and
 ``scan_out`` serve the six chains of zone z, which are the same in all four
 zones, and bits 24 to 31 serve the top's eight. The lengths are those of
-the hand-off chain lists, from the placement of rebuild-1, which
-top-route-9 keeps.
+the chain lists of the placements of zone-route-8 and top-route-15.
 
 .. table:: Scan chains
 
@@ -312,13 +311,13 @@ top-route-9 keeps.
    ==========  ======  ==============================  ===================================================
    6z to 6z+4  zone z  689 on bit 6z, 690 on the rest  ``clk``
    6z+5        zone z  690                             ``clk``, ``ring_clk``, ``clk``, two lockup latches
-   24 to 30    top     432, 433 on bit 27              ``clk``
+   24 to 30    top     432, 433 on bits 25, 27, 29     ``clk``
    31          top     433                             ``clk``, ``ring_clk``, ``clk``, two lockup latches
    ==========  ======  ==============================  ===================================================
 
-Each zone has 4,139 scan flops and the top 3,458, 20,014 in all, and no
-chain is over the specification's 720 flops. The 18 synchronizer flops of
-each level belong to no chain (*Torpoint-ZIC Specification*, section
+Each zone has 4,139 scan flops and the top 3,460, 20,016 in all, and no
+chain is over the specification's 720 flops. The synchronizer flops, 18 in
+a zone and 20 at the top, belong to no chain (*Torpoint-ZIC Specification*, section
 "Test"). To shift:
 
 #. Assert both resets, set ``test_mode`` to 1 and ``bist_mode`` to 0, and

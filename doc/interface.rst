@@ -799,13 +799,13 @@ bits 24 to 31 feed the top's eight chains. No chain is longer than 720 flops.
      - 4,139
      - 689 or 690
      - bit 6z+5
-     - release-1
+     - zone-route-8
    * - top
      - 8, bits 24 to 31
-     - 3,458
+     - 3,460
      - 432 or 433
      - bit 31
-     - release-1
+     - top-route-15
 
 The chain through ``ring_clk`` passes through a lockup latch from the ``clk``
 flops into the ``ring_clk`` flops, and through a second one back. The 18

@@ -576,22 +576,23 @@ a lockup latch.
    * - top
      - 8
      - 5,760
-     - 3,458
+     - 3,460
      - 432 or 433
      - 2
    * - design
      - 32
      - 23,040
-     - 20,014
+     - 20,016
      -
      - 10
 
-The figures are those of the final layouts, traced by the scan-sim step of
-run release-1. At flow run zone-place-3 the zone had 4,108 scan flops; the
+The figures are those of the layouts of zone-route-8 and top-route-15, from
+the flow's chain lists. At flow run zone-place-3 the zone had 4,108 scan flops; the
 lane's rebuild for DR-24 (*Torpoint-ZIC Design Review*) added 31. The design has 32 chains, 24 in the zones and 8 at the top, and
 none is longer than 720 flops. The flops take their scan versions after the
 floorplan, and the chains are stitched by location after global placement.
-The 18 synchronizer flops of each level stay plain and belong to no chain.
+The synchronizer flops, 18 in a zone and 20 at the top, stay plain and
+belong to no chain.
 One chain at each level (chain 5 of a zone, chain 7 of the top) passes through
 a lockup latch into the ``ring_clk`` flops and through a second one back into
 the ``clk`` flops.
@@ -600,7 +601,7 @@ The plan estimated about 3,700 flops per zone. Six chains of 720 flops hold
 4,320, which leaves 181 flops (4.2%) of room in each zone. This room decided
 the lane's depth. A six-cycle lane would have added about 500 flops and taken
 the zone to 4,590 scan flops, and a seventh chain per zone would take the design
-to 28 zone chains plus at least 5 for the top's 3,458 scan flops, over the 32
+to 28 zone chains plus at least 5 for the top's 3,460 scan flops, over the 32
 allowed (flow run zone-place-3). The top's eight chains have ample room.
 
 MBIST runs March C- with two data backgrounds, solid and then checkerboard, on

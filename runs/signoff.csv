@@ -16,19 +16,19 @@ zic_top,timed_endpoints,28694
 zic_top,wire_length_um,2.41192e+06
 zic_zone,bench_finish_cycles,3260
 zic_zone,bench_mbist_cycles,10254
-zic_zone,cell_area_um2,603723
+zic_zone,cell_area_um2,606383
 zic_zone,core_area_um2,2.05074e+06
 zic_zone,die_area_um2,2.11416e+06
-zic_zone,excepted_endpoints,3874
+zic_zone,excepted_endpoints,3880
 zic_zone,exceptions,49
-zic_zone,hold_slack_ns,0.044978
+zic_zone,hold_slack_ns,0.039412
 zic_zone,max_delays_ns,8.68
 zic_zone,period_ns,8.68
-zic_zone,power_mw,38.5773
-zic_zone,setup_slack_ns,0.068161
-zic_zone,synth_cells,26579
-zic_zone,timed_endpoints,30191
-zic_zone,wire_length_um,1.82876e+06
+zic_zone,power_mw,38.729
+zic_zone,setup_slack_ns,0.000852
+zic_zone,synth_cells,26592
+zic_zone,timed_endpoints,30194
+zic_zone,wire_length_um,1.83771e+06
 zic_zone_mbist,bench_finish_cycles,3260
 zic_zone_mbist,bench_mbist_cycles,10254
 zic_zone_mbist,cell_area_um2,603723
