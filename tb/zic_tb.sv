@@ -4183,12 +4183,17 @@ module zic_tb;
 
   // Assert both resets with an edge 1 ns into the run, before any clock edge.
   // A level that is low from time 0 reaches the asynchronous resets only at
-  // the first clock edge in simulation, so a run that starts from all ones
-  // would otherwise clock the registers once before their reset.
+  // the first clock edge in simulation, and a synchronized reset that starts
+  // low never falls, so a run that starts from random or all-ones state
+  // clocks some registers once before their reset. Assertions stay off
+  // until two ring_clk edges have passed with both resets asserted.
   initial begin
+    $assertoff;
     #1.0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    $asserton;
   end
 
   // One process per run keeps each run's code apart
