@@ -39,7 +39,7 @@ zic_zone_mbist,exceptions,49
 zic_zone_mbist,hold_slack_ns,0.044978
 zic_zone_mbist,max_delays_ns,8.68
 zic_zone_mbist,period_ns,8.68
-zic_zone_mbist,power_mw,41.4482
+zic_zone_mbist,power_mw,41.4779
 zic_zone_mbist,setup_slack_ns,0.068161
 zic_zone_mbist,synth_cells,26579
 zic_zone_mbist,timed_endpoints,30191

@@ -37,26 +37,27 @@ integration details in `doc/integration.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow corner | 8.68 ns | zone +0.068 ns, top +0.297 ns, flat +0.087 ns | release-1.2 |
-| hold, fast corner | at least 0 | zone +0.045 ns, top +0.034 ns, flat +0.034 ns | release-1.2 |
-| zone port budgets | met at all four zones | worst +0.105 ns (`zo_ready`, `u_zone0`) | release-1.2 |
-| SRAM setup margin | at least 0.3 ns | +0.421 ns worst (history) | release-1.2 |
-| frame latency | at most 5,000 cycles | 3,260 cycles | release-1.2 |
-| MBIST time | under 12,000 cycles | 10,254 cycles, a fault in each macro caught (36 of 36) | release-1.2 |
-| broadcast | 3 cycles, hub paths within 20% | 3 cycles, 13.5% | release-1.2 |
-| static IR drop | zone 2.0%, top 1.0% | zone 0.12%; top 0.946% in func, **1.016% in mbist** | release-1.2, power-2 |
-| power, full load | | zone 38.6 mW, top with zones 194.1 mW | release-1.2 |
-| power, nominal rate | | zone 25.4 mW, top with zones 141.0 mW | power-2 |
-| power, mbist | | zone 41.4 mW, top with zones 214.3 mW | power-2 |
-| scan chains | at most 32 of 720 flops | 32, all shifted on the final databases | release-1.2 |
-| antennas into the zones | ratio 200 (stricter deck) | worst 195.8 | release-1.2 |
-| DRC, LVS | clean | clean on the kit's main rules at both levels; extra rules clean at the zone, unfinished at the top (76 of 108 windows clean) | release-1.2, drc-extra-1, drc-extra-4 |
-| zone utilization | 52% | 51.4% | release-1 |
-| size, zone | 16,000 planned, at most 24,000 synthesized | **24,630** synthesized, 34,941 placed | size-1 |
-| size, top's own logic | 12,000 planned, at most 18,000 synthesized | **22,181** synthesized, 32,812 placed | size-1 |
-| size, placed in all | 76,000 planned | 172,576 (four zones and the top's own cells) | size-1 |
-| coverage | 90% lines and branches | zone 99.7%, top 99.8% | bench-5 |
-| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 | bench-5 |
+| setup, slow corner | 8.68 ns | zone +0.0009 ns, top @@TS@@ ns, flat +0.001 ns | signoff-12 |
+| hold, fast corner | at least 0 | zone +0.039 ns, top @@TH@@ ns, flat +0.045 ns | signoff-12 |
+| zone port budgets | met at all four zones | worst +0.074 ns (`scan_out[1]`, `u_zone2`, shift) | signoff-12 |
+| SRAM setup margin | at least 0.3 ns | +0.451 ns worst (history) | signoff-12 |
+| frame latency | at most 5,000 cycles | 3,260 cycles | signoff-12 |
+| MBIST time | under 12,000 cycles | 10,254 cycles@@BIST_FAULTS@@ | signoff-12 |
+| broadcast | 3 cycles, hub paths within 20% | 3 cycles, 8.8% | signoff-12 |
+| static IR drop | zone 2.0%, top 1.0% | zone 0.10%, top @@TIR@@ in func; in mbist zone 0.10%, top not measured with the zones counted (on release 1.2's layout **1.016%**, power-2) | signoff-12, power-2 |
+| power, full load | | zone 38.7 mW, top with zones @@TP@@ mW | signoff-12 |
+| power, nominal rate | | zone 25.4 mW, top with zones 141.0 mW, on release 1.2's layouts | power-2 |
+| power, mbist | | zone 41.5 mW; top with zones 214.3 mW on release 1.2's layouts | signoff-12, power-2 |
+| scan chains | at most 32 of 720 flops | 32, 20,016 flops, all shifted on the final databases | signoff-12 |
+| antennas into the zones | ratio 200 (stricter deck) | **231.0** (and markers inside the top and a zone's SRAM) | signoff-12 |
+| DRC, LVS | clean | zone clean with the kit's extra rules; top @@TDRC@@ | signoff-12 |
+| zone utilization | 52% | 51.5% | signoff-12 |
+| zone electrical | 300 fF, port buffers | **4 pins over 300 fF** (318.1 fF worst), **`scan_out[5]` without a port buffer** | signoff-12 |
+| size, zone | 16,000 planned, at most 24,000 synthesized | **24,648** synthesized, 35,093 placed | signoff-12 |
+| size, top's own logic | 12,000 planned, at most 18,000 synthesized | **22,135** synthesized, 32,145 placed | signoff-12 |
+| size, placed in all | 76,000 planned | 172,517 (four zones and the top's own cells) | signoff-12 |
+| coverage | 90% lines and branches | zone 99.7%, top @@TCOV@@ | signoff-12 |
+| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top @@TMUT@@ | signoff-12 |
 
 `runs/runs.rst` lists every run with its record.
 
@@ -68,8 +69,8 @@ integration details in `doc/integration.rst`.
   bench's `core_reset` run sweeps it and fails on the RTL before the mend
   (bench-6). *Torpoint-ZIC Interface*, section "Resets", states the rules.
 * Both levels laid out again on the mended RTL with the flow of release
-  1.2, and the top's layout rebuilt byte-identical in a second build
-  (top-route-15).
+  1.2 (zone-route-8, top-route-15). A second build of the top gave the
+  same databases from the detailed route on.
 * Release 1.2 was signed off at both levels under the limits of its time
   (release-1.2), and its layouts were rebuilt byte-identical from an empty
   build folder (rebuild-2).
