@@ -10,7 +10,7 @@ already been started, and with ``--record`` on the sign-off runs so that
 ``runs/signoff.csv`` takes the new layouts' figures::
 
   signoff run signoff/zic_zone.toml -j 6 --record       01:34 to 03:27 UTC
-  signoff run signoff/zic_top.toml -j 6 --record        02:59 to @@TOP_END@@ UTC
+  signoff run signoff/zic_top.toml -j 6 --record        from 02:59 UTC, unfinished at 04:10
 
 Zone
 ====
@@ -78,7 +78,55 @@ gives the same +0.001 ns in all four zones.
 Top
 ===
 
-@@TOP_SECTION@@
+The top's whole run had not finished when this record was written
+(04:10 UTC): its mutants, DRC and LVS were still running, and its levels,
+goals and record checks come after them. The checks that had ended::
+
+  PASS  lock, design, structure, equiv, placement, bench (16 of 16),
+        crossings (11 of 11), antenna, grid, coverage, routing, power, rtl,
+        parasitics, electrical (28 of 28), slack (60 of 60), corners, ir,
+        clocks, constrained, sdc, exceptions, macros
+  OPEN  size     fail cells: 22135 cells (at most 18000), buffers and ties aside; 12000 planned [open: ...]
+  FAIL  gatesim  0 of 24 items passed
+        fail synth/test=workload: fails from seed1, seed2: %Error: zic_ring_node.sv:509:
+        Assertion failed in zic_tb.dut.u_u_zone2.u_ring_node: 'assert' failed.
+
+The gatesim failures all fall on the first ``ring_clk`` edge of each run, in
+a zone's RTL ring node: its synchronized ring reset started low from a
+random start and so never fell, and the node was clocked once before its
+reset. Commit 87d4584 keeps assertions off until both resets have been
+asserted for two ``ring_clk`` edges. With that bench, ``signoff run
+--only bench,gatesim`` passes at the top (bench 16 of 16, gatesim 24 of 24,
+``build/signoff/s16_gatesim_top``), and at the zone bench passes
+(16 of 16), while its gatesim had not finished when this record was written. The top's whole run used the
+bench of 76c310c.
+
+The top's slack, read from the run's timing reports (``sta.tsv``): setup
++0.068 ns (func and mbist, slow), hold +0.047 ns (fast, every mode), against
++0.297 ns and +0.034 ns on release 1.2's top. The top's power and IR checks
+count each zone from its Liberty view alone, because the zone's run ended
+FAIL (the check's note says so), so their figures are estimates without
+the zones and are not given here.
+
+.. list-table:: Top figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (signoff-11)
+     - top-route-15 (signoff-12)
+   * - setup slack, slow (ns)
+     - +0.297
+     - +0.068
+   * - hold slack, fast (ns)
+     - +0.034
+     - +0.047
+   * - logic cells of the top's own after synthesis
+     - 22,181
+     - 22,135
+   * - scan flops
+     - 3,458
+     - 3,460
+
 
 Own checks
 ==========
@@ -91,7 +139,7 @@ table (``build/signoff-all/steps``)::
   handoff-zone           pass
   signoff-zone           FAIL   27 passed; failed: electrical; open: size
   mbist-zone             pass   PARTIAL, power and IR: 41.48 mW, IR 0.10%
-  signoff-top            @@TOP_STEP@@
+  signoff-top            not finished when this record was written
   flat-parasitics        pass
   flat-timing            pass   setup +0.001 ns, hold +0.045 ns; budgets +0.074 ns; SRAM +0.451 ns
   mbist-top              FAIL   see below
@@ -104,7 +152,7 @@ table (``build/signoff-all/steps``)::
   top-edge-area          pass   0 misses on 16 zone edges
   top-opening            pass   Metal5: 132 nets cross, 330 tracks over 139.0 um
   handoff-check          pass   38 passed, 0 failed
-  bist-faults            @@BIST_STEP@@
+  bist-faults            pass   36 passed, 0 failed
   antenna-edge           FAIL   into a zone 231.0, inside the top 200.1, inside an SRAM 239.7
 
 The antenna check's stricter copy of the kit's deck finds markers that

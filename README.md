@@ -16,12 +16,17 @@ have March C- BIST.
 answered OK and then dropped (commit 1f803ef, runs bench-6 and probe-3).
 The change moved the synthesis of both levels, so both were laid out again
 from it (flow runs zone-route-8 and top-route-15) and signed off again
-(run signoff-12). The zone's run ends @@ZONE_VERDICT@@, and the top's
-@@TOP_VERDICT@@. Besides the size check, which fails at the
+(run signoff-12). The zone's run ends SIGNOFF FAIL (27 passed; failed: electrical, whose
+rows were listed while it ran; open: size), and the top's whole run had not finished at
+this commit: of the checks that had ended, all passed but gatesim, which
+failed on the bench of 76c310c and passes on the bench of 87d4584 (run
+alone), and size, which is open. Besides the size check, which fails at the
 specification's planned sizes at both levels, the new zone layout has two
 electrical misses, both listed in `signoff/pending`: four output pins of
 the ECO's split buffers over 300 fF (318.1 fF at most) and `scan_out[5]`
-driven by a register with no port buffer. Mending either changes the
+driven by a register with no port buffer. The project's stricter antenna
+check (`make antenna-edge`) fails on both new layouts, also listed.
+Mending any of these changes the
 zone's layout and views and so rebuilds the top. Release 1.2 (commit
 7fdc510) was signed off at both levels with the release bars (run
 release-1.2) under the limits of that time, which planned 32,000 cells a
@@ -37,27 +42,27 @@ integration details in `doc/integration.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow corner | 8.68 ns | zone +0.0009 ns, top @@TS@@ ns, flat +0.001 ns | signoff-12 |
-| hold, fast corner | at least 0 | zone +0.039 ns, top @@TH@@ ns, flat +0.045 ns | signoff-12 |
+| setup, slow corner | 8.68 ns | zone +0.0009 ns, top +0.068 ns, flat +0.001 ns | signoff-12 |
+| hold, fast corner | at least 0 | zone +0.039 ns, top +0.047 ns, flat +0.045 ns | signoff-12 |
 | zone port budgets | met at all four zones | worst +0.074 ns (`scan_out[1]`, `u_zone2`, shift) | signoff-12 |
 | SRAM setup margin | at least 0.3 ns | +0.451 ns worst (history) | signoff-12 |
 | frame latency | at most 5,000 cycles | 3,260 cycles | signoff-12 |
-| MBIST time | under 12,000 cycles | 10,254 cycles@@BIST_FAULTS@@ | signoff-12 |
+| MBIST time | under 12,000 cycles | 10,254 cycles, a fault in each macro caught (36 of 36) | signoff-12 |
 | broadcast | 3 cycles, hub paths within 20% | 3 cycles, 8.8% | signoff-12 |
-| static IR drop | zone 2.0%, top 1.0% | zone 0.10%, top @@TIR@@ in func; in mbist zone 0.10%, top not measured with the zones counted (on release 1.2's layout **1.016%**, power-2) | signoff-12, power-2 |
-| power, full load | | zone 38.7 mW, top with zones @@TP@@ mW | signoff-12 |
+| static IR drop | zone 2.0%, top 1.0% | zone 0.10% in func and in mbist; top not measured with the zones counted, since the zone's run ended FAIL and the top then counts each zone from its Liberty view alone (on release 1.2's layouts 0.946% in func and **1.016% in mbist**, power-2) | signoff-12, power-2 |
+| power, full load | | zone 38.7 mW; top with zones not measured, for the same reason (194.1 mW on release 1.2's layouts) | signoff-12 |
 | power, nominal rate | | zone 25.4 mW, top with zones 141.0 mW, on release 1.2's layouts | power-2 |
 | power, mbist | | zone 41.5 mW; top with zones 214.3 mW on release 1.2's layouts | signoff-12, power-2 |
 | scan chains | at most 32 of 720 flops | 32, 20,016 flops, all shifted on the final databases | signoff-12 |
 | antennas into the zones | ratio 200 (stricter deck) | **231.0** (and markers inside the top and a zone's SRAM) | signoff-12 |
-| DRC, LVS | clean | zone clean with the kit's extra rules; top @@TDRC@@ | signoff-12 |
+| DRC, LVS | clean | zone clean with the kit's extra rules; top not finished at this commit (LVS extraction done, DRC running) | signoff-12 |
 | zone utilization | 52% | 51.5% | signoff-12 |
 | zone electrical | 300 fF, port buffers | **4 pins over 300 fF** (318.1 fF worst), **`scan_out[5]` without a port buffer** | signoff-12 |
 | size, zone | 16,000 planned, at most 24,000 synthesized | **24,648** synthesized, 35,093 placed | signoff-12 |
 | size, top's own logic | 12,000 planned, at most 18,000 synthesized | **22,135** synthesized, 32,145 placed | signoff-12 |
 | size, placed in all | 76,000 planned | 172,517 (four zones and the top's own cells) | signoff-12 |
-| coverage | 90% lines and branches | zone 99.7%, top @@TCOV@@ | signoff-12 |
-| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top @@TMUT@@ | signoff-12 |
+| coverage | 90% lines and branches | zone 99.7%, top passes, one branch uncovered | signoff-12 |
+| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 on release 1.2 (bench-5); not finished on the new bench | signoff-12 |
 
 `runs/runs.rst` lists every run with its record.
 
@@ -89,15 +94,25 @@ integration details in `doc/integration.rst`.
   extract the second one's result, and only the top's ECO buffers output
   ports. Either fix changes the zone's layout and views, which rebuilds
   the top (about 75 minutes) and needs a new sign-off of both levels.
-@@TOP_OPEN@@
+* The top's whole sign-off run of signoff-12 had not finished at this
+  commit (mutants, DRC, LVS, levels, goals and record still running). Its
+  gatesim failed with the bench of 76c310c, since a zone's RTL ring node was
+  clocked once before its reset from random starts; with the bench of
+  87d4584 gatesim passes at the top when run alone. The top's `levels` check
+  will read the zone's FAIL. The top's figures in the table come from that
+  run's timing reports.
 * Size: both levels exceed 1.5 times their planned cells after synthesis
-  (zone @@ZONE_LOGIC@@ against 24,000, the top's own logic @@TOP_LOGIC@@
+  (zone 24,648 against 24,000, the top's own logic 22,135
   against 18,000, signoff-12). The kit has no full-adder cell, so every
   partial product of a multiplier is built from simple gates. While this
   item is open, no sign-off run of this design can pass, `make signoff`
   ends nonzero, and `make power-baseline` stops, because it takes only
   zone runs that passed.
-* The top's VSS drop in `mbist` @@MBIST_IR@@.
+* The top's VSS drop in `mbist` was 1.016% against 1.0% on release 1.2's
+  layouts with each zone counted at its own MBIST run (power-2). It has not
+  been measured that way on the new layouts: `make signoff`'s mbist-top step
+  counts the zones from Liberty alone (48.87 mW) and fails on the pending
+  row, which stays until a measurement with the zones counted.
 * The kit's extra DRC rules at the top have never finished. The sign-off
   command runs the deck flat on one thread (5 h 5 min unfinished,
   drc-extra-2, a tool row). Its stand-in checks windows of the GDS in
@@ -106,8 +121,13 @@ integration details in `doc/integration.rst`.
   top-route-15. The command also checks a copy of the top that keeps only
   part of each zone, which makes one false M3.d marker (a tool row;
   stand-in `make drc-min-area`).
-* @@ANTENNA@@
-* Mutant survivors: @@MUTANTS@@, each an argument, not a proof.
+* Antennas (`make antenna-edge`, the stricter copy of the kit's deck):
+  231.0 into a zone, 200.1 inside the top and 239.7 inside a zone's SRAM,
+  against 200 (signoff-12). Release 1.2's layouts passed (195.8). The
+  kit's own deck passes at both levels.
+* Mutant survivors: seven at the zone (signoff-12) and those of the top
+  (bench-5, and signoff-12 where it finished), each with an argument, not a
+  proof, in the survivor table of run bench-4.
 * The zone's MBIST and nominal-rate configurations were not run whole on
   the new layouts, so their rows of `runs/signoff.csv` other than power
   and IR are those of release 1.2, and the nominal-rate power figures are
