@@ -27,8 +27,8 @@ These changes are on the main line and in no release yet.
   ``rst_n``, and every run asserts both resets with an edge before the
   first clock edge.
 * The change perturbs synthesis at both levels, so both were laid out
-  again (flow runs zone-route-8 and top-route-15) and signed off again
-  (signoff-12). The layouts of release 1.2 no longer follow from the main
+  again (flow runs zone-route-8 and top-route-15) and went through
+  sign-off again (signoff-12), which leaves new open items. The layouts of release 1.2 no longer follow from the main
   line. The flow, the constraints and the sign-off configurations are
   unchanged.
 

@@ -15,7 +15,7 @@ have March C- BIST.
 `W_CMD` BUSY once `rst_n` is asserted, so that a weight command is never
 answered OK and then dropped (commit 1f803ef, runs bench-6 and probe-3).
 The change moved the synthesis of both levels, so both were laid out again
-from it (flow runs zone-route-8 and top-route-15) and signed off again
+from it (flow runs zone-route-8 and top-route-15) and went through sign-off again
 (run signoff-12). The zone's run ends SIGNOFF FAIL (27 passed; failed: electrical, whose
 rows were listed while it ran; open: size), and the top's whole run had not finished at
 this commit: of the checks that had ended, all passed but gatesim, which
@@ -62,7 +62,7 @@ integration details in `doc/integration.rst`.
 | size, top's own logic | 12,000 planned, at most 18,000 synthesized | **22,135** synthesized, 32,145 placed | signoff-12 |
 | size, placed in all | 76,000 planned | 172,517 (four zones and the top's own cells) | signoff-12 |
 | coverage | 90% lines and branches | zone 99.7%, top passes, one branch uncovered | signoff-12 |
-| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 on release 1.2 (bench-5); not finished on the new bench | signoff-12 |
+| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 on release 1.2 (bench-5); not finished on the new bench | signoff-12, bench-5 |
 
 `runs/runs.rst` lists every run with its record.
 
