@@ -98,7 +98,7 @@ reset. Commit 87d4584 keeps assertions off until both resets have been
 asserted for two ``ring_clk`` edges. With that bench, ``signoff run
 --only bench,gatesim`` passes at the top (bench 16 of 16, gatesim 24 of 24,
 ``build/signoff/s16_gatesim_top``), and at the zone bench passes
-(16 of 16), while its gatesim had not finished when this record was written. The top's whole run used the
+(16 of 16) and gatesim passes (24 of 24, ``build/signoff/s16_gatesim_zone``). The top's whole run used the
 bench of 76c310c.
 
 The top's slack, read from the run's timing reports (``sta.tsv``): setup

@@ -19,8 +19,8 @@ from it (flow runs zone-route-8 and top-route-15) and went through sign-off agai
 (run signoff-12). The zone's run ends SIGNOFF FAIL (27 passed; failed: electrical, whose
 rows were listed while it ran; open: size), and the top's whole run had not finished at
 this commit: of the checks that had ended, all passed but gatesim, which
-failed on the bench of 76c310c and passes on the bench of 87d4584 (run
-alone), and size, which is open. Besides the size check, which fails at the
+failed on the bench of 76c310c and passes at both levels on the bench of
+87d4584 (run alone), and size, which is open. Besides the size check, which fails at the
 specification's planned sizes at both levels, the new zone layout has two
 electrical misses, both listed in `signoff/pending`: four output pins of
 the ECO's split buffers over 300 fF (318.1 fF at most) and `scan_out[5]`
@@ -98,7 +98,7 @@ integration details in `doc/integration.rst`.
   commit (mutants, DRC, LVS, levels, goals and record still running). Its
   gatesim failed with the bench of 76c310c, since a zone's RTL ring node was
   clocked once before its reset from random starts; with the bench of
-  87d4584 gatesim passes at the top when run alone. The top's `levels` check
+  87d4584 gatesim passes at both levels when run alone. The top's `levels` check
   will read the zone's FAIL. The top's figures in the table come from that
   run's timing reports.
 * Size: both levels exceed 1.5 times their planned cells after synthesis
