@@ -25,7 +25,7 @@ floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/eco_split.tc
 place_INPUTS =
 cts_INPUTS =
 route_INPUTS =
-eco_INPUTS = flow/common/eco.tcl $(if $(filter zic_top,$(1)),flow/common/eco_split.tcl flow/common/eco_budgets.tcl \
+eco_INPUTS = flow/common/eco.tcl flow/common/eco_split.tcl $(if $(filter zic_top,$(1)),flow/common/eco_budgets.tcl \
   flow/zic_top/clock_balance.tcl) signoff/$(1).toml $(wildcard signoff/$(1).common.toml) signoff/$(1).limits.toml
 final_INPUTS = flow/common/final.tcl
 zic_top_EXTRA = $(wildcard $(BUILD)/zic_zone/views/*)
@@ -49,10 +49,12 @@ route_RUN = do-route
 # into a folder of its own), splits heavy nets and buffers nets over the
 # limits, then repairs setup and hold. On zone-route-7 one round left one
 # endpoint at -0.183 ns and four split buffers over 300 fF; the second
-# round starts from sign-off's view of the first one's result. The top's
-# rounds leave repair_design out (see flow/common/eco.tcl) and split nets
-# into buffer trees that take ports and pin loads into account
-# (flow/common/eco_split.tcl). Each round
+# round starts from sign-off's view of the first one's result. Both levels
+# split nets into buffer trees that take ports and pin loads into account
+# (flow/common/eco_split.tcl); a chain towards the centre of the loads left
+# a split buffer driving 318 fF to loads 500 um apart (zone-route-8). The
+# zone's first round puts an antenna diode beside each input port; the
+# top's rounds leave repair_design out (see flow/common/eco.tcl). Each round
 # fills again without decap cells, whose Metal1 breaks the kit's spacing
 # rules next to routed wires.
 results_of = $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base
@@ -64,8 +66,8 @@ eco_args = RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(4) \
   ECO_DIR=$(BUILD)/$(1)/flow/reports/ihp-sg13g2/$(1)/base \
   ECO_SPEF_DIR=$(BUILD)/$(1)/eco_parasitics_$(2)/parasitics ECO_REPAIR_DESIGN=1 \
   ECO_CAP_TARGET_PF=0.25 ECO_CLOCK_CAP_LIMIT_PF=0.3 ECO_SPLIT_BUFFER=sg13g2_buf_8 \
-  $(if $(filter zic_top,$(1)),ECO_SKIP_REPAIR_DESIGN=1 ECO_SPLIT_MODE=tree ECO_TEST_BYPASS=1 \
-    ECO_ZONE_BUDGETS=1 ECO_BUDGET_ALLOWANCE=0.02) \
+  ECO_SPLIT_MODE=tree $(if $(filter zic_top,$(1)),ECO_SKIP_REPAIR_DESIGN=1 ECO_TEST_BYPASS=1 \
+    ECO_ZONE_BUDGETS=1 ECO_BUDGET_ALLOWANCE=0.02,ECO_PORT_DIODES=1) \
   ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
   ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 eco_PRE = $(call eco_signoff,$(1),5_3_fillcell) \

@@ -468,16 +468,22 @@ ECO
 
 The ECO stage repairs the routed and filled database in two rounds. Each
 round runs the sign-off command's parasitics check alone on its input
-database and times on the SPEF files that it writes. It splits each net
-over 0.25 pF with a chain of buffers, repairs setup by sizing and hold by
-buffers, and reroutes only the nets whose cells changed. If the router
-stops, it routes every net again from its guides. At the top, hold is
-repaired against the earliest change of each zone output that the zones'
-port budgets allow (``flow/common/eco_budgets.tcl``), and a clock net over
-300 fF whose wire outweighs its pins is parted among copies of its driver
-on the same input net, so that no sink changes depth in the tree
-(``flow/common/eco_split.tcl``). Each round fills again without decap
-cells, whose Metal1 breaks the kit's spacing rules next to routed wires.
+database and times on the SPEF files that it writes. It first puts a buffer
+on each output port that logic drives directly, then parts each net over
+0.25 pF into a tree: loads that spread over more than 500 um, or whose pins
+alone pass half the target, are grouped, each group gets a buffer near it,
+and long runs get repeaters (``flow/common/eco_split.tcl``). A clock net
+over 300 fF whose wire outweighs its pins is parted among copies of its
+driver on the same input net, so that no sink changes depth in the tree.
+In the zone, the first round also puts an antenna diode on the nearest free
+site to each signal input port, so that the port's net has a diffusion
+inside the zone next to its pin, and repair_design then buffers the nets
+still over the slew and capacitance limits. Each round repairs setup by
+sizing and hold by buffers, and reroutes only the nets whose cells changed.
+If the router stops, it routes every net again from its guides. At the top,
+hold is repaired against the earliest change of each zone output that the
+zones' port budgets allow (``flow/common/eco_budgets.tcl``). Each round
+fills again without decap cells, whose Metal1 breaks the kit's spacing rules next to routed wires.
 
 
 Known misses

@@ -192,12 +192,20 @@ global_route -start_incremental
 # routed database stop with RSZ-0074, and buffer removal crashed in
 # stitchTrees (zone-route-4).
 if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) == 1 } {
-  if { [info exists ::env(ECO_SPLIT_MODE)] && $::env(ECO_SPLIT_MODE) == "tree" } {
+  if { ([info exists ::env(ECO_SPLIT_MODE)] && $::env(ECO_SPLIT_MODE) == "tree")
+       || ([info exists ::env(ECO_PORT_DIODES)] && $::env(ECO_PORT_DIODES) == 1) } {
     source $::zic_eco_dir/eco_split.tcl
+  }
+  if { [info exists ::env(ECO_SPLIT_MODE)] && $::env(ECO_SPLIT_MODE) == "tree" } {
     ::zic_split_trees $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef $::env(ECO_CAP_TARGET_PF) \
       $::env(ECO_CLOCK_CAP_LIMIT_PF)
   } else {
     ::zic_split_nets $::zic_heavy $::env(ECO_CAP_TARGET_PF) $::env(ECO_SPLIT_BUFFER)
+  }
+  # With ECO_PORT_DIODES=1 each signal input port gets an antenna diode on
+  # the nearest free site inside the level (see flow/common/eco_split.tcl).
+  if { [info exists ::env(ECO_PORT_DIODES)] && $::env(ECO_PORT_DIODES) == 1 } {
+    ::zic_port_diodes
   }
   # repair_design sees the nets that a repair touches through wire load
   # models: on the top (top-route-5) it put an sg13g2_buf_1 on a 560 fF

@@ -549,6 +549,56 @@ proc ::zic_buffer_ports {} {
   puts "ECO: buffered $count output ports"
 }
 
+# Put an antenna diode beside each signal input port
+# The level above sees a port as a gate's input with no diffusion, and the
+# abstract of a hardened level carries no wire inside it. A top wire that
+# reaches a port on one metal, with the top's own diode beside the pin
+# joined only on a higher one, then charges the gates inside through the
+# port's metal alone: 231 against the kit's 200 on Metal2 into a zone
+# (top-route-15, make antenna-edge). A diode on the nearest free site to
+# the port joins the port's net inside the level, close to its pin, and
+# the abstract's antenna values then give the pin its diffusion. Clock
+# ports and ports whose net already has such a diode are left alone.
+proc ::zic_port_diodes {} {
+  set block [ord::get_db_block]
+  ::zic_read_rows $block
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if { $master == "NULL" } {
+    error "ECO: no sg13g2_antennanp in the libraries"
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "INPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set present 0
+    foreach iterm [$net getITerms] {
+      if { [string match eco_port_diode_* [[$iterm getInst] getName]] } {
+        set present 1
+      }
+    }
+    if { $present } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::zic_dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::zic_dbu}]
+    lassign [::zic_nearest_placeable $x $y] x y
+    set name "eco_port_diode_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
+    set name [string trimright $name _]
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setLocation [expr {round($x * $::zic_dbu)}] [expr {round($y * $::zic_dbu)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  puts "ECO: put antenna diodes beside $count input ports"
+}
+
 # Split every heavy net of a SPEF file
 proc ::zic_split_trees { spef target_pf clock_limit_pf } {
   ::zic_read_rows [ord::get_db_block]
