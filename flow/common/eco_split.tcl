@@ -421,7 +421,7 @@ proc ::zic_bisect { loads } {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-proc ::zic_clone_driver { net_name driver loads target } {
+proc ::zic_clone_driver { net_name driver loads target total } {
   foreach terminal [concat [list $driver] $loads] {
     if { [[lindex $terminal 0] is_top_level_port] } {
       puts "ECO: clock net $net_name has a port; left alone"
@@ -440,8 +440,13 @@ proc ::zic_clone_driver { net_name driver loads target } {
       lappend parts $part
     }
   }
+  # Loads that form one part far from the driver get repeaters towards them
+  # instead: a copy of the driver would leave it without loads. On the zone
+  # of zone-route-8 such a net, a leaf buffer about 300 um from two SRAMs'
+  # clock pins, carried 362.8 fF.
   if { [llength $parts] < 2 } {
-    puts "ECO: clock net $net_name has a single part; left alone"
+    puts "ECO: clock net $net_name has a single part; repeaters towards it"
+    ::zic_chain $net_name $driver $loads $total $target
     return
   }
 
@@ -638,7 +643,7 @@ proc ::zic_split_trees { spef target_pf clock_limit_pf } {
     if { $is_clock && $pins <= 0.5 * $target_pf } {
       puts [format "ECO: clock net %s (%.1f fF, pins %.1f fF) is mostly wire" \
         $name [expr {$total * 1000}] [expr {$pins * 1000}]]
-      ::zic_clone_driver $name $driver $loads $target_pf
+      ::zic_clone_driver $name $driver $loads $target_pf $total
       continue
     }
     puts [format "ECO: net %s carries %.1f fF on %d loads" $name [expr {$total * 1000}] [llength $loads]]
@@ -655,7 +660,7 @@ proc ::zic_split_trees { spef target_pf clock_limit_pf } {
 # while every functional path met. After the splits, setup is repaired once
 # with test_mode at 1 (the clocks keep the functional period, stricter than
 # the shift period for every register path), then the ECO goes on in the
-# functional mode. Only the top's ECO sources this file.
+# functional mode. Only the top's ECO sets ECO_TEST_BYPASS.
 proc ::zic_repair_test_bypass { margin } {
   set_case_analysis 1 [get_ports test_mode]
   puts "ECO: setup with the test bypasses on, before"
