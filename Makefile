@@ -44,15 +44,20 @@ place_RUN = do-place place_repair_timing
 cts_RUN = do-cts
 route_RUN = do-route
 # The ECO repairs the routed and filled database into 5_route.odb, which the
-# final stage reads, in two rounds. Each round times on the parasitics that
+# final stage reads, in three rounds at the zone and two at the top. Each
+# round times on the parasitics that
 # sign-off extracts from its input database (its parasitics check alone,
 # into a folder of its own), splits heavy nets and buffers nets over the
 # limits, then repairs setup and hold. On zone-route-7 one round left one
 # endpoint at -0.183 ns and four split buffers over 300 fF; the second
 # round starts from sign-off's view of the first one's result. Both levels
-# split nets into buffer trees that take ports and pin loads into account
-# (flow/common/eco_split.tcl); a chain towards the centre of the loads left
-# a split buffer driving 318 fF to loads 500 um apart (zone-route-8). The
+# split nets into buffer trees that take ports and pin loads into account,
+# with repeaters along each net's routed wire (flow/common/eco_split.tcl);
+# a chain towards the centre of the loads left a split buffer driving
+# 318 fF to loads 500 um apart (zone-route-8), and repeaters on the
+# Manhattan path left four over 300 fF on wires that run round the SRAMs
+# (zone-route-9). The zone's third round splits what the second one's
+# result still has over the target in sign-off's extraction. The
 # zone's first round puts an antenna diode beside each input port; the
 # top's rounds leave repair_design out (see flow/common/eco.tcl). Each round
 # fills again without decap cells, whose Metal1 breaks the kit's spacing
@@ -72,8 +77,11 @@ eco_args = RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(4) \
   ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 eco_PRE = $(call eco_signoff,$(1),5_3_fillcell) \
   && $(call orfs,$(1)) run $(call eco_args,$(1),5_3_fillcell,5_4_eco1,5_4_eco1) \
-  && $(call eco_signoff,$(1),5_4_eco1)
-eco_RUN = run $(call eco_args,$(1),5_4_eco1,5_route,5_4_eco2)
+  && $(call eco_signoff,$(1),5_4_eco1) \
+  $(if $(filter zic_zone,$(1)),&& $(call orfs,$(1)) run $(call eco_args,$(1),5_4_eco1,5_4_eco2,5_4_eco2) \
+  && $(call eco_signoff,$(1),5_4_eco2))
+eco_last = $(if $(filter zic_zone,$(1)),5_4_eco2 5_4_eco3,5_4_eco1 5_4_eco2)
+eco_RUN = run $(call eco_args,$(1),$(word 1,$(eco_last)),5_route,$(word 2,$(eco_last)))
 # The final report is the project's own: the flow's stops on the polygon
 # die's reserved obstructions (ODB-1111).
 final_RUN = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \

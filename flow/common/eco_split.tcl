@@ -99,18 +99,32 @@ proc ::zic_path_point { path distance } {
   return [lindex $path end]
 }
 
+# Length of a path of points in um
+proc ::zic_path_length { path } {
+  set length 0.0
+  for { set k 1 } { $k < [llength $path] } { incr k } {
+    lassign [lindex $path [expr {$k - 1}]] x0 y0
+    lassign [lindex $path $k] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
 # Choose repeater points from one point towards another
-# Either Manhattan path may serve. Each point moves along its path to the
-# nearest placeable site, by at most a quarter of the path; where neither
-# path has one, the point goes to the nearest placeable site in the plane.
-proc ::zic_repeater_points { from to count } {
+# The paths tried are the given ones, or else either Manhattan path. Each
+# point moves along its path to the nearest placeable site, by at most a
+# quarter of the path; where no path has one, the point goes to the nearest
+# placeable site in the plane, on the straight line.
+proc ::zic_repeater_points { from to count {paths {}} } {
   lassign $from x0 y0
   lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if { $paths == {} } {
+    set paths [list [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
+  }
   set best {}
   set best_shift 1e18
-  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
-    set path [list $from $corner $to]
+  foreach path $paths {
+    set length [::zic_path_length $path]
     set points {}
     set worst 0.0
     for { set k 1 } { $k <= $count } { incr k } {
@@ -151,6 +165,114 @@ proc ::zic_repeater_points { from to count } {
     }
   }
   return $best
+}
+
+# The routed path of a net between the wire's points nearest to two points
+# Returns a list of points in um, or an empty list where the net has no
+# wire. Points of the wire are joined where its segments meet, whatever
+# the layer, and the path is the shortest along them.
+proc ::zic_wire_path { net_name from to } {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if { $net == "NULL" } {
+    return {}
+  }
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set adjacent [dict create]
+  set ids [dict create]
+  set last ""
+  while { 1 } {
+    set opcode [$decoder next]
+    if { $opcode == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_SHORT
+         || $opcode == $::odb::dbWireDecoder_VWIRE } {
+      set last ""
+    } elseif { $opcode == $::odb::dbWireDecoder_JUNCTION } {
+      set junction [$decoder getJunctionValue]
+      set last [expr {[dict exists $ids $junction] ? [dict get $ids $junction] : ""}]
+    } elseif { $opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT } {
+      lassign [$decoder getPoint] x y
+      set key [list $x $y]
+      dict set ids [$decoder getJunctionId] $key
+      if { $last != "" && $last != $key } {
+        lassign $last lx ly
+        set length [expr {abs($x - $lx) + abs($y - $ly)}]
+        dict lappend adjacent $key [list $last $length]
+        dict lappend adjacent $last [list $key $length]
+      } elseif { ![dict exists $adjacent $key] } {
+        dict set adjacent $key {}
+      }
+      set last $key
+    }
+  }
+  if { [dict size $adjacent] == 0 } {
+    return {}
+  }
+  foreach end {from to} point [list $from $to] {
+    lassign $point ex ey
+    set ex [expr {$ex * $::zic_dbu}]
+    set ey [expr {$ey * $::zic_dbu}]
+    set best_distance 1e18
+    foreach key [dict keys $adjacent] {
+      lassign $key x y
+      set distance [expr {abs($x - $ex) + abs($y - $ey)}]
+      if { $distance < $best_distance } {
+        set node($end) $key
+        set best_distance $distance
+      }
+    }
+  }
+  set distance [dict create $node(from) 0]
+  set previous [dict create]
+  set open [list $node(from)]
+  set done [dict create]
+  while { [llength $open] > 0 } {
+    set best_index 0
+    for { set k 1 } { $k < [llength $open] } { incr k } {
+      if { [dict get $distance [lindex $open $k]] < [dict get $distance [lindex $open $best_index]] } {
+        set best_index $k
+      }
+    }
+    set current [lindex $open $best_index]
+    set open [lreplace $open $best_index $best_index]
+    if { [dict exists $done $current] } {
+      continue
+    }
+    dict set done $current 1
+    if { $current == $node(to) } {
+      break
+    }
+    foreach edge [dict get $adjacent $current] {
+      lassign $edge next length
+      set candidate [expr {[dict get $distance $current] + $length}]
+      if { ![dict exists $distance $next] || $candidate < [dict get $distance $next] } {
+        dict set distance $next $candidate
+        dict set previous $next $current
+        lappend open $next
+      }
+    }
+  }
+  if { ![dict exists $done $node(to)] } {
+    return {}
+  }
+  set path {}
+  set current $node(to)
+  while { 1 } {
+    lassign $current x y
+    set path [linsert $path 0 [list [expr {$x / $::zic_dbu}] [expr {$y / $::zic_dbu}]]]
+    if { $current == $node(from) } {
+      break
+    }
+    set current [dict get $previous $current]
+  }
+  return $path
 }
 
 # Read a net's capacitance, driver and loads from report_net
@@ -324,12 +446,25 @@ proc ::zic_chain { net_name driver loads estimate target } {
   if { $count < 1 } {
     return
   }
-  set points [::zic_repeater_points [lrange $driver 1 2] [::zic_centre $loads] $count]
+  # Repeaters go along the net's routed wire where it has one: a wire that
+  # runs round the SRAMs was 1,447 um long between points 545 um apart, and
+  # a repeater placed towards the loads left 327 fF behind it (zone-route-9
+  # before this rule, u_nlms/eco_tree_3215840).
+  set from [lrange $driver 1 2]
+  set to [::zic_centre $loads]
+  set routed [::zic_wire_path $net_name $from $to]
+  if { [llength $routed] >= 2 } {
+    set points [::zic_repeater_points $from $to $count [list $routed]]
+    set along [format ", along its %.0f um wire" [::zic_path_length $routed]]
+  } else {
+    set points [::zic_repeater_points $from $to $count]
+    set along ""
+  }
   set current $net_name
   foreach point $points {
     lassign [::zic_buffer $current $loads {*}$point] input current
   }
-  puts [format "ECO: %d repeaters on %s towards %s" $count $net_name [lindex [lindex $loads 0] 4]]
+  puts [format "ECO: %d repeaters on %s towards %s%s" $count $net_name [lindex [lindex $loads 0] 4] $along]
 }
 
 # Split one net into a tree
