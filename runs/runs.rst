@@ -637,3 +637,10 @@ Checks and sign-off
        checks of ``make signoff``, run lane by lane
      - see the record
      - :doc:`signoff-12`
+   * - zone-route-9
+     - ``make zone-final NUM_CORES=8`` on zone-route-8's routed database
+       with the ECO of commit dd2082e (buffer trees, port buffers, input
+       diodes)
+     - ``scan_out[5]`` buffered; four second-round repeaters over 300 fF
+       (327.4 fF worst), their wires running round the SRAM stack
+     - :doc:`zone-route-9`

@@ -167,11 +167,12 @@ proc ::zic_repeater_points { from to count {paths {}} } {
   return $best
 }
 
-# The routed path of a net between the wire's points nearest to two points
+# The routed path of a net from the wire's point nearest to one point to
+# the farthest, along the wire, of the points nearest to a list of others
 # Returns a list of points in um, or an empty list where the net has no
 # wire. Points of the wire are joined where its segments meet, whatever
-# the layer, and the path is the shortest along them.
-proc ::zic_wire_path { net_name from to } {
+# the layer, and each path is the shortest along them.
+proc ::zic_wire_path { net_name from targets } {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   if { $net == "NULL" } {
@@ -215,7 +216,8 @@ proc ::zic_wire_path { net_name from to } {
   if { [dict size $adjacent] == 0 } {
     return {}
   }
-  foreach end {from to} point [list $from $to] {
+  set ends {}
+  foreach point [concat [list $from] $targets] {
     lassign $point ex ey
     set ex [expr {$ex * $::zic_dbu}]
     set ey [expr {$ey * $::zic_dbu}]
@@ -224,11 +226,13 @@ proc ::zic_wire_path { net_name from to } {
       lassign $key x y
       set distance [expr {abs($x - $ex) + abs($y - $ey)}]
       if { $distance < $best_distance } {
-        set node($end) $key
+        set nearest $key
         set best_distance $distance
       }
     }
+    lappend ends $nearest
   }
+  set node(from) [lindex $ends 0]
   set distance [dict create $node(from) 0]
   set previous [dict create]
   set open [list $node(from)]
@@ -246,9 +250,6 @@ proc ::zic_wire_path { net_name from to } {
       continue
     }
     dict set done $current 1
-    if { $current == $node(to) } {
-      break
-    }
     foreach edge [dict get $adjacent $current] {
       lassign $edge next length
       set candidate [expr {[dict get $distance $current] + $length}]
@@ -259,20 +260,71 @@ proc ::zic_wire_path { net_name from to } {
       }
     }
   }
-  if { ![dict exists $done $node(to)] } {
+  set node(to) ""
+  set farthest -1
+  foreach end [lrange $ends 1 end] {
+    if { [dict exists $done $end] && [dict get $distance $end] > $farthest } {
+      set node(to) $end
+      set farthest [dict get $distance $end]
+    }
+  }
+  if { $node(to) == "" } {
     return {}
   }
   set path {}
+  set keys {}
   set current $node(to)
   while { 1 } {
     lassign $current x y
     set path [linsert $path 0 [list [expr {$x / $::zic_dbu}] [expr {$y / $::zic_dbu}]]]
+    set keys [linsert $keys 0 $current]
     if { $current == $node(from) } {
       break
     }
     set current [dict get $previous $current]
   }
+
+  # Each target's chain of wire points back to the start
+  set chains {}
+  foreach end [lrange $ends 1 end] {
+    set chain {}
+    set current $end
+    while { [dict exists $done $current] } {
+      lappend chain $current
+      if { $current == $node(from) } {
+        break
+      }
+      set current [dict get $previous $current]
+    }
+    lappend chains $chain
+  }
+  set ::zic_wire_keys $keys
+  set ::zic_wire_chains $chains
   return $path
+}
+
+# The loads behind a point at a distance along the last path of
+# ::zic_wire_path: those whose way back along the wire passes the first
+# point of the path at or beyond that distance
+proc ::zic_loads_behind { path loads distance } {
+  set walked 0.0
+  set cut [lindex $::zic_wire_keys end]
+  for { set k 1 } { $k < [llength $path] } { incr k } {
+    lassign [lindex $path [expr {$k - 1}]] x0 y0
+    lassign [lindex $path $k] x1 y1
+    set walked [expr {$walked + abs($x1 - $x0) + abs($y1 - $y0)}]
+    if { $walked >= $distance } {
+      set cut [lindex $::zic_wire_keys $k]
+      break
+    }
+  }
+  set behind {}
+  foreach load $loads chain $::zic_wire_chains {
+    if { [lsearch -exact $chain $cut] >= 0 } {
+      lappend behind $load
+    }
+  }
+  return $behind
 }
 
 # Read a net's capacitance, driver and loads from report_net
@@ -446,23 +498,49 @@ proc ::zic_chain { net_name driver loads estimate target } {
   if { $count < 1 } {
     return
   }
-  # Repeaters go along the net's routed wire where it has one: a wire that
-  # runs round the SRAMs was 1,447 um long between points 545 um apart, and
-  # a repeater placed towards the loads left 327 fF behind it (zone-route-9
-  # before this rule, u_nlms/eco_tree_3215840).
+  # Repeaters go along the net's routed wire where it has one, on the path
+  # to the load that is farthest along it: a wire that runs round the SRAMs
+  # was 1,447 um long between points 545 um apart, and a repeater placed
+  # towards the loads left 327 fF behind it (zone-route-9,
+  # u_nlms/eco_tree_3215840).
   set from [lrange $driver 1 2]
   set to [::zic_centre $loads]
-  set routed [::zic_wire_path $net_name $from $to]
+  set targets {}
+  foreach load $loads {
+    lappend targets [lrange $load 1 2]
+  }
+  set routed [::zic_wire_path $net_name $from $targets]
+  set groups {}
   if { [llength $routed] >= 2 } {
     set points [::zic_repeater_points $from $to $count [list $routed]]
-    set along [format ", along its %.0f um wire" [::zic_path_length $routed]]
+    set length [::zic_path_length $routed]
+    set along [format ", along its %.0f um wire" $length]
+    # Each repeater takes the loads behind it on the wire; the loads before
+    # it stay on its input net
+    for { set k 1 } { $k <= $count } { incr k } {
+      set behind [::zic_loads_behind $routed $loads [expr {$length * $k / ($count + 1.0)}]]
+      if { $behind == {} } {
+        set behind [lindex $groups end]
+      }
+      if { $behind == {} } {
+        set behind $loads
+      }
+      lappend groups $behind
+    }
+    set kept [expr {[llength $loads] - [llength [lindex $groups 0]]}]
+    if { $kept > 0 } {
+      append along ", $kept loads before it kept"
+    }
   } else {
     set points [::zic_repeater_points $from $to $count]
     set along ""
+    foreach point $points {
+      lappend groups $loads
+    }
   }
   set current $net_name
-  foreach point $points {
-    lassign [::zic_buffer $current $loads {*}$point] input current
+  foreach point $points group $groups {
+    lassign [::zic_buffer $current $group {*}$point] input current
   }
   puts [format "ECO: %d repeaters on %s towards %s%s" $count $net_name [lindex [lindex $loads 0] 4] $along]
 }
