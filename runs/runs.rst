@@ -644,3 +644,10 @@ Checks and sign-off
      - ``scan_out[5]`` buffered; four second-round repeaters over 300 fF
        (327.4 fF worst), their wires running round the SRAM stack
      - :doc:`zone-route-9`
+   * - zone-route-10
+     - ``make zone-final NUM_CORES=8`` on zone-route-8's routed database
+       with the ECO of commit 7e3e788 (repeaters along each routed wire,
+       a third round)
+     - no pin over 300 fF and ``scan_out[5]`` buffered in an electrical
+       check alone; 35,116 placed cells
+     - :doc:`zone-route-10`
