@@ -21,10 +21,10 @@ zic_top_SDC = $(TOP_SDC)
 # Inputs of each stage, beside those of the stages before it
 STAGES := synth floorplan place cts route eco final
 synth_INPUTS = $($(1)_VERILOG) $($(1)_SDC) flow/$(1)/config.mk
-floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/eco_split.tcl %/eco_budgets.tcl %/clock_balance.tcl %/final.tcl %/opening.tcl,$(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl))
+floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/eco_split.tcl %/eco_budgets.tcl %/clock_balance.tcl %/final.tcl %/opening.tcl %/fastroute_notch.tcl %/pre_global_route_notch.tcl,$(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl))
 place_INPUTS =
 cts_INPUTS =
-route_INPUTS =
+route_INPUTS = $(if $(filter zic_top,$(1)),flow/zic_top/fastroute_notch.tcl flow/zic_top/pre_global_route_notch.tcl)
 eco_INPUTS = flow/common/eco.tcl flow/common/eco_split.tcl $(if $(filter zic_top,$(1)),flow/common/eco_budgets.tcl \
   flow/zic_top/clock_balance.tcl) signoff/$(1).toml $(wildcard signoff/$(1).common.toml) signoff/$(1).limits.toml
 final_INPUTS = flow/common/final.tcl
@@ -42,7 +42,9 @@ synth_RUN = synth
 floorplan_RUN = do-floorplan
 place_RUN = do-place place_repair_timing
 cts_RUN = do-cts
-route_RUN = do-route
+# The top's global routing frees the notch's west edge
+# (flow/zic_top/fastroute_notch.tcl), in its ECO too
+route_RUN = do-route $(if $(filter zic_top,$(1)),PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/zic_top/pre_global_route_notch.tcl)
 # The ECO repairs the routed and filled database into 5_route.odb, which the
 # final stage reads, in three rounds at the zone and two at the top. Each
 # round times on the parasitics that
@@ -71,7 +73,8 @@ eco_args = RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(4) \
   ECO_DIR=$(BUILD)/$(1)/flow/reports/ihp-sg13g2/$(1)/base \
   ECO_SPEF_DIR=$(BUILD)/$(1)/eco_parasitics_$(2)/parasitics ECO_REPAIR_DESIGN=1 \
   ECO_CAP_TARGET_PF=0.25 ECO_CLOCK_CAP_LIMIT_PF=0.3 ECO_SPLIT_BUFFER=sg13g2_buf_8 \
-  ECO_SPLIT_MODE=tree $(if $(filter zic_top,$(1)),ECO_SKIP_REPAIR_DESIGN=1 ECO_TEST_BYPASS=1 \
+  ECO_SPLIT_MODE=tree $(if $(filter zic_top,$(1)),FASTROUTE_TCL=$(ROOT)/flow/zic_top/fastroute_notch.tcl \
+    ECO_SKIP_REPAIR_DESIGN=1 ECO_TEST_BYPASS=1 \
     ECO_ZONE_BUDGETS=1 ECO_BUDGET_ALLOWANCE=0.02,ECO_PORT_DIODES=1) \
   ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
   ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"

@@ -27,10 +27,18 @@ These changes are on the main line and in no release yet.
   ``rst_n``, and every run asserts both resets with an edge before the
   first clock edge.
 * The change perturbs synthesis at both levels, so both were laid out
-  again (flow runs zone-route-8 and top-route-15) and went through
-  sign-off again (signoff-12), which leaves new open items. The layouts of release 1.2 no longer follow from the main
-  line. The flow, the constraints and the sign-off configurations are
-  unchanged.
+  again (flow runs zone-route-8 and top-route-15). The layouts of release
+  1.2 no longer follow from the main line.
+* The ECO of both levels splits heavy nets into buffer trees, with
+  repeaters along each net's routed wire, and buffers output ports that
+  logic drives directly. The zone's ECO runs three rounds, and its first
+  round puts an antenna diode beside each signal input port (commits
+  4945345 to 7e3e788). On zone-route-8 four split buffers drove over 300 fF
+  and ``scan_out[5]`` had no port buffer, and on top-route-15 a top wire
+  reached a zone pin with an antenna ratio of 231 in the stricter antenna
+  check. The zone was finished again on zone-route-8's routed database
+  (zone-route-10), and the top was built again on its views.
+  The constraints and the sign-off configurations are unchanged.
 
 Release 1.2
 ===========
