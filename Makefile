@@ -42,8 +42,9 @@ synth_RUN = synth
 floorplan_RUN = do-floorplan
 place_RUN = do-place place_repair_timing
 cts_RUN = do-cts
-# The top's global routing frees the notch's west edge
-# (flow/zic_top/fastroute_notch.tcl), in its ECO too
+# The top's global routing at the notch's west edge
+# (flow/zic_top/fastroute_notch.tcl), in its ECO too: an incremental route
+# that ends with overflow is followed by a full one
 route_RUN = do-route $(if $(filter zic_top,$(1)),PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/zic_top/pre_global_route_notch.tcl)
 # The ECO repairs the routed and filled database into 5_route.odb, which the
 # final stage reads, in three rounds at the zone and two at the top. Each

@@ -1,20 +1,32 @@
-# Global routing resources of the top, with the notch's west edge freed
-# The input stream's pins sit on the notch's west edge, whose gcell column
-# has only the 1.44 um of die west of the edge above the notch's corner.
-# Their wires and the clock's run down that slice to buffers below the
-# corner, and with the layers' reserves it held 4 vertical tracks: global
-# routing after the repair at global route overflowed by one there
-# (GRT-0116, clk, fb_in_data[6] and [8], first build on zone-route-10's
-# views). Along the pin row the vertical layers keep no reserve.
+# Global routing resources of the top, and a full route where an
+# incremental one ends with overflow at the notch's west edge
+# The input stream's pins sit on the notch's west edge. Above the notch's
+# corner the gcell column on that edge holds only the 1.44 um of die west
+# of the notch: 4 vertical tracks across a gcell boundary with the layers'
+# reserves. The full global route finds a way west of it for every net,
+# but the incremental route after the repair at global route does not rip
+# those nets up: on the first build on zone-route-10's views it ended with
+# one overflow in two gcells of that column (x 2664 to 2671 um, y 1771 to
+# 1786 um, clk, fb_in_data[6] and [8]) and stopped the flow (GRT-0116),
+# though the full route before the repair had none. Where an incremental
+# route ends with overflow, every net is routed globally again, with the
+# flow's congestion iterations, and that route must end without overflow.
 # Read at global routing and in the ECO, after flow/zic_top/fastroute.tcl.
 source [file join [file dirname [file normalize [info script]]] fastroute.tcl]
-set zic_notch_block [ord::get_db_block]
-set zic_notch_dbu [$zic_notch_block getDbUnitsPerMicron]
-set zic_notch_side [expr {[[$zic_notch_block getDieArea] yMax] / double($zic_notch_dbu) / 2}]
-set zic_notch_x [expr {1.5 * $zic_notch_side}]
-set zic_notch_region [list [expr {$zic_notch_x - 15.0}] [expr {$zic_notch_side - 15.0}] \
-  [expr {$zic_notch_x + 15.0}] [expr {$zic_notch_side + 200.0}]]
-foreach zic_notch_layer {Metal2 Metal4} {
-  set_global_routing_region_adjustment $zic_notch_region -layer $zic_notch_layer -adjustment 0.0
+if { [info commands ::zic_global_route_strict] == "" } {
+  rename ::global_route ::zic_global_route_strict
+  proc ::global_route { args } {
+    if { [lsearch -exact $args -end_incremental] < 0 } {
+      return [::zic_global_route_strict {*}$args]
+    }
+    if { ![catch { ::zic_global_route_strict {*}$args } message] } {
+      return
+    }
+    puts "Global routing: the incremental route stopped ($message); every net is routed again"
+    set full [lsearch -all -inline -not -exact $args -end_incremental]
+    if { [lsearch -exact $full -congestion_iterations] < 0 } {
+      lappend full -congestion_iterations 30
+    }
+    ::zic_global_route_strict {*}$full
+  }
 }
-puts "Global routing: no reserve on Metal2 and Metal4 in $zic_notch_region"
