@@ -651,3 +651,11 @@ Checks and sign-off
      - no pin over 300 fF and ``scan_out[5]`` buffered in an electrical
        check alone; 35,116 placed cells
      - :doc:`zone-route-10`
+   * - top-route-16
+     - the top built from synthesis on zone-route-10's views, with the
+       global routing rule of commit 03d15b1 (a full route where an
+       incremental one ends with overflow)
+     - two starts stopped in global routing at the notch's west edge
+       (GRT-0116); the third routed with no overflow or violation; ECO from
+       +0.096 ns; 32,243 placed cells of the top's own
+     - :doc:`top-route-16`
