@@ -37,8 +37,14 @@ These changes are on the main line and in no release yet.
   and ``scan_out[5]`` had no port buffer, and on top-route-15 a top wire
   reached a zone pin with an antenna ratio of 231 in the stricter antenna
   check. The zone was finished again on zone-route-8's routed database
-  (zone-route-10), and the top was built again on its views.
-  The constraints and the sign-off configurations are unchanged.
+  (zone-route-10), and the top was built again on its views
+  (top-route-16). Where the top's incremental global route ends with
+  overflow, every net is routed globally again (commit 03d15b1). The
+  constraints and the sign-off configurations are unchanged.
+* Sign-off of these layouts (signoff-13): the zone ends SIGNOFF OPEN on
+  size alone, the top on size and levels. The stricter antenna check
+  fails on one net out of a zone (563.8), and the top's MBIST IR step on
+  its pending row (see the README's open items).
 
 Release 1.2
 ===========

@@ -659,3 +659,9 @@ Checks and sign-off
        (GRT-0116); the third routed with no overflow or violation; ECO from
        +0.096 ns; 32,243 placed cells of the top's own
      - :doc:`top-route-16`
+   * - signoff-13
+     - whole sign-off runs of zone-route-10 and top-route-16 and the own
+       checks of ``make signoff``
+     - zone SIGNOFF OPEN (28 passed; open: size), top SIGNOFF OPEN (28
+       passed; open: size, levels); antenna-edge fails out of a zone (563.8)
+     - :doc:`signoff-13`

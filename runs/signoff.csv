@@ -1,34 +1,34 @@
 name,figure,value
 zic_top,bench_finish_cycles,3260
 zic_top,bench_mbist_cycles,10254
-zic_top,cell_area_um2,557632
+zic_top,cell_area_um2,552358
 zic_top,core_area_um2,1.56128e+07
 zic_top,die_area_um2,1.57879e+07
-zic_top,excepted_endpoints,4254
+zic_top,excepted_endpoints,4288
 zic_top,exceptions,61
-zic_top,hold_slack_ns,0.034262
+zic_top,hold_slack_ns,0.037072
 zic_top,max_delays_ns,8.68
 zic_top,period_ns,8.68
-zic_top,power_mw,194.127
-zic_top,setup_slack_ns,0.29685
-zic_top,synth_cells,23620
-zic_top,timed_endpoints,28694
-zic_top,wire_length_um,2.41192e+06
+zic_top,power_mw,195.746
+zic_top,setup_slack_ns,0.414286
+zic_top,synth_cells,23563
+zic_top,timed_endpoints,28730
+zic_top,wire_length_um,2.39742e+06
 zic_zone,bench_finish_cycles,3260
 zic_zone,bench_mbist_cycles,10254
-zic_zone,cell_area_um2,606383
+zic_zone,cell_area_um2,607779
 zic_zone,core_area_um2,2.05074e+06
 zic_zone,die_area_um2,2.11416e+06
-zic_zone,excepted_endpoints,3880
+zic_zone,excepted_endpoints,3904
 zic_zone,exceptions,49
-zic_zone,hold_slack_ns,0.039412
+zic_zone,hold_slack_ns,0.064789
 zic_zone,max_delays_ns,8.68
 zic_zone,period_ns,8.68
-zic_zone,power_mw,38.729
-zic_zone,setup_slack_ns,0.000852
+zic_zone,power_mw,38.7868
+zic_zone,setup_slack_ns,0.061235
 zic_zone,synth_cells,26592
-zic_zone,timed_endpoints,30194
-zic_zone,wire_length_um,1.83771e+06
+zic_zone,timed_endpoints,30206
+zic_zone,wire_length_um,1.85224e+06
 zic_zone_mbist,bench_finish_cycles,3260
 zic_zone_mbist,bench_mbist_cycles,10254
 zic_zone_mbist,cell_area_um2,603723
