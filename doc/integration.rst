@@ -24,8 +24,9 @@ figures of release 1.2.
 The main line after release 1.2 changes the top's ring node so that a
 ``W_CMD`` answers BUSY from the assertion of ``rst_n`` (*Torpoint-ZIC Release
 Notes*, "After release 1.2"). Its layouts come from the flow runs
-zone-route-8 and top-route-15 and differ from release 1.2's. Their
-sign-off state is that of run signoff-12, given in the README. The layout
+zone-route-10 (on zone-route-8's routed database) and top-route-16 and
+differ from release 1.2's. Their sign-off state is that of run
+signoff-13, given in the README. The layout
 figures in this guide stay those of release 1.2 unless they name a later
 run.
 
@@ -302,7 +303,8 @@ Scan
 The block has 32 scan chains. Bits 6z to 6z+5 of ``scan_in`` and
 ``scan_out`` serve the six chains of zone z, which are the same in all four
 zones, and bits 24 to 31 serve the top's eight. The lengths are those of
-the chain lists of the placements of zone-route-8 and top-route-15.
+the chain lists of the placements of zone-route-8 (kept by zone-route-10)
+and top-route-16.
 
 .. table:: Scan chains
 

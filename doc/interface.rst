@@ -799,13 +799,13 @@ bits 24 to 31 feed the top's eight chains. No chain is longer than 720 flops.
      - 4,139
      - 689 or 690
      - bit 6z+5
-     - zone-route-8
+     - zone-route-10
    * - top
      - 8, bits 24 to 31
      - 3,460
      - 432 or 433
      - bit 31
-     - top-route-15
+     - top-route-16
 
 The chain through ``ring_clk`` passes through a lockup latch from the ``clk``
 flops into the ``ring_clk`` flops, and through a second one back. The 18

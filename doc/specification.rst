@@ -586,7 +586,7 @@ a lockup latch.
      -
      - 10
 
-The figures are those of the layouts of zone-route-8 and top-route-15, from
+The figures are those of the layouts of zone-route-10 and top-route-16, from
 the flow's chain lists. At flow run zone-place-3 the zone had 4,108 scan flops; the
 lane's rebuild for DR-24 (*Torpoint-ZIC Design Review*) added 31. The design has 32 chains, 24 in the zones and 8 at the top, and
 none is longer than 720 flops. The flops take their scan versions after the
