@@ -188,3 +188,22 @@ The step mbist-top counts each zone from its Liberty view alone, because
 the zone's MBIST run of the mbist-zone step ran only its power and IR
 checks (a PARTIAL run), and it fails on the row
 ``zic_top_mbist:ir:drop/VSS``, under which nothing fails in such a run.
+
+MBIST power with the zones counted
+==================================
+
+After the runs above, the zone's MBIST configuration was run whole, and
+then the top's MBIST power and IR checks alone::
+
+  signoff run signoff/zic_zone_mbist.toml -j 14 --record --out build/signoff/zic_zone_mbist   09:20 to 09:34 UTC
+  signoff run signoff/zic_top_mbist.toml -j 14 --only power,ir --out build/signoff/zic_top_mbist   09:34 to 09:43 UTC
+
+The zone's run ends SIGNOFF OPEN (28 passed; open: size) at 41.51 mW. The
+top's power check then notes "each zic_zone counts with the 41.51 mW of
+its own run", and reads 215.11 mW. Its IR check::
+
+  fail drop/VSS: 1.0174 % (at most 1), 12.2 mV at u_zone3 (2021.6, 2728.18) [open: ...]
+  pass drop/VDD: 0.99283 % (at most 1), 11.9 mV at u_zone3 (2015.4, 2727.91)
+
+so the row ``zic_top_mbist:ir:drop/VSS`` holds on these layouts (1.016%
+on release 1.2's, power-2), and now gives this figure.

@@ -31,19 +31,19 @@ zic_zone,timed_endpoints,30206
 zic_zone,wire_length_um,1.85224e+06
 zic_zone_mbist,bench_finish_cycles,3260
 zic_zone_mbist,bench_mbist_cycles,10254
-zic_zone_mbist,cell_area_um2,603723
+zic_zone_mbist,cell_area_um2,607779
 zic_zone_mbist,core_area_um2,2.05074e+06
 zic_zone_mbist,die_area_um2,2.11416e+06
-zic_zone_mbist,excepted_endpoints,3874
+zic_zone_mbist,excepted_endpoints,3904
 zic_zone_mbist,exceptions,49
-zic_zone_mbist,hold_slack_ns,0.044978
+zic_zone_mbist,hold_slack_ns,0.064789
 zic_zone_mbist,max_delays_ns,8.68
 zic_zone_mbist,period_ns,8.68
-zic_zone_mbist,power_mw,41.4779
-zic_zone_mbist,setup_slack_ns,0.068161
-zic_zone_mbist,synth_cells,26579
-zic_zone_mbist,timed_endpoints,30191
-zic_zone_mbist,wire_length_um,1.82876e+06
+zic_zone_mbist,power_mw,41.5068
+zic_zone_mbist,setup_slack_ns,0.061235
+zic_zone_mbist,synth_cells,26592
+zic_zone_mbist,timed_endpoints,30206
+zic_zone_mbist,wire_length_um,1.85224e+06
 zic_zone_nominal,bench_finish_cycles,3260
 zic_zone_nominal,bench_mbist_cycles,10254
 zic_zone_nominal,cell_area_um2,603723

@@ -46,10 +46,10 @@ Release notes are in `doc/release_notes.rst`, integration details in
 | frame latency | at most 5,000 cycles | 3,260 cycles | signoff-13 |
 | MBIST time | under 12,000 cycles | 10,254 cycles, a fault in each macro caught (36 of 36) | signoff-13 |
 | broadcast | 3 cycles, hub paths within 20% | 3 cycles, 12.5% | signoff-13 |
-| static IR drop | zone 2.0%, top 1.0% | zone 0.10% in func; top with its zones 0.951% in func (VSS, 11.4 mV at `u_zone3`); in mbist @@MBIST_IR@@ | signoff-13, power-2 |
+| static IR drop | zone 2.0%, top 1.0% | zone 0.10% in func; top with its zones 0.951% in func (VSS, 11.4 mV at `u_zone3`); in mbist **1.017%** (VSS, 12.2 mV at `u_zone3`), with each zone counted at a whole MBIST run of its own | signoff-13 |
 | power, full load | | zone 38.8 mW, top with zones 195.7 mW | signoff-13 |
 | power, nominal rate | | zone 25.4 mW, top with zones 141.0 mW, on release 1.2's layouts | power-2 |
-| power, mbist | | zone 41.5 mW; top with zones 214.3 mW on release 1.2's layouts | signoff-13, power-2 |
+| power, mbist | | zone 41.5 mW, top with zones 215.1 mW | signoff-13 |
 | scan chains | at most 32 of 720 flops | 32, 20,016 flops, all shifted on the final databases | signoff-13 |
 | antennas across the zones' edges | ratio 200 (stricter deck) | into the zones 166.0; **out of a zone 563.8** (`zo_data[9]` of `u_zone0` at `u_egress/hold21050`); inside an SRAM 245.7 | signoff-13 |
 | DRC, LVS | clean | zone clean with the kit's extra rules; top clean (the kit's extra rules not run at the top) | signoff-13 |
@@ -96,7 +96,9 @@ Release notes are in `doc/release_notes.rst`, integration details in
   Metal3 at `u_egress/hold21050`, a hold buffer that a repair put on
   `u_zone0`'s `zo_data[9]` about 300 um from the top's diode for that net,
   which stayed beside the load the net had when the diodes were placed
-  (before global routing). A fix puts a diode beside each top gate that a
+  (before global routing). Of the 210 top gates that zones drive, 12 have
+  no diode within 20 um, all put in by repairs after the diodes (a probe
+  on the final database). A fix puts a diode beside each top gate that a
   zone drives after the last hold repair, in the top's ECO; it changes the
   top's layout and needs a new top sign-off. Inside a zone's SRAM the
   deck reads 245.7 (a gate of the kit's macro, not judged by the check).
@@ -108,13 +110,15 @@ Release notes are in `doc/release_notes.rst`, integration details in
   open, no sign-off run of this design can pass, `make signoff` ends
   nonzero, and `make power-baseline` stops, because it takes only zone
   runs that passed.
-* The top's power and IR drop with the zones counted: the top counts a
-  zone only at a zone run that passed, so with size open they count each
-  zone from its Liberty view alone. The top's VSS drop in `mbist` was
-  1.016% against 1.0% on release 1.2's layouts with each zone counted
-  (power-2); `make signoff`'s mbist-top step counts the zones from Liberty
-  alone and fails on the pending row, which stays until a measurement with
-  the zones counted.
+* The top's VSS drop in `mbist` is 1.017% against 1.0% with each zone
+  counted at a whole MBIST run of its own (signoff-13; 1.016% on release
+  1.2's layouts, power-2); VDD is 0.993% and func 0.951%. The top counts a
+  zone at a whole run of the zone's own that ended PASS or OPEN.
+  `make signoff`'s mbist-zone step runs only the zone's power and IR
+  checks, so its mbist-top step counts the zones from Liberty alone and
+  fails on the pending row; the figure above comes from a whole zone MBIST
+  run (`signoff run signoff/zic_zone_mbist.toml`, SIGNOFF OPEN on size)
+  and the top's MBIST power and IR run after it.
 * The kit's extra DRC rules at the top have never finished. The sign-off
   command runs the deck flat on one thread (5 h 5 min unfinished,
   drc-extra-2, a tool row). Its stand-in checks windows of the GDS in
@@ -127,10 +131,11 @@ Release notes are in `doc/release_notes.rst`, integration details in
 * Mutant survivors: seven at the zone (signoff-13) and those of the top
   (signoff-13), each with an argument, not a proof, in the survivor table
   of run bench-4.
-* The zone's MBIST and nominal-rate configurations were not run whole on
-  the new layouts, so their rows of `runs/signoff.csv` other than power
-  and IR are those of release 1.2, and the nominal-rate power figures are
-  those of power-2.
+* The zone's nominal-rate configuration was not run whole on the new
+  layouts, so its rows of `runs/signoff.csv` are those of release 1.2, and
+  the nominal-rate power figures are those of power-2. The zone's MBIST
+  configuration ran whole on zone-route-10 (signoff-13, SIGNOFF OPEN on
+  size, 28 passed).
 
 ## Documents
 
