@@ -21,10 +21,11 @@ trees with repeaters along each routed wire, buffers output ports and puts
 an antenna diode beside each input port, which mended the zone's
 electrical misses and the antenna miss into the zones of the first new
 layouts. The zone's run ends SIGNOFF OPEN (28 passed; open: size) and the
-top's ends SIGNOFF OPEN (28 passed; open: size, and levels, which reads the zone's OPEN). The size check fails at the specification's planned
+top's ends SIGNOFF OPEN (28 passed; open: size, and levels, which reads
+the zone's OPEN). The size check fails at the specification's planned
 sizes at both levels. The project's stricter antenna check
 (`make antenna-edge`) now fails on a net out of a zone (563.8 against
-200), and the top's MBIST IR step fails on its pending row; both are
+200), and the top's VSS drop in MBIST is 1.017% against 1.0%; both are
 listed in `signoff/pending` and below. Release 1.2 (commit 7fdc510) was
 signed off at both levels with the release bars (run release-1.2) under
 the limits of that time, which planned 32,000 cells a zone and 24,000 at
