@@ -665,3 +665,10 @@ Checks and sign-off
      - zone SIGNOFF OPEN (28 passed; open: size), top SIGNOFF OPEN (28
        passed; open: size, levels); antenna-edge fails out of a zone (563.8)
      - :doc:`signoff-13`
+   * - drc-extra-6
+     - the sign-off command's DRC with the extra rules on top-route-16,
+       tried again
+     - the command now runs the extra deck in six parts side by side, each
+       flat on one thread; part 2 (LU.d) clean in 935 s, the rest
+       unfinished when stopped after 24 minutes of the deck
+     - :doc:`drc-extra-6`

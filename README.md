@@ -127,8 +127,11 @@ Release notes are in `doc/release_notes.rst`, integration details in
   were clean when it was stopped after 4 h (drc-extra-4). It was not run on
   top-route-16. The command also checks a copy of the top that keeps only
   part of each zone, which makes one false M3.d marker (a tool row;
-  stand-in `make drc-min-area`). Neither tool row was tried again on
-  top-route-16: the command is still version 1.6d, as in drc-extra-5.
+  stand-in `make drc-min-area`). Tried again on top-route-16
+  (drc-extra-6): the command now runs the extra deck in six parts side by
+  side, each still flat on one thread; one part (LU.d) finished clean in
+  935 s, and the run was stopped unfinished after 24 minutes of the deck
+  to land this round. Both tool rows stay.
 * Mutant survivors: seven at the zone (signoff-13) and those of the top
   (signoff-13), each with an argument, not a proof, in the survivor table
   of run bench-4.
