@@ -600,6 +600,17 @@ packets can come from different snapshots. Because ``LATENCY`` only grows, read
 ``LATENCY_HI``, ``LATENCY_LO`` and ``LATENCY_HI`` again, and repeat if the two
 ``LATENCY_HI`` values differ.
 
+A read returns the value that the node holds at the rising edge of
+``ring_clk`` at which byte 2 of the packet enters the node. The core's status
+is copied into a snapshot only as each turn of the mirror starts, and the
+snapshot stays unchanged until the ring side has taken it, at the third
+``ring_clk`` rising edge after the copy at the earliest. A change that the
+core makes at a rising edge of ``clk`` (for ``TAG_ERRORS``, the edge of the
+transfer that drops the frame) therefore reaches you only in a read whose
+byte 2 enters the node at the fourth ``ring_clk`` rising edge after the next
+``clk`` edge or later. Reads at the first three of those edges return the
+previous value.
+
 Weight access
 -------------
 

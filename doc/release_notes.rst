@@ -45,6 +45,15 @@ These changes are on the main line and in no release yet.
   size alone, the top on size and levels. The stricter antenna check
   fails on one net out of a zone (563.8), and the top's MBIST IR step on
   its pending row (see the README's open items).
+* The bench's ``registers`` run goes on to a test of the status mirror
+  (also selected alone by ``+test=mirror``). It drops 160 frame attempts at
+  random phases under back-to-back reads of ``TAG_ERRORS`` and checks every
+  read against the drop times. No read may count a drop before the fourth
+  ``ring_clk`` edge after the next ``clk`` edge, and every read must count it
+  once it is 12 ``ring_clk`` cycles old. *Torpoint-ZIC Interface*, section
+  "Writes and reads of core registers", now gives the earliest read. The
+  sign-off command takes at most 12 bench runs, so the test has no plusargs
+  entry of its own.
 
 Release 1.2
 ===========

@@ -133,6 +133,11 @@ module zic_tb;
     cycle <= cycle + 1;
   end
 
+  real clk_rise_ns = 0.0;
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+  end
+
   // ---------------------------------------------------------------------
   // Reporting
 
@@ -192,6 +197,7 @@ module zic_tb;
   bit ingress_discard = 1'b0;
   int ingress_errors = 0;
   longint frame_end_cycle[$];
+  real error_edge_ns[$];
 
   function automatic void ingress_step(logic [7:0] tag, ref int expected, ref bit discard, ref int errors, output bit complete);
     complete = 1'b0;
@@ -226,15 +232,20 @@ module zic_tb;
 
   function automatic void input_taken();
     bit complete;
+    int errors_before;
     in_accepted++;
     in_last_accept = cycle;
     if (in_fire_probe) begin
       fail("a probe transfer was accepted while the input must be closed");
       return;
     end
+    errors_before = ingress_errors;
     ingress_step(in_queue[0].tag, ingress_expected, ingress_discard, ingress_errors, complete);
     if (complete) begin
       frame_end_cycle.push_back(cycle);
+    end
+    if (ingress_errors != errors_before) begin
+      error_edge_ns.push_back(clk_rise_ns);
     end
     void'(in_queue.pop_front());
     in_head_loaded = 1'b0;
@@ -3248,6 +3259,164 @@ module zic_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Status mirror
+
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam int MIRROR_TRIALS = 160;
+  localparam int MIRROR_HIDDEN_EDGES = 3;
+  localparam int MIRROR_AGE_CYCLES = 12;
+
+  typedef struct {
+    real at;
+    logic [7:0] value;
+    logic [7:0] status;
+  } mirror_read_t;
+
+  mirror_read_t mirror_reads[$];
+  real ring_fall_base_ns = 0.0;
+  bit mirror_reading = 1'b0;
+  bit mirror_reader_done = 1'b0;
+
+  // Count ring_clk rising edges after a clk edge. One within 0.5 ns of the
+  // clk edge counts as after it, because the simulator may order coincident
+  // edges either way.
+  function automatic int ring_edges_between(real start_ns, real end_ns);
+    if (end_ns <= start_ns - 0.5) begin
+      return 0;
+    end
+    return int'($ceil((end_ns - start_ns + 0.5) / RING_PERIOD_NS));
+  endfunction
+
+  // Read TAG_ERRORS at node 0 in every packet slot. Node 0 fills byte 2 at
+  // the third rising edge after the falling edge that sends byte 0.
+  task automatic mirror_reader();
+    int ids[$];
+    int id;
+    longint sent;
+    logic [7:0] value;
+    logic [7:0] status;
+    while (mirror_reading || ids.size() > 0) begin
+      while (mirror_reading && ids.size() < 4) begin
+        ids.push_back(ring_post(0, OP_READ, ADDR_TAG_ERRORS, 0));
+      end
+      id = ids.pop_front();
+      while (!ring_result_status.exists(id)) begin
+        @(negedge ring_clk);
+        #1.0;
+      end
+      sent = ring_sent_cycle[id];
+      ring_collect(id, value, status);
+      mirror_reads.push_back('{ring_fall_base_ns + RING_PERIOD_NS * (real'(sent) + 2.5), value, status});
+    end
+    mirror_reader_done = 1'b1;
+  endtask
+
+  // Check each read against the drop times
+  task automatic check_mirror_reads(input int base);
+    int shown;
+    int allowed;
+    int edges;
+    int first_edges;
+    int earliest = 1 << 30;
+    int latest = 0;
+    int next_read;
+    mirror_read_t read;
+
+    foreach (mirror_reads[index]) begin
+      read = mirror_reads[index];
+      if (read.status != RING_OK) begin
+        fail($sformatf("mirror: TAG_ERRORS read at %0.1f ns answered %s", read.at, status_name(read.status)));
+        continue;
+      end
+      shown = 0;
+      allowed = 0;
+      foreach (error_edge_ns[drop]) begin
+        if (read.at > error_edge_ns[drop] + MIRROR_AGE_CYCLES * RING_PERIOD_NS) begin
+          shown++;
+        end
+        if (ring_edges_between(error_edge_ns[drop] + period_ns, read.at) > MIRROR_HIDDEN_EDGES) begin
+          allowed++;
+        end
+      end
+      if (int'(read.value) > base + error_edge_ns.size()) begin
+        fail($sformatf("mirror: TAG_ERRORS reads %0d at %0.1f ns after %0d drops", read.value, read.at, error_edge_ns.size()));
+      end else if (int'(read.value) > base + allowed) begin
+        edges = ring_edges_between(error_edge_ns[allowed] + period_ns, read.at);
+        fail($sformatf("mirror: TAG_ERRORS reads %0d at %0.1f ns, so it counts the frame dropped at %0.1f ns at ring_clk edge %0d after the next clk edge, earlier than edge %0d",
+                       read.value, read.at, error_edge_ns[allowed], edges, MIRROR_HIDDEN_EDGES + 1));
+      end else if (int'(read.value) < base + shown) begin
+        fail($sformatf("mirror: TAG_ERRORS reads %0d at %0.1f ns, expected %0d from the frame dropped at %0.1f ns, more than %0d ring_clk cycles before",
+                       read.value, read.at, base + shown, error_edge_ns[shown - 1], MIRROR_AGE_CYCLES));
+      end
+    end
+
+    // report the window seen
+    next_read = 0;
+    foreach (error_edge_ns[drop]) begin
+      while (next_read < mirror_reads.size() && !(mirror_reads[next_read].status == RING_OK && int'(mirror_reads[next_read].value) > base + drop)) begin
+        next_read++;
+      end
+      if (next_read == mirror_reads.size()) begin
+        fail($sformatf("mirror: no read shows the frame dropped at %0.1f ns", error_edge_ns[drop]));
+        break;
+      end
+      first_edges = ring_edges_between(error_edge_ns[drop] + period_ns, mirror_reads[next_read].at);
+      earliest = (first_edges < earliest) ? first_edges : earliest;
+      latest = (first_edges > latest) ? first_edges : latest;
+    end
+    progress($sformatf("mirror: %0d reads, %0d drops, each first read at ring_clk edge %0d to %0d after the clk edge that follows the drop",
+                       mirror_reads.size(), error_edge_ns.size(), earliest, latest));
+  endtask
+
+  // Drop frame attempts under a stream of TAG_ERRORS reads
+  task automatic run_mirror();
+    logic [7:0] value;
+    logic [7:0] status;
+    int base;
+
+    power_up(1'b0);
+    progress($sformatf("mirror: %0d frame attempts dropped under back-to-back reads of the dropped-frame count", MIRROR_TRIALS));
+    reg_read_retry(0, ADDR_TAG_ERRORS, value, status);
+    if (status != RING_OK || int'(value) != ingress_errors) begin
+      fail($sformatf("mirror: TAG_ERRORS reads %0d (%s) before the drops, expected %0d", value, status_name(status), ingress_errors));
+    end
+    base = ingress_errors;
+    error_edge_ns.delete();
+    mirror_reads.delete();
+
+    // time the ring driver's falling edges
+    @(negedge ring_clk);
+    #1.0;
+    ring_fall_base_ns = $realtime - 1.0 - RING_PERIOD_NS * real'(ring_cycle);
+
+    // stream reads and drop frames
+    mirror_reading = 1'b1;
+    mirror_reader_done = 1'b0;
+    fork
+      mirror_reader();
+    join_none
+    wait_ring(8);
+    for (int trial = 0; trial < MIRROR_TRIALS; trial++) begin
+      // send a tag 0 and a wrong tag at a random phase
+      wait_ring($urandom_range(13, 16));
+      wait_clk($urandom_range(0, 4));
+      in_queue.push_back('{8'h00, $urandom, 0});
+      in_queue.push_back('{8'h80 | 8'(trial), $urandom, 0});
+      while (in_queue.size() > 0) begin
+        wait_clk(1);
+      end
+    end
+    wait_ring(MIRROR_AGE_CYCLES + 8);
+    mirror_reading = 1'b0;
+    wait (mirror_reader_done);
+
+    if (error_edge_ns.size() != MIRROR_TRIALS || ingress_errors != base + MIRROR_TRIALS) begin
+      fail($sformatf("mirror: %0d drops seen for %0d wrong tags", error_edge_ns.size(), MIRROR_TRIALS));
+    end
+    check_mirror_reads(base);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Idle phases
 
   // Queue frames first to first + count - 1 of the loaded case and their
@@ -4175,7 +4344,7 @@ module zic_tb;
       watchdog();
     join_none
     wait_clk(4);
-    if (!(test_name inside {"workload", "mbist", "weights", "paced", "adapt_all", "core_reset", "ring_reset", "cuts", "resets", "backpressure", "registers", "bounds", "command_reset", "nominal"})) begin
+    if (!(test_name inside {"workload", "mbist", "weights", "paced", "adapt_all", "core_reset", "ring_reset", "cuts", "resets", "backpressure", "registers", "bounds", "command_reset", "nominal", "mirror"})) begin
       fatal($sformatf("unknown run %s", test_name));
     end
     bench_started = 1'b1;
@@ -4288,6 +4457,7 @@ module zic_tb;
     wait (bench_started);
     if (test_name == "registers") begin
       run_registers();
+      run_mirror();
       finish_bench();
     end
   end
@@ -4312,6 +4482,14 @@ module zic_tb;
     wait (bench_started);
     if (test_name == "nominal") begin
       run_nominal();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "mirror") begin
+      run_mirror();
       finish_bench();
     end
   end
