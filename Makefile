@@ -77,7 +77,7 @@ eco_args = RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(4) \
   ECO_SPLIT_MODE=tree $(if $(filter zic_top,$(1)),FASTROUTE_TCL=$(ROOT)/flow/zic_top/fastroute_notch.tcl \
     ECO_SKIP_REPAIR_DESIGN=1 ECO_TEST_BYPASS=1 \
     ECO_ZONE_BUDGETS=1 ECO_BUDGET_ALLOWANCE=0.02,ECO_PORT_DIODES=1) \
-  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
+  ECO_PIN_DIODES=1 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
   ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 eco_PRE = $(call eco_signoff,$(1),5_3_fillcell) \
   && $(call orfs,$(1)) run $(call eco_args,$(1),5_3_fillcell,5_4_eco1,5_4_eco1) \
@@ -224,10 +224,10 @@ top-hub-spoiled:
 
 .PHONY: top-hub top-hub-spoiled
 
-# Antennas on the nets across the zones' edges, in the top's GDS with the
-# zones' layouts, by a stricter copy of the kit's antenna deck made under
-# build/antenna (scripts/antenna_edge.py); and the same on a copy of the GDS
-# without the diodes beside the zones' pins (must fail)
+# Antennas in the top's GDS with the zones' layouts, by a stricter copy of
+# the kit's antenna deck made under build/antenna (scripts/antenna_edge.py),
+# every gate judged but those of fill and tie cells; and the same on a copy
+# of the GDS without the diodes beside the zones' and SRAMs' pins (must fail)
 ANTENNA_THREADS ?= 4
 antenna-edge:
 	openroad -python -exit -no_splash scripts/antenna_edge.py --threads $(ANTENNA_THREADS) --out $(BUILD)/antenna

@@ -1,4 +1,4 @@
-# Antennas on the nets across the zones' edges, in the top's GDS
+# Antennas in the top's GDS with the zones' layouts
 #
 # Run with openroad's Python, from the project's root:
 #   openroad -python -exit -no_splash scripts/antenna_edge.py [--gds G] [--top-odb T] [--zone-odb Z]
@@ -29,13 +29,14 @@
 #   fill and tie cells   the kit's filler cells draw poly over Activ on their
 #                    supplies, and tie cells have no signal input
 # The table gives, per class, the gates watched and the worst metal and via
-# ratios with their cell. The check fails (exit 1) if any gate on a net across
-# a zone's edge breaks one of the deck's antenna rules. Markers in the other
-# classes are listed. It exits 2 if the deck cannot run or a marker cannot be
-# placed.
+# ratios with their cell. The check fails (exit 1) if any gate breaks one of
+# the deck's antenna rules, in every class but the fill and tie cells, whose
+# markers are listed. Each failing marker is printed with its cell and net.
+# It exits 2 if the deck cannot run or a marker cannot be placed.
 #
 # --spoil diodes writes a copy of the GDS without the diodes that the top's
-# flow puts beside the zones' pins (zone_antenna_*) and checks that copy.
+# flow puts beside the zones' and SRAMs' pins (zone_antenna_*,
+# eco_pin_diode_*) and checks that copy.
 import argparse
 import json
 import os
@@ -339,6 +340,7 @@ def judge(items, top, zone, frames):
                 row["via"] = (via, f"{cell} on {net}")
         else:
             row["markers"][category] = row["markers"].get(category, 0) + 1
+            row.setdefault("list", []).append(f"{category} at {cell} on {net}")
     return table, unplaced
 
 
@@ -364,15 +366,15 @@ print(removed)
 
 
 def spoil_diodes(gds, top_odb, out):
-    """A copy of the GDS without the diodes beside the zones' pins."""
+    """A copy of the GDS without the top's diodes beside the zones' and SRAMs' pins."""
     top = Level(top_odb)
     places = []
     for inst in top.block.getInsts():
-        if inst.getName().startswith("zone_antenna_"):
+        if inst.getName().startswith(("zone_antenna_", "eco_pin_diode_")):
             x, y = inst.getOrigin()
             places.append([x, y])
     if not places:
-        raise Failure("the top holds no zone_antenna_* diodes to remove")
+        raise Failure("the top holds no zone_antenna_* or eco_pin_diode_* diodes to remove")
     if top.dbu != 1000:
         raise Failure(f"the top's database unit is 1/{top.dbu} um, the GDS's 1/1000")
     places_file = out / "zone_diodes.json"
@@ -438,8 +440,11 @@ def main():
         metal = f"{row['metal'][0]:8.1f}" if row["watched"] else f"{'<' + format(WATCH_METAL, 'g'):>8}"
         via = f"{row['via'][0]:7.2f}" if row["watched"] else f"{'<' + format(WATCH_VIA, 'g'):>7}"
         say(f"{name:15} {row['watched']:7d} {metal} {via}  {markers}; {row['metal'][1] or '-'}")
-        if name in EDGE_CLASSES and row["markers"]:
+        if name != OTHER and row["markers"]:
             failed = True
+    for name in CLASSES:
+        for line in table[name].get("list", [])[:40]:
+            say(f"antenna-edge: {'listed' if name == OTHER else 'FAIL'} {name}: {line}")
     if unplaced:
         say(f"antenna-edge: {unplaced} markers could not be placed on a cell")
         say("antenna-edge: ERROR")

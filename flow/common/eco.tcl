@@ -230,6 +230,15 @@ if { [info exists ::env(ECO_ZONE_BUDGETS)] && $::env(ECO_ZONE_BUDGETS) == 1 } {
   ::zic_zone_budget_report
 }
 
+# With ECO_PIN_DIODES=1 each SRAM input and each top gate that a zone drives
+# gets an antenna diode beside it (see flow/common/eco_split.tcl)
+if { [info exists ::env(ECO_PIN_DIODES)] && $::env(ECO_PIN_DIODES) == 1 } {
+  if { [info commands ::zic_pin_diodes] == "" } {
+    error "ECO: ECO_PIN_DIODES needs ECO_SPLIT_MODE=tree"
+  }
+  ::zic_pin_diodes 20.0
+}
+
 # Collect new and resized instances
 set changed {}
 foreach inst [$block getInsts] {
@@ -255,6 +264,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if { [info commands ::zic_pin_diode_report] != "" } {
+  ::zic_pin_diode_report 20.0
+}
 
 # Reroute the nets of new and resized cells from their guides; the other
 # wires stay. A stored wire with a diagonal step, which the router rejects

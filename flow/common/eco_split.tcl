@@ -900,3 +900,147 @@ if { $::env(DESIGN_NAME) == "zic_top" } {
   source [file join [file dirname [file dirname [file normalize [info script]]]] zic_top clock_balance.tcl]
   ::zic_balance_zone_clocks sg13g2_buf_2
 }
+
+# Put an antenna diode beside each SRAM input and each gate that a zone drives
+# With ECO_PORT_DIODES=1 each signal input port is checked again too. The kit's stricter antenna deck holds a net's metal against gates inside an
+# SRAM or a zone, whose own wires take up to 41% of the limit, and counts a
+# diode only from the metal level that joins it. A diode on the nearest free
+# site to the pin joins the net within a few um of it. It runs after the
+# hold repair, so that a buffer added there gets its own diode: a diode
+# placed before global routing was left 300 um from the buffer that a later
+# repair put on a zone's output (top-route-16, 563.8 against 200 on
+# Metal3). Pins on a tie cell's net and pins that already have a diode on
+# their net nearby are left alone.
+proc ::zic_pin_diodes { radius_um } {
+  set block [ord::get_db_block]
+  ::zic_read_rows $block
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if { $master == "NULL" } {
+    error "ECO: no sg13g2_antennanp in the libraries"
+  }
+
+  # Collect the pins
+  set pins {}
+  foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if { [string match RM_IHPSG13_* $cell] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend pins $iterm
+        }
+      }
+    } elseif { $cell == "zic_zone" } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" } {
+          continue
+        }
+        if { [$iterm isInputSignal] } {
+          lappend pins $iterm
+        } elseif { [$iterm isOutputSignal] } {
+          foreach load [$net getITerms] {
+            set load_master [[$load getInst] getMaster]
+            if { [$load isInputSignal] && ![$load_master isBlock] && [$load_master getName] != "sg13g2_antennanp" } {
+              lappend pins $load
+            }
+          }
+        }
+      }
+    }
+  }
+
+  # Add the input ports where the level puts diodes beside them
+  if { [info exists ::env(ECO_PORT_DIODES)] && $::env(ECO_PORT_DIODES) == 1 } {
+    foreach bterm [$block getBTerms] {
+      if { [$bterm getIoType] == "INPUT" && [$bterm getNet] != "NULL" && [[$bterm getNet] getSigType] == "SIGNAL" } {
+        lappend pins $bterm
+      }
+    }
+  }
+
+  # Add the missing diodes
+  set count 0
+  set kept 0
+  set far 0.0
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ([$net getSigType] != "SIGNAL" && [$net getSigType] != "CLOCK") } {
+      continue
+    }
+    set tied 0
+    set diodes {}
+    foreach other [$net getITerms] {
+      set other_cell [[[$other getInst] getMaster] getName]
+      if { [$other isOutputSignal] && [string match sg13g2_tie* $other_cell] } {
+        set tied 1
+      } elseif { $other_cell == "sg13g2_antennanp" } {
+        lappend diodes [$other getInst]
+      }
+    }
+    if { $tied } {
+      continue
+    }
+    if { [$iterm getObjectType] == $::odb::dbBTermObj } {
+      set box [$iterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $::zic_dbu}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $::zic_dbu}]
+    } else {
+      lassign [$iterm getAvgXY] found px py
+      if { !$found } {
+        error "ECO: no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set px [expr {$px / $::zic_dbu}]
+      set py [expr {$py / $::zic_dbu}]
+    }
+    lassign [::zic_nearest_placeable $px $py] x y
+    set reach [expr {hypot($x - $px, $y - $py) + $radius_um}]
+    set present 0
+    foreach diode $diodes {
+      lassign [$diode getLocation] dx dy
+      if { hypot($dx / $::zic_dbu - $px, $dy / $::zic_dbu - $py) <= $reach } {
+        set present 1
+        break
+      }
+    }
+    if { $present } {
+      incr kept
+      continue
+    }
+    set name "eco_pin_diode_$::zic_pin_diode_count"
+    while { [$block findInst $name] != "NULL" } {
+      incr ::zic_pin_diode_count
+      set name "eco_pin_diode_$::zic_pin_diode_count"
+    }
+    incr ::zic_pin_diode_count
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setLocation [expr {round($x * $::zic_dbu)}] [expr {round($y * $::zic_dbu)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    set site [expr {hypot($x - $px, $y - $py)}]
+    lappend ::zic_pin_diode_pins [list $diode $px $py $site]
+    set far [expr {max($far, $site)}]
+    incr count
+  }
+  puts [format "ECO: %d pins checked, %d had a diode nearby, %d diodes added (farthest site %.1f um from its pin)" \
+    [llength $pins] $kept $count $far]
+}
+set ::zic_pin_diode_count 0
+set ::zic_pin_diode_pins {}
+
+# Report each added diode that legalization moved away from its site
+proc ::zic_pin_diode_report { radius_um } {
+  set far 0.0
+  set beyond 0
+  foreach entry $::zic_pin_diode_pins {
+    lassign $entry diode px py site
+    lassign [$diode getLocation] dx dy
+    set distance [expr {hypot($dx / $::zic_dbu - $px, $dy / $::zic_dbu - $py)}]
+    set far [expr {max($far, $distance)}]
+    if { $distance > $site + $radius_um } {
+      incr beyond
+      puts [format "ECO: diode %s placed %.1f um from its pin, its site %.1f um" [$diode getName] $distance $site]
+    }
+  }
+  puts [format "ECO: %d added diodes, farthest %.1f um from its pin, %d over %.1f um beyond their sites" \
+    [llength $::zic_pin_diode_pins] $far $beyond $radius_um]
+}
