@@ -62,7 +62,11 @@ route_RUN = do-route $(if $(filter zic_top,$(1)),PRE_GLOBAL_ROUTE_TCL=$(ROOT)/fl
 # (zone-route-9). The zone's third round splits what the second one's
 # result still has over the target in sign-off's extraction. The
 # zone's first round puts an antenna diode beside each input port; the
-# top's rounds leave repair_design out (see flow/common/eco.tcl). Each round
+# top's rounds leave repair_design out (see flow/common/eco.tcl). The last
+# round of each level puts an antenna diode beside each SRAM input and each
+# gate that a zone drives (ECO_PIN_DIODES): on a zone's second round, 167
+# of them were left on other nets than their pins by the first round's
+# later splits, and legalization moved 142 more than 20 um. Each round
 # fills again without decap cells, whose Metal1 breaks the kit's spacing
 # rules next to routed wires.
 results_of = $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base
@@ -77,7 +81,7 @@ eco_args = RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(4) \
   ECO_SPLIT_MODE=tree $(if $(filter zic_top,$(1)),FASTROUTE_TCL=$(ROOT)/flow/zic_top/fastroute_notch.tcl \
     ECO_SKIP_REPAIR_DESIGN=1 ECO_TEST_BYPASS=1 \
     ECO_ZONE_BUDGETS=1 ECO_BUDGET_ALLOWANCE=0.02,ECO_PORT_DIODES=1) \
-  ECO_PIN_DIODES=1 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
+  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
   ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 eco_PRE = $(call eco_signoff,$(1),5_3_fillcell) \
   && $(call orfs,$(1)) run $(call eco_args,$(1),5_3_fillcell,5_4_eco1,5_4_eco1) \
@@ -85,7 +89,7 @@ eco_PRE = $(call eco_signoff,$(1),5_3_fillcell) \
   $(if $(filter zic_zone,$(1)),&& $(call orfs,$(1)) run $(call eco_args,$(1),5_4_eco1,5_4_eco2,5_4_eco2) \
   && $(call eco_signoff,$(1),5_4_eco2))
 eco_last = $(if $(filter zic_zone,$(1)),5_4_eco2 5_4_eco3,5_4_eco1 5_4_eco2)
-eco_RUN = run $(call eco_args,$(1),$(word 1,$(eco_last)),5_route,$(word 2,$(eco_last)))
+eco_RUN = run $(call eco_args,$(1),$(word 1,$(eco_last)),5_route,$(word 2,$(eco_last))) ECO_PIN_DIODES=1
 # The final report is the project's own: the flow's stops on the polygon
 # die's reserved obstructions (ODB-1111).
 final_RUN = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \

@@ -446,7 +446,12 @@ The project's own checks are ``make zone-check``, ``top-check``,
 ``top-edge-area``, ``xcheck``, ``broadcast-check``, ``scan-sim``,
 ``flat-timing``, ``top-opening``, ``top-hub``, ``handoff-check``,
 ``bist-faults`` and ``antenna-edge``, each with a ``-spoiled`` twin that
-must fail where it has one. ``make drc-extra-zone`` and
+must fail where it has one. ``make antenna-edge`` runs a stricter copy of the
+kit's antenna deck on the top's GDS, which holds the zones' and the SRAMs'
+layouts, so that the metal inside them is counted and a diode or driver
+counts only from the metal level that joins it. It fails on a marker at any
+gate but those of fill and tie cells, and its spoiled twin removes the
+ECO's diodes beside the zones' and SRAMs' pins. ``make drc-extra-zone`` and
 ``make drc-extra-top`` run the sign-off command's DRC with the kit's extra
 rules, which a release of this size leaves out, and take hours.
 ``make drc-min-area`` measures each minimum-area marker of such a run again
@@ -468,7 +473,8 @@ splits each run by unit and frame phase (run power-1).
 ECO
 ---
 
-The ECO stage repairs the routed and filled database in two rounds. Each
+The ECO stage repairs the routed and filled database in three rounds at
+the zone and two at the top. Each
 round runs the sign-off command's parasitics check alone on its input
 database and times on the SPEF files that it writes. It first puts a buffer
 on each output port that logic drives directly, then parts each net over
@@ -484,8 +490,20 @@ still over the slew and capacitance limits. Each round repairs setup by
 sizing and hold by buffers, and reroutes only the nets whose cells changed.
 If the router stops, it routes every net again from its guides. At the top,
 hold is repaired against the earliest change of each zone output that the
-zones' port budgets allow (``flow/common/eco_budgets.tcl``). Each round
-fills again without decap cells, whose Metal1 breaks the kit's spacing rules next to routed wires.
+zones' port budgets allow (``flow/common/eco_budgets.tcl``).
+
+After the hold repair, the last round of each level puts an antenna diode on
+the nearest free site to each SRAM input, each zone input pin, each top gate
+that a zone drives and, in the zone, each signal input port, unless the net
+already has a diode within 20 um of that site (``::zic_pin_diodes``). Nets of
+tie cells are left alone. The wires inside an SRAM take up to 41% of the
+kit's antenna limit on its address pins, and a diode counts only from the
+metal level that joins it, so the diode must sit at the pin rather than
+anywhere on the net. Because the diodes are placed after the last repair,
+a buffer that a repair adds on a zone's output also gets its own, and no
+later split of a net can part a diode from its pin. Each round
+fills again without decap cells, whose Metal1 breaks the kit's spacing rules
+next to routed wires.
 
 
 Known misses
