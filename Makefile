@@ -242,6 +242,18 @@ antenna-edge-spoiled:
 	if [ $$status -ne 1 ]; then echo "antenna-edge-spoiled: exited $$status, not 1"; exit 1; fi; \
 	echo "antenna-edge-spoiled: the copy without the zone diodes failed"
 
+# The same on the zone's own GDS alone, and on a copy without the diodes
+# beside its SRAMs' pins and its input ports (must fail)
+antenna-zone:
+	openroad -python -exit -no_splash scripts/antenna_edge.py --level zic_zone --threads $(ANTENNA_THREADS) \
+	  --out $(BUILD)/antenna_zone
+
+antenna-zone-spoiled:
+	openroad -python -exit -no_splash scripts/antenna_edge.py --level zic_zone --threads $(ANTENNA_THREADS) \
+	  --spoil diodes --out $(BUILD)/antenna_zone_spoiled; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "antenna-zone-spoiled: exited $$status, not 1"; exit 1; fi; \
+	echo "antenna-zone-spoiled: the copy without the zone's diodes failed"
+
 # DRC with the kit's extra rules, which a release of over 10,000 cells
 # leaves out, each level from a configuration of its own (hours; see
 # runs/runs.rst for the times)
@@ -301,7 +313,7 @@ drc-extra-spoiled:
 	  { echo "drc-extra-spoiled: M3.d not reported once"; exit 1; }; \
 	echo "drc-extra-spoiled: the drawn M3.d violation failed"
 
-.PHONY: antenna-edge antenna-edge-spoiled drc-extra-zone drc-extra-top drc-min-area drc-extra drc-extra-windows-spoiled \
+.PHONY: antenna-edge antenna-edge-spoiled antenna-zone antenna-zone-spoiled drc-extra-zone drc-extra-top drc-min-area drc-extra drc-extra-windows-spoiled \
   drc-extra-whole drc-extra-spoiled
 
 # Scan shift through every chain of the placed zone

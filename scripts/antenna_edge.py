@@ -1,9 +1,13 @@
 # Antennas in the top's GDS with the zones' layouts
 #
 # Run with openroad's Python, from the project's root:
-#   openroad -python -exit -no_splash scripts/antenna_edge.py [--gds G] [--top-odb T] [--zone-odb Z]
-#       [--out build/antenna] [--threads 4] [--spoil diodes] [--report-only]
+#   openroad -python -exit -no_splash scripts/antenna_edge.py [--level zic_top|zic_zone] [--gds G]
+#       [--top-odb T] [--zone-odb Z] [--out build/antenna] [--threads 4] [--spoil diodes] [--report-only]
 #
+# With --level zic_zone the zone's own GDS is judged alone, its port nets in
+# the class "into a zone", and the spoiled copy loses the zone's diodes
+# beside its SRAMs' pins and its input ports (eco_pin_diode_*,
+# eco_port_diode_*).
 # The sign-off command's antenna check and the kit's antenna deck judge the
 # top with each zone as a black box, or count a driver's diffusion that only
 # a higher metal joins. This check runs a stricter copy of the kit's antenna
@@ -365,16 +369,16 @@ print(removed)
 """
 
 
-def spoil_diodes(gds, top_odb, out):
-    """A copy of the GDS without the top's diodes beside the zones' and SRAMs' pins."""
-    top = Level(top_odb)
+def spoil_diodes(gds, level_odb, out, prefixes):
+    """A copy of the GDS without the level's diodes beside the zones', SRAMs' and ports' pins."""
+    top = Level(level_odb)
     places = []
     for inst in top.block.getInsts():
-        if inst.getName().startswith(("zone_antenna_", "eco_pin_diode_")):
+        if inst.getName().startswith(prefixes):
             x, y = inst.getOrigin()
             places.append([x, y])
     if not places:
-        raise Failure("the top holds no zone_antenna_* or eco_pin_diode_* diodes to remove")
+        raise Failure(f"the level holds no {'* or '.join(prefixes)}* diodes to remove")
     if top.dbu != 1000:
         raise Failure(f"the top's database unit is 1/{top.dbu} um, the GDS's 1/1000")
     places_file = out / "zone_diodes.json"
@@ -390,13 +394,14 @@ def spoil_diodes(gds, top_odb, out):
     removed = int(result.stdout.strip().split()[-1])
     if removed != len(places):
         raise Failure(f"removed {removed} diodes from the GDS, the database has {len(places)}")
-    say(f"antenna-edge: spoiled copy without {removed} zone diodes: {spoiled}")
+    say(f"antenna-edge: spoiled copy without {removed} diodes: {spoiled}")
     return spoiled
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Antennas on the nets across the zones' edges, in the top's GDS.")
-    parser.add_argument("--gds", default=str(ROOT / RESULTS.format(level="zic_top") / "6_final.gds"))
+    parser = argparse.ArgumentParser(description="Antennas in a level's GDS by a stricter copy of the kit's deck.")
+    parser.add_argument("--level", choices=["zic_top", "zic_zone"], default="zic_top")
+    parser.add_argument("--gds")
     parser.add_argument("--top-odb", default=str(ROOT / RESULTS.format(level="zic_top") / "6_final.odb"))
     parser.add_argument("--zone-odb", default=str(ROOT / RESULTS.format(level="zic_zone") / "6_final.odb"))
     parser.add_argument("--out", default=str(ROOT / "build/antenna"))
@@ -406,25 +411,35 @@ def main():
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    level = arguments.level
+    if arguments.gds is None:
+        arguments.gds = str(ROOT / RESULTS.format(level=level) / "6_final.gds")
     try:
-        for path in (arguments.gds, arguments.top_odb, arguments.zone_odb):
+        needed = [arguments.gds, arguments.zone_odb] + ([arguments.top_odb] if level == "zic_top" else [])
+        for path in needed:
             if not Path(path).exists():
                 raise Failure(f"no {path}")
         gds = Path(arguments.gds)
-        if arguments.spoil == "diodes":
-            gds = spoil_diodes(gds, arguments.top_odb, out)
+        if arguments.spoil == "diodes" and level == "zic_top":
+            gds = spoil_diodes(gds, arguments.top_odb, out, ("zone_antenna_", "eco_pin_diode_"))
+        elif arguments.spoil == "diodes":
+            gds = spoil_diodes(gds, arguments.zone_odb, out, ("eco_pin_diode_", "eco_port_diode_"))
         report = out / "strict_antenna.lyrdb"
         if not arguments.report_only:
             deck = write_deck(out)
             if report.exists():
                 report.unlink()
-            run_deck(deck, gds, "zic_top", report, arguments.threads, out / "strict_antenna.log")
+            run_deck(deck, gds, level, report, arguments.threads, out / "strict_antenna.log")
         items = read_report(report)
         say(f"antenna-edge: {len(items)} items in {report}")
-        top = Level(arguments.top_odb)
         zone = Level(arguments.zone_odb)
-        frames = zone_frames(top)
-        table, unplaced = judge(items, top, zone, frames)
+        # Judge the zone alone with its own database standing for the top
+        if level == "zic_zone":
+            table, unplaced = judge(items, zone, zone, [])
+        else:
+            top = Level(arguments.top_odb)
+            frames = zone_frames(top)
+            table, unplaced = judge(items, top, zone, frames)
     except Failure as failure:
         say(f"antenna-edge: ERROR {failure}")
         return 2
