@@ -240,7 +240,7 @@ antenna-edge-spoiled:
 	openroad -python -exit -no_splash scripts/antenna_edge.py --threads $(ANTENNA_THREADS) \
 	  --spoil diodes --out $(BUILD)/antenna_spoiled; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "antenna-edge-spoiled: exited $$status, not 1"; exit 1; fi; \
-	echo "antenna-edge-spoiled: the copy without the zone diodes failed"
+	echo "antenna-edge-spoiled: the copy without the zones' and SRAMs' diodes failed"
 
 # The same on the zone's own GDS alone, and on a copy without the diodes
 # beside its SRAMs' pins and its input ports (must fail)

@@ -445,13 +445,15 @@ checks, at ``NUM_CORES`` threads for the builds and the top's sign-off and
 The project's own checks are ``make zone-check``, ``top-check``,
 ``top-edge-area``, ``xcheck``, ``broadcast-check``, ``scan-sim``,
 ``flat-timing``, ``top-opening``, ``top-hub``, ``handoff-check``,
-``bist-faults`` and ``antenna-edge``, each with a ``-spoiled`` twin that
+``bist-faults``, ``antenna-edge`` and ``antenna-zone``, each with a ``-spoiled`` twin that
 must fail where it has one. ``make antenna-edge`` runs a stricter copy of the
 kit's antenna deck on the top's GDS, which holds the zones' and the SRAMs'
 layouts, so that the metal inside them is counted and a diode or driver
 counts only from the metal level that joins it. It fails on a marker at any
 gate but those of fill and tie cells, and its spoiled twin removes the
-ECO's diodes beside the zones' and SRAMs' pins. ``make drc-extra-zone`` and
+ECO's diodes beside the zones' and SRAMs' pins. ``make antenna-zone`` runs
+the same deck on the zone's own GDS alone, and its spoiled twin removes the
+zone's diodes beside its SRAMs' pins and its input ports. ``make drc-extra-zone`` and
 ``make drc-extra-top`` run the sign-off command's DRC with the kit's extra
 rules, which a release of this size leaves out, and take hours.
 ``make drc-min-area`` measures each minimum-area marker of such a run again

@@ -54,6 +54,13 @@ These changes are on the main line and in no release yet.
   "Writes and reads of core registers", now gives the earliest read. The
   sign-off command takes at most 12 bench runs, so the test has no plusargs
   entry of its own.
+* The last ECO round of each level puts an antenna diode beside each SRAM
+  input, each zone input pin and each top gate that a zone drives, and, in
+  the zone, checks each input port's diode again (commits a29020e and
+  afda671). The stricter antenna check now judges every gate, those inside
+  the SRAMs and the zones included, and also runs on the zone's own GDS
+  (``make antenna-zone``). Both levels were laid out again from synthesis
+  (zone-route-11, top-route-17).
 
 Release 1.2
 ===========

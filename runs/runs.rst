@@ -672,3 +672,33 @@ Checks and sign-off
        flat on one thread; part 2 (LU.d) clean in 935 s, the rest
        unfinished when stopped after 24 minutes of the deck
      - :doc:`drc-extra-6`
+   * - bench-7
+     - ``signoff run --only bench`` at the top with the status mirror's
+       timing test in the ``registers`` run, on the unchanged RTL and with
+       each of two one-line changes of the ring node's mirror
+     - unchanged: 609 reads, first read of a drop at edge 4 to 12, pass;
+       snapshot on every cycle: 25 failing reads; ``status_copy`` on every
+       cycle: 24
+     - :doc:`bench-7`
+   * - zone-route-11
+     - ``scripts/signoff_all.sh`` (zone lane) from an empty build folder, with
+       the ECO of commit afda671 (a diode beside each SRAM input in the
+       last round)
+     - rounds 1 and 2 as in zone-route-10; round 3 added 516 diodes, up to
+       110.5 um from their pins; ECO end +0.331 ns; 35,116 placed cells
+     - :doc:`zone-route-11`
+   * - top-route-17
+     - the top built from synthesis on zone-route-11's views, with the ECO
+       of commit afda671 (a diode beside each SRAM input, zone input pin
+       and top gate that a zone drives, in the last round)
+     - routed with no overflow or violation; ECO from -0.068 ns; 399
+       diodes added, 8 of them over 200 um from zone pins with no nearer
+       row; 32,484 placed cells of the top's own
+     - :doc:`top-route-17`
+   * - signoff-14
+     - whole sign-off runs of zone-route-11 and top-route-17 and the own
+       checks of ``make signoff``
+     - zone SIGNOFF OPEN (28 passed; open: size), top SIGNOFF OPEN (28
+       passed; open: size, levels); antenna-zone passes, antenna-edge
+       fails on three other nets (313.1, 202.0, 201.8)
+     - :doc:`signoff-14`

@@ -360,8 +360,8 @@ removed = 0
 for instance in list(cell.each_inst()):
     if instance.cell.name != "sg13g2_antennanp":
         continue
-    disp = instance.trans.disp
-    if (disp.x, disp.y) in places:
+    trans = instance.trans
+    if (trans.disp.x, trans.disp.y, trans.to_s().split()[0]) in places:
         instance.delete()
         removed += 1
 layout.write(spoiled)
@@ -376,7 +376,10 @@ def spoil_diodes(gds, level_odb, out, prefixes):
     for inst in top.block.getInsts():
         if inst.getName().startswith(prefixes):
             x, y = inst.getOrigin()
-            places.append([x, y])
+            code = {"R0": "r0", "R180": "r180", "MX": "m0", "MY": "m90"}.get(inst.getOrient())
+            if code is None:
+                raise Failure(f"diode {inst.getName()} has orientation {inst.getOrient()}")
+            places.append([x, y, code])
     if not places:
         raise Failure(f"the level holds no {'* or '.join(prefixes)}* diodes to remove")
     if top.dbu != 1000:

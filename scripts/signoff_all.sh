@@ -7,13 +7,14 @@
 #
 # Work that does not depend on each other runs side by side, in lanes:
 #   1. the zone's build and views (THREADS)
-#   2. the top's build (THREADS), beside the zone's sign-off, its MBIST power
-#      run and its hand-off views (SIDE_THREADS)
+#   2. the top's build (THREADS), beside the zone's sign-off, its whole
+#      MBIST run, its hand-off views (SIDE_THREADS) and the antenna check on
+#      the zone's own GDS (2)
 #   3. the top's hand-off views and the scan and BIST lists
 #   4. the top's sign-off (THREADS), beside flat timing on a parasitics run
 #      of its own and the top's MBIST power run (3), and the own checks
 #      (SIDE_THREADS where a check takes threads), and the antenna check
-#      across the zones' edges (2)
+#      on the top's GDS with the zones' layouts (2)
 # With the defaults (8 and 4) the machine's 15 cores are busy but not
 # oversubscribed. The zone's views are written once, by the first lane:
 # later makes pass -o zone-views, since a rewrite would change the content
@@ -31,13 +32,15 @@ SIDE=${SIDE_THREADS:-4}
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 DRY=${SIGNOFF_ALL_DRY:-0}
 BUILD=build
+# A dry run keeps its own logs, since it empties the step table first
 LOGS=$BUILD/signoff-all
+[ "$DRY" = 1 ] && LOGS=$BUILD/signoff-all-dry
 mkdir -p "$LOGS/steps"
 rm -f "$LOGS"/steps/*
 MAKE_TOP=(make --no-print-directory -o zone-views)
 
 # Every step in the table's order
-STEPS=(zone-build top-build signoff-zone mbist-zone handoff-zone handoff
+STEPS=(zone-build top-build signoff-zone mbist-zone handoff-zone antenna-zone handoff
        signoff-top flat-parasitics flat-timing mbist-top
        broadcast hub scan-sim xcheck zone-check top-check top-edge-area
        top-opening handoff-check bist-faults antenna-edge)
@@ -107,9 +110,12 @@ else
   # Lane 2: the top's build beside the zone's sign-off and hand-off
   (
     step signoff-zone "^SIGNOFF" signoff_pass "$BUILD/signoff/zic_zone" "$SIDE" signoff/zic_zone.toml
+    # Run the zone's MBIST configuration whole: the top's MBIST power run
+    # counts a zone only at a whole run that ended PASS or OPEN
     step mbist-zone "^SIGNOFF" signoff_power "$BUILD/signoff/zic_zone_mbist" "$SIDE" \
-      signoff/zic_zone_mbist.toml --only power,ir
+      signoff/zic_zone_mbist.toml $SIGNOFF_ARGS
     step handoff-zone "" "${MAKE_TOP[@]}" NUM_CORES="$SIDE" handoff-zone
+    step antenna-zone "antenna-edge: (PASS|FAIL|ERROR)" make --no-print-directory antenna-zone ANTENNA_THREADS=2
   ) &
   zone_lane=$!
   step top-build "" "${MAKE_TOP[@]}" NUM_CORES="$THREADS" top-final
