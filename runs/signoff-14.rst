@@ -211,6 +211,11 @@ SRAMs among them. Three other nets fail:
 * the clock net of ``u_energy``, seat 3, group 0, at
   ``entry[20]``, 202.0 (186.1 on Metal3).
 
+``make antenna-edge-spoiled`` (from 20:31, four threads) checks a copy of
+the top's GDS without the top's 1,285 diodes beside the zones' and SRAMs'
+pins, and fails, as it must: into a zone 550.5, out of a zone 631.0,
+inside the top 258.0 and inside an SRAM 230.5 (``u_history/u_hist2``).
+
 The kit's own deck, in the sign-off command's antenna check, passes at
 both levels. The row ``antenna-edge`` in ``signoff/pending`` gives these
 figures.
