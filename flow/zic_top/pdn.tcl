@@ -27,10 +27,14 @@ puts "Dropped $dropped row pieces under 20 um"
 # Build the cell grid of the top's own areas
 # Metal1 rails reach the TopMetal1 straps by via stacks. TopMetal2 straps
 # cover the whole die, over the zones too, and carry the supply to every grid.
+# They are 6 um wide: with 4 um straps the north-east zone's supply met the
+# west edge's pins through 2,000 um of TopMetal2, and the MBIST drop on VSS
+# was 1.018% against the top's 1.0% share (top-route-17). The 5 um between a
+# pair keeps the kit's recommended spacing of lines wider than 5 um (TM2.bR).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 20.0 \
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 5.0 -pitch 75.6 -offset 20.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
