@@ -19,15 +19,17 @@ zic_top_VERILOG = $(TOP_VERILOG)
 zic_top_SDC = $(TOP_SDC)
 
 # Inputs of each stage, beside those of the stages before it
-STAGES := synth floorplan place cts route eco final
+STAGES := synth floorplan place cts route eco final antenna
 synth_INPUTS = $($(1)_VERILOG) $($(1)_SDC) flow/$(1)/config.mk
-floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/eco_split.tcl %/eco_budgets.tcl %/clock_balance.tcl %/final.tcl %/opening.tcl %/fastroute_notch.tcl %/pre_global_route_notch.tcl,$(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl))
+floorplan_INPUTS = $(filter-out %/image.tcl %/views.tcl %/eco.tcl %/eco_split.tcl %/eco_budgets.tcl %/clock_balance.tcl %/final.tcl %/antenna_repair.tcl %/opening.tcl %/fastroute_notch.tcl %/pre_global_route_notch.tcl,$(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl))
 place_INPUTS =
 cts_INPUTS =
 route_INPUTS = $(if $(filter zic_top,$(1)),flow/zic_top/fastroute_notch.tcl flow/zic_top/pre_global_route_notch.tcl)
 eco_INPUTS = flow/common/eco.tcl flow/common/eco_split.tcl $(if $(filter zic_top,$(1)),flow/common/eco_budgets.tcl \
   flow/zic_top/clock_balance.tcl) signoff/$(1).toml $(wildcard signoff/$(1).common.toml) signoff/$(1).limits.toml
 final_INPUTS = flow/common/final.tcl
+antenna_INPUTS = scripts/antenna_stage.sh scripts/antenna_edge.py scripts/antenna_plan.py \
+  flow/common/antenna_repair.tcl
 zic_top_EXTRA = $(wildcard $(BUILD)/zic_zone/views/*)
 
 # ORFS targets that clean and run each stage
@@ -38,6 +40,7 @@ cts_CLEAN = clean_cts
 route_CLEAN = clean_route
 eco_CLEAN =
 final_CLEAN = clean_finish
+antenna_CLEAN =
 synth_RUN = synth
 floorplan_RUN = do-floorplan
 place_RUN = do-place place_repair_timing
@@ -94,6 +97,14 @@ eco_RUN = run $(call eco_args,$(1),$(word 1,$(eco_last)),5_route,$(word 2,$(eco_
 # die's reserved obstructions (ODB-1111).
 final_RUN = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
   run RUN_SCRIPT=$(ROOT)/flow/common/final.tcl RUN_LOG_NAME_STEM=6_report do-gds
+# The antenna stage runs the strict antenna check on the final GDS and,
+# while a gate breaks the rule, puts a diode on the wire of the piece that
+# needs it, routes its net again and runs the final stage again
+# (scripts/antenna_stage.sh, at most ANTENNA_ROUNDS rounds). It ends with
+# the check passing, or fails. Its helpers antenna-apply-LEVEL and
+# antenna-final-LEVEL are the stage's own.
+antenna_CMD = env ANTENNA_THREADS=$(ANTENNA_STAGE_THREADS) NUM_CORES=$(NUM_CORES) bash scripts/antenna_stage.sh $(1)
+ANTENNA_STAGE_THREADS ?= 3
 
 # Run ORFS for one level
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -114,19 +125,22 @@ cts_UPTO = synth floorplan place cts
 route_UPTO = synth floorplan place cts route
 eco_UPTO = synth floorplan place cts route eco
 final_UPTO = synth floorplan place cts route eco final
-synth_FROM = synth floorplan place cts route eco final
-floorplan_FROM = floorplan place cts route eco final
-place_FROM = place cts route eco final
-cts_FROM = cts route eco final
-route_FROM = route eco final
-eco_FROM = eco final
-final_FROM = final
+antenna_UPTO = synth floorplan place cts route eco final antenna
+synth_FROM = synth floorplan place cts route eco final antenna
+floorplan_FROM = floorplan place cts route eco final antenna
+place_FROM = place cts route eco final antenna
+cts_FROM = cts route eco final antenna
+route_FROM = route eco final antenna
+eco_FROM = eco final antenna
+final_FROM = final antenna
+antenna_FROM = antenna
 floorplan_PREVIOUS = synth
 place_PREVIOUS = floorplan
 cts_PREVIOUS = place
 route_PREVIOUS = cts
 eco_PREVIOUS = route
 final_PREVIOUS = eco
+antenna_PREVIOUS = final
 
 # A stage's stamp carries the hash of its inputs and of every earlier stage,
 # so a stage reruns when the content of any input changes, not its date.
@@ -140,15 +154,52 @@ $(call stamp,$(1),$(3)): $(if $($(3)_PREVIOUS),$(call stamp,$(1),$($(3)_PREVIOUS
 	@echo "== $(1) $(3)"
 	@mkdir -p $(BUILD)/$(1)/stamps
 	rm -f $(foreach stage,$($(3)_FROM),$(BUILD)/$(1)/stamps/$(stage).*)
-	$(call orfs,$(1)) $(foreach stage,$($(3)_FROM),$($(stage)_CLEAN))
+	$(if $(strip $(foreach stage,$($(3)_FROM),$($(stage)_CLEAN))),$(call orfs,$(1)) $(foreach stage,$($(3)_FROM),$($(stage)_CLEAN)))
 	$(if $($(3)_PRE),$(call $(3)_PRE,$(1)))
-	/usr/bin/time -f "$(1) $(3): %e s" -a -o $(BUILD)/$(1)/times.log $(call orfs,$(1)) $($(3)_RUN)
+	/usr/bin/time -f "$(1) $(3): %e s" -a -o $(BUILD)/$(1)/times.log $(if $($(3)_CMD),$(call $(3)_CMD,$(1)),$(call orfs,$(1)) $($(3)_RUN))
 	$(if $(filter place,$(3)),cp $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base/3_6_place_repair_timing.odb $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base/3_place.odb)
 	@touch $$@
 endef
 
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,zic_zone,zone,$(stage))))
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,zic_top,top,$(stage))))
+
+# One round of the antenna stage: the plan's diodes placed and routed on the
+# routed database, in place, and the final stage run again
+ANTENNA_PLAN ?=
+ANTENNA_DRC ?= $(BUILD)/antenna_repair_drc.rpt
+antenna-apply-zic_zone antenna-apply-zic_top: antenna-apply-%:
+	test -s "$(ANTENNA_PLAN)"
+	$(call orfs,$*) run RUN_SCRIPT=$(ROOT)/flow/common/antenna_repair.tcl RUN_LOG_NAME_STEM=5_5_antenna \
+	  ANTENNA_ODB=$(call results_of,$*)/5_route.odb ANTENNA_OUT=$(call results_of,$*)/5_route.odb \
+	  ANTENNA_PLAN=$(abspath $(ANTENNA_PLAN)) ANTENNA_DRC=$(abspath $(ANTENNA_DRC)) \
+	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(if $(filter zic_top,$*),FASTROUTE_TCL=$(ROOT)/flow/zic_top/fastroute_notch.tcl)
+
+antenna-final-zic_zone antenna-final-zic_top: antenna-final-%:
+	$(call orfs,$*) clean_finish
+	$(call orfs,$*) $(final_RUN)
+
+.PHONY: antenna-apply-zic_zone antenna-apply-zic_top antenna-final-zic_zone antenna-final-zic_top
+
+# The antenna stage's read-back of its diodes on the top's routed database,
+# and on a copy of the first round's plan that asks for each diode to be
+# joined through Metal1 alone, which a diode that a via1 joins from a wire
+# above fails (must fail)
+ANTENNA_ROUND_PLAN ?= $(BUILD)/zic_top/antenna_stage/round-0/plan.txt
+antenna-verify:
+	openroad -python -exit -no_splash scripts/antenna_plan.py \
+	  --odb $(call results_of,zic_top)/5_route.odb --verify $(ANTENNA_ROUND_PLAN)
+
+antenna-verify-spoiled:
+	@mkdir -p $(BUILD)/antenna_verify_spoiled
+	awk '{ $$6 = "Metal1"; print }' $(ANTENNA_ROUND_PLAN) >$(BUILD)/antenna_verify_spoiled/plan.txt
+	@openroad -python -exit -no_splash scripts/antenna_plan.py --odb $(call results_of,zic_top)/5_route.odb \
+	  --verify $(BUILD)/antenna_verify_spoiled/plan.txt; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "antenna-verify-spoiled: exited $$status, not 1"; exit 1; fi; \
+	echo "antenna-verify-spoiled: the diodes asked to join through Metal1 alone failed"
+
+.PHONY: antenna-verify antenna-verify-spoiled
 
 # The top is built on the zone's views
 $(call stamp,zic_top,synth): | zone-views
@@ -160,7 +211,7 @@ ZONE_RESULTS = $(BUILD)/zic_zone/flow/results/ihp-sg13g2/zic_zone/base
 ZONE_VIEWS = $(BUILD)/zic_zone/views
 ZONE_VIEW_STAGE ?= 6_final
 VIEW_CORNERS = slow typ fast
-view_stage_target = $(if $(filter 6_final,$(2)),$(1)-final,$(1)-place)
+view_stage_target = $(if $(filter 6_final,$(2)),$(1)-antenna,$(1)-place)
 
 # Write the views of one level, one corner a session, and the antenna values
 # of its pins into its abstract LEF (scripts/antenna_lef.py). Views of a final
@@ -326,7 +377,7 @@ zone-scan-sim: zone-place
 # in), LEF, Liberty and SPEF per corner, netlist and the SDC of every mode.
 # The SPEF files are sign-off's extraction, which the views step runs.
 HANDOFF = $(BUILD)/handoff
-handoff-zone handoff-top: handoff-%: %-final
+handoff-zone handoff-top: handoff-%: %-antenna
 	$(call write_views,zic_$*,$(call results_of,zic_$*)/6_final,$(HANDOFF)/zic_$*)
 	openroad -python -exit -no_splash scripts/lef_outline.py $(call results_of,zic_$*)/6_final.odb $(HANDOFF)/zic_$*/zic_$*.lef
 	cp $(call results_of,zic_$*)/6_final.v $(HANDOFF)/zic_$*/zic_$*.v
@@ -340,7 +391,7 @@ handoff-zone handoff-top: handoff-%: %-final
 
 # Scan chain and MBIST lists, traced through the final databases of both
 # levels
-handoff-lists: zone-final top-final
+handoff-lists: zone-antenna top-antenna
 	mkdir -p $(HANDOFF)/zic_zone $(HANDOFF)/zic_top
 	openroad -python -no_splash -exit scripts/scan_chains.py \
 	  --zone $(call results_of,zic_zone)/6_final.odb --top $(call results_of,zic_top)/6_final.odb \

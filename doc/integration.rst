@@ -507,6 +507,43 @@ later split of a net can part a diode from its pin. Each round
 fills again without decap cells, whose Metal1 breaks the kit's spacing rules
 next to routed wires.
 
+Antenna stage
+-------------
+
+After the final stage each level has an antenna stage (``make zone-antenna``,
+``make top-antenna``, ``scripts/antenna_stage.sh``), which the hand-off
+views and ``make signoff`` build on. It runs the stricter antenna check of
+``make antenna-zone`` or ``make antenna-edge`` on the level's final GDS and,
+while a gate breaks the rule, a repair round:
+
+#. ``scripts/antenna_plan.py`` reads each failing gate with its ratio on each
+   metal level, takes the level with the largest ratio, and the piece of the
+   gate's net that reaches the gate's input pin through that level and those
+   below it. At the top, a gate inside a zone is reached through the zone
+   pin that its net enters by. Of a cell's input pins it takes the one whose
+   piece gives the gate's ratio. It puts a diode on the nearest free site
+   whose pin lies under a Metal2 wire of that piece, on the wire's track, so
+   that a via straight down joins it on that level; with the largest ratio
+   on Metal3 or above, a site under a Metal3 wire of the piece may stand in.
+   One diode serves every failing gate on one piece.
+#. ``flow/common/antenna_repair.tcl`` places the diodes (``antenna_fix_R_N``,
+   round R) and routes their nets again from their guides on the routed
+   database; the other wires stay.
+#. The plan is read back against the routed wires, and each diode is
+   reported joined or not on its level (``make antenna-verify``; its
+   spoiled twin asks for each diode to be joined through Metal1 alone and
+   must fail).
+#. The final stage runs again, and the check with it.
+
+The stage passes when the check passes. It fails when the check cannot run,
+when the router leaves a violation, when a gate has no pin of the level's
+own to join a diode to (a gate inside a zone on a net of the zone's own, or
+inside an SRAM), or when the check still fails after three rounds
+(``ANTENNA_ROUNDS``). Each round's check, plan and logs stay in
+``build/LEVEL/antenna_stage``. The check counts a diode only from the metal
+level that joins it, so the ECO's diodes beside the pins do not cover a
+long Metal2 run that the router joins to them through Metal3.
+
 
 Known misses
 ============

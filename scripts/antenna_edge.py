@@ -234,6 +234,17 @@ def input_nets(inst):
     return nets
 
 
+def input_iterms(inst):
+    return [(iterm, iterm.getNet()) for iterm in inst.getITerms()
+            if iterm.getNet() is not None and iterm.isInputSignal()
+            and iterm.getNet().getSigType() in ("SIGNAL", "CLOCK")]
+
+
+def cell_anchor(cell, iterm, net):
+    """Where a repair joins a gate of a cell of the level's own: its input pin."""
+    return {"kind": "cell", "inst": cell.getName(), "pin": iterm.getMTerm().getName(), "net": net.getName()}
+
+
 def top_net_class(net):
     zone_inputs = [i for i in net.getITerms() if i.getInst().getMaster().isBlock() and i.isInputSignal()
                    and i.getInst().getMaster().getName() == "zic_zone"]
@@ -254,12 +265,12 @@ def place_in_zone(zone, x, y, prefix):
     """A gate at zone coordinates: its cell and the classes of its inputs' nets."""
     macro = zone.macro_at(x, y)
     if macro is not None:
-        return f"{prefix}{macro.getName()}", [("inside an SRAM", macro.getMaster().getName())]
+        return f"{prefix}{macro.getName()}", [("inside an SRAM", macro.getMaster().getName(), None)]
     cell = zone.cell_at(x, y)
     if cell is None:
         other = zone.cell_at(x, y, zone.other)
         if other is not None:
-            return f"{prefix}{other.getName()}", [(OTHER, other.getMaster().getName())]
+            return f"{prefix}{other.getName()}", [(OTHER, other.getMaster().getName(), None)]
         return None, None
     return f"{prefix}{cell.getName()}", cell
 
@@ -279,14 +290,15 @@ def place(top, zone, frames, context, polygon):
         if name is None or isinstance(cell, list):
             return name, cell
         classes = []
-        for net in input_nets(cell):
+        for iterm, net in input_iterms(cell):
             pins = list(net.getBTerms())
             # A net on a zone pin would differ between the zones; the deck
             # reports it in the top. Count it as crossing the edge anyway.
-            classes.append(("into a zone" if pins else "inside a zone", f"zic_zone/{net.getName()}"))
+            classes.append(("into a zone" if pins else "inside a zone", f"zic_zone/{net.getName()}",
+                            cell_anchor(cell, iterm, net)))
         return name, classes
     if context.startswith("RM_IHPSG13"):
-        return context, [("inside an SRAM", context)]
+        return context, [("inside an SRAM", context, None)]
     if context != "zic_top":
         return None, None
     for frame in frames:
@@ -300,29 +312,33 @@ def place(top, zone, frames, context, polygon):
             for net in input_nets(cell):
                 pins = list(net.getBTerms())
                 if not pins:
-                    classes.append(("inside a zone", f"{inst.getName()}/{net.getName()}"))
+                    classes.append(("inside a zone", f"{inst.getName()}/{net.getName()}", None))
                     continue
                 outer = inst.findITerm(pins[0].getName()).getNet()
                 if outer is None:
-                    classes.append(("inside a zone", f"{inst.getName()}/{net.getName()}"))
+                    classes.append(("inside a zone", f"{inst.getName()}/{net.getName()}", None))
                     continue
-                classes.append((top_net_class(outer), outer.getName()))
+                # Repaired at the top, on the zone pin that the gate's net enters by
+                anchor = {"kind": "zone", "inst": inst.getName(), "pin": pins[0].getName(), "net": outer.getName()}
+                classes.append((top_net_class(outer), outer.getName(), anchor))
             return name, classes
     macro = top.macro_at(x, y)
     if macro is not None:
-        return macro.getName(), [("inside an SRAM", macro.getMaster().getName())]
+        return macro.getName(), [("inside an SRAM", macro.getMaster().getName(), None)]
     cell = top.cell_at(x, y)
     if cell is None:
         other = top.cell_at(x, y, top.other)
         if other is not None:
-            return other.getName(), [(OTHER, other.getMaster().getName())]
+            return other.getName(), [(OTHER, other.getMaster().getName(), None)]
         return None, None
-    return cell.getName(), [(top_net_class(net), net.getName()) for net in input_nets(cell)]
+    return cell.getName(), [(top_net_class(net), net.getName(), cell_anchor(cell, iterm, net))
+                            for iterm, net in input_iterms(cell)]
 
 
 def judge(items, top, zone, frames):
     table = {name: {"watched": 0, "metal": (0.0, ""), "via": (0.0, ""), "markers": {}} for name in CLASSES}
     unplaced = 0
+    failing = []
     for category, context, polygon, values in items:
         cell, classes = place(top, zone, frames, context, polygon)
         if cell is None or not classes:
@@ -330,7 +346,7 @@ def judge(items, top, zone, frames):
             say(f"antenna-edge: {category} marker at {polygon[0]} in {context} lies on no cell")
             continue
         order = {name: index for index, name in enumerate(CLASSES)}
-        chosen, net = sorted(classes, key=lambda entry: order[entry[0]])[0]
+        chosen, net, _ = sorted(classes, key=lambda entry: order[entry[0]])[0]
         row = table[chosen]
         if category == "watch":
             row["watched"] += 1
@@ -345,7 +361,14 @@ def judge(items, top, zone, frames):
         else:
             row["markers"][category] = row["markers"].get(category, 0) + 1
             row.setdefault("list", []).append(f"{category} at {cell} on {net}")
-    return table, unplaced
+            if chosen != OTHER:
+                xs = [p[0] for p in polygon]
+                ys = [p[1] for p in polygon]
+                ratios = {k: v for k, v in values.items() if isinstance(v, float)}
+                failing.append({"rule": category, "class": chosen, "cell": cell, "context": context,
+                                "x": (min(xs) + max(xs)) / 2, "y": (min(ys) + max(ys)) / 2, "ratios": ratios,
+                                "anchors": [entry[2] for entry in classes if entry[0] != OTHER]})
+    return table, unplaced, failing
 
 
 SPOIL_SCRIPT = """
@@ -411,6 +434,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--spoil", choices=["diodes"])
     parser.add_argument("--report-only", action="store_true", help="judge an earlier run's report in --out")
+    parser.add_argument("--markers", help="write each failing marker with its cell, nets and ratios (JSON)")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -438,11 +462,11 @@ def main():
         zone = Level(arguments.zone_odb)
         # Judge the zone alone with its own database standing for the top
         if level == "zic_zone":
-            table, unplaced = judge(items, zone, zone, [])
+            table, unplaced, failing = judge(items, zone, zone, [])
         else:
             top = Level(arguments.top_odb)
             frames = zone_frames(top)
-            table, unplaced = judge(items, top, zone, frames)
+            table, unplaced, failing = judge(items, top, zone, frames)
     except Failure as failure:
         say(f"antenna-edge: ERROR {failure}")
         return 2
@@ -463,6 +487,9 @@ def main():
     for name in CLASSES:
         for line in table[name].get("list", [])[:40]:
             say(f"antenna-edge: {'listed' if name == OTHER else 'FAIL'} {name}: {line}")
+    if arguments.markers:
+        Path(arguments.markers).write_text(json.dumps(failing, indent=1))
+        say(f"antenna-edge: {len(failing)} failing markers written to {arguments.markers}")
     if unplaced:
         say(f"antenna-edge: {unplaced} markers could not be placed on a cell")
         say("antenna-edge: ERROR")

@@ -6,10 +6,10 @@
 # OPEN makes the exit nonzero like any failed check.
 #
 # Work that does not depend on each other runs side by side, in lanes:
-#   1. the zone's build and views (THREADS)
-#   2. the top's build (THREADS), beside the zone's sign-off, its whole
-#      MBIST run, its hand-off views (SIDE_THREADS) and the antenna check on
-#      the zone's own GDS (2)
+#   1. the zone's build, its antenna stage and views (THREADS)
+#   2. the top's build and antenna stage (THREADS), beside the zone's
+#      sign-off, its whole MBIST run, its hand-off views (SIDE_THREADS) and
+#      the antenna check on the zone's own GDS (2)
 #   3. the top's hand-off views and the scan and BIST lists
 #   4. the top's sign-off (THREADS), beside flat timing on a parasitics run
 #      of its own and the top's MBIST power run (3), and the own checks
@@ -118,7 +118,7 @@ else
     step antenna-zone "antenna-edge: (PASS|FAIL|ERROR)" make --no-print-directory antenna-zone ANTENNA_THREADS=2
   ) &
   zone_lane=$!
-  step top-build "" "${MAKE_TOP[@]}" NUM_CORES="$THREADS" top-final
+  step top-build "" "${MAKE_TOP[@]}" NUM_CORES="$THREADS" top-antenna
   top_status=$?
   wait $zone_lane
   if [ $top_status -ne 0 ]; then
