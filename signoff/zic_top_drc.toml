@@ -11,6 +11,7 @@ name = "zic_zone"
 lef = "build/zic_zone/views/zic_zone.lef"
 gds = "build/zic_zone/views/zic_zone.gds"
 lib = { slow = "build/zic_zone/views/zic_zone_slow.lib", typical = "build/zic_zone/views/zic_zone_typ.lib", fast = "build/zic_zone/views/zic_zone_fast.lib" }
+report = "build/signoff/zic_zone/report.json"
 
 [decks]
 extra_rules = true
