@@ -60,8 +60,9 @@ Views
 GDS and writes its views, builds the top on them, writes the hand-off views
 of both levels and runs the sign-off of both levels and of their MBIST power.
 ``make handoff`` writes the hand-off views into ``build/handoff/zic_top`` and
-``build/handoff/zic_zone``. Because it depends on the final stage of each
-level, a level whose inputs have changed is rebuilt first. ``make signoff``
+``build/handoff/zic_zone``. Because it depends on the antenna stage of
+each level, which follows the final stage, a level whose inputs have
+changed is rebuilt first. ``make signoff``
 builds both levels and their hand-off views, runs the sign-off command on
 both levels and both MBIST power configurations, then the project's checks,
 and prints one summary table. It fails unless both levels give SIGNOFF PASS
@@ -250,12 +251,13 @@ Power
 
 The block has one supply pair, VDD and VSS, and the SRAMs' ``VDDARRAY!``
 pins are tied to VDD inside. The supply pins are the ends of the top's TopMetal2
-straps, which run east to west across the die, 4 um wide on a 75.6 um
-pitch. Each pin is 2 x 4 um. The west edge (x = 0 to 2 um) has 47 VSS pins
-with lower edges from y = 29.34 to 3,506.94 um and 47 VDD pins from
-y = 37.34 to 3,514.94 um. The east edge below the notch (x = 4,440.40 to
-4,442.40 um) has 24 VSS pins up to y = 1,768.14 um and 23 VDD pins up to
-y = 1,700.54 um (top-route-9's LEF). Signals are routed up to TopMetal1.
+straps, which run east to west across the die, 6 um wide on a 75.6 um
+pitch with 5 um between a VSS and a VDD strap. Each pin is 2 x 6 um. The
+west edge (x = 0 to 2 um) has 47 VSS pins with lower edges from y = 28.34
+to 3,505.94 um and 47 VDD pins from y = 39.34 to 3,516.94 um. The east edge
+below the notch (x = 4,440.40 to 4,442.40 um) has 24 VSS pins up to
+y = 1,767.14 um and 23 VDD pins up to y = 1,702.54 um (top-route-18's
+database). Signals are routed up to TopMetal1.
 
 The specification's static IR drop limit of 3% per rail, in ``func`` and in
 ``mbist``, is split between the levels because their drops add. The top's
@@ -269,8 +271,8 @@ in every cycle.
    ===========================  ========  =======================  =========  ============  =========  =======
    level                        IR share  IR drop, func and mbist  full load  nominal rate  ``mbist``  run
    ===========================  ========  =======================  =========  ============  =========  =======
-   ``zic_zone``                 2.0%      0.12%, 0.12%             38.6 mW    25.4 mW       41.4 mW    power-2
-   ``zic_top`` with four zones  1.0%      0.946%, 1.016%           194.1 mW   141.0 mW      214.3 mW   power-2
+   ``zic_zone``                 2.0%      0.10%, 0.10%             38.8 mW    25.5 mW       41.5 mW    signoff-15
+   ``zic_top`` with four zones  1.0%      0.71%, 0.76%             195.9 mW   142.0 mW      215.2 mW   signoff-15
    ``zic_top``'s own logic                                         39.8 mW    39.4 mW       48.5 mW    power-2
    ===========================  ========  =======================  =========  ============  =========  =======
 
@@ -280,9 +282,11 @@ in 97.5% of its cycles. The static drop is judged at it. The nominal-rate
 figures are the average over one frame period in steady state at 1 kHz,
 one input every 450 cycles, in which the zones compute in 2.8% of the
 cycles. At the top each zone counts at its own run of
-the same workload. In ``mbist`` the top's VSS drop is 1.016%, over its 1.0%
-share (an open item of ``signoff/pending``). Run power-2 splits every
-figure by unit. At the nominal rate the clock trees and the registers'
+the same workload. The figures are the top's VSS drops; on VSS
+and VDD alike the worst node is at ``u_zone3``, the zone farthest from the
+supply pins. The last row
+comes from release 1.2's layouts, and run power-2 splits every figure by
+unit. At the nominal rate the clock trees and the registers'
 clock pins keep toggling in every cycle, so the zone still draws 66% of
 its full-load power. The top's own logic draws 99%, because its ingress and
 beamformer registers load ``fb_in_data`` in every cycle, valid or not, and
@@ -425,7 +429,8 @@ Rebuilding the block
 
 ``make all`` rebuilds every result from a clean checkout. The flow stages
 are ``make LEVEL-STAGE`` for ``zone`` and ``top`` and the stages ``synth``,
-``floorplan``, ``place``, ``cts``, ``route``, ``eco`` and ``final``. A stage
+``floorplan``, ``place``, ``cts``, ``route``, ``eco``, ``final`` and
+``antenna``. A stage
 reruns when the content of its inputs changes, not their dates, and
 ``make top-grt`` stops after global routing to judge a change. The zone's
 views (LEF, GDS and one Liberty view a corner, each written in a session of

@@ -61,6 +61,25 @@ These changes are on the main line and in no release yet.
   the SRAMs and the zones included, and also runs on the zone's own GDS
   (``make antenna-zone``). Both levels were laid out again from synthesis
   (zone-route-11, top-route-17).
+* Each level has an antenna stage after its final stage (``make
+  zone-antenna``, ``make top-antenna``, commit 87e5a27). It runs the
+  stricter antenna check and, while a gate fails, puts a diode under a
+  wire of the piece of the gate's net that carries the worst level's
+  ratio, so that the diode is joined on that level, routes its net again
+  and runs the final stage again. On top-route-17 the check had failed on
+  a 270 um Metal2 run into two zones (313.1), whose diodes beside the
+  pins were joined through Metal3, and on two scan inputs (202.0 and
+  201.8). The hand-off views and ``make signoff`` build on the stage.
+* The top's TopMetal2 straps are 6 um wide, with 5 um between a pair
+  (commit 5e25688); they were 4 um with 4 um between. The supply pins at
+  the die's edges grow with them (*Torpoint-ZIC Integration*,
+  section "Power"). The top's MBIST drop on VSS, 1.018% against its
+  1.0% share on top-route-17, is 0.76% (signoff-15).
+* The top's sign-off configuration names the zone's full-load run as the
+  zone's power (commit e4399d8). Without it the command took the newest zone
+  run under ``build/signoff``, the MBIST one when that had ended first.
+* The top was laid out again from its floorplan on zone-route-11
+  (top-route-18) and both levels went through sign-off again (signoff-15).
 
 Release 1.2
 ===========

@@ -702,3 +702,27 @@ Checks and sign-off
        passed; open: size, levels); antenna-zone passes, antenna-edge
        fails on three other nets (313.1, 202.0, 201.8)
      - :doc:`signoff-14`
+   * - antenna-2
+     - the antenna stage's repair by hand on a copy of top-route-17's routed
+       database, and the sign-off command's IR script on top-route-17 with
+       wider TopMetal2 straps in memory
+     - 3 diodes, all read back joined on their level; strict check passes
+       (worst 199.0 inside the top); MBIST VSS drop 0.79% with 6 um straps
+       instead of 1.02%
+     - :doc:`antenna-2`
+   * - top-route-18
+     - the top from its floorplan on zone-route-11's views with 6 um
+       TopMetal2 straps, then its antenna stage; the zone's antenna stage
+       on zone-route-11
+     - ECO as top-route-17; antenna round 0 fails on the same three nets,
+       one repair round of 3 diodes, round 1 passes (worst 199.0); the
+       zone passes with no round; 32,484 placed cells of the top's own
+     - :doc:`top-route-18`
+   * - signoff-15
+     - sign-off of zone-route-11 and top-route-18 in every configuration,
+       and the own checks of ``make signoff``
+     - zone full load, MBIST and nominal rate SIGNOFF OPEN (28 passed;
+       open: size); top SIGNOFF OPEN (28 passed; open: size, levels); top
+       IR 0.71% full load, 0.76% MBIST, 0.52% nominal rate; both levels'
+       antenna checks pass
+     - :doc:`signoff-15`

@@ -9,30 +9,28 @@ three-reference subband NLMS filter and adapts while its seat is silent. An
 8-bit ring on its own 25 MHz clock configures the block, and all 17 SRAMs
 have March C- BIST.
 
-<img src="runs/images/zic_top_final.png" width="420" alt="Routed zic_top with its four zones (top-route-17)">
+<img src="runs/images/zic_top_final.png" width="420" alt="Routed zic_top with its four zones (top-route-18)">
 
-**The design is not signed off.** Both levels were laid out again from
-synthesis (zone-route-11, top-route-17) with an antenna diode beside each
-SRAM input, each zone input pin and each top gate that a zone drives, put
-in by the last ECO round of each level, and went through sign-off again
-(run signoff-14). The zone's run ends SIGNOFF OPEN (28 passed; open:
-size) and the top's ends SIGNOFF OPEN (28 passed; open: size, and levels,
-which reads the zone's OPEN). The size check fails at the specification's
-planned sizes at both levels. The project's stricter antenna check now
-judges every gate, those inside the SRAMs and the zones included. It
-passes on the zone's own GDS (`make antenna-zone`) and no longer fails on
-the nets of the earlier layouts, but on the new top it fails on three
-other nets (`make antenna-edge`: 313.1 into two zones, 201.8 and 202.0 on
-two clock nets, against 200). The top's VSS drop in MBIST is 1.018%
-against 1.0%. These are listed in `signoff/pending` and below. The bench's
-`registers` run now times status reads against the status mirror's
-handshake (bench-7). Release 1.2 (commit 7fdc510) was signed off at both
+**The design is not signed off.** The top was laid out again from its
+floorplan with 6 um TopMetal2 straps and then went through its new
+antenna stage (top-route-18); the zone's layout is that of zone-route-11,
+whose antenna stage needed no repair. Both levels went through sign-off
+again in every configuration (run signoff-15). Every configuration of
+the zone ends SIGNOFF OPEN on size alone, and the top's ends SIGNOFF OPEN
+on size and on levels, which reads the zone's OPEN. The size check fails
+at the specification's planned sizes at both levels. The project's
+stricter antenna check passes at both levels (`make antenna-zone`, worst
+199.1; `make antenna-edge`, worst 199.0), and the top's MBIST drop is
+0.76% on VSS against its 1.0% share. The kit's extra DRC rules at the top
+stay open as tool rows in `signoff/pending`, with the stand-in run only in
+part (see Open). Release 1.2 (commit 7fdc510) was signed off at both
 levels with the release bars (run release-1.2) under the limits of that
 time, which planned 32,000 cells a zone and 24,000 at the top, twice the
 specification's figures. Its layouts no longer follow from the main line.
 The figures below come from the layouts of zone-route-11 and
-top-route-17, built from the sources of commit afda671, and the sign-off
-runs of signoff-14, except where a row names another run.
+top-route-18, built from the sources of commit 87e5a27 (the zone from
+those of commit afda671, which build it the same), and the sign-off runs
+of signoff-15, except where a row names another run.
 Release notes are in `doc/release_notes.rst`, integration details in
 `doc/integration.rst`.
 
@@ -40,49 +38,61 @@ Release notes are in `doc/release_notes.rst`, integration details in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow corner | 8.68 ns | zone +0.059 ns, top +0.347 ns, flat +0.085 ns | signoff-14 |
-| hold, fast corner | at least 0 | zone +0.064 ns, top +0.0215 ns, flat +0.021 ns | signoff-14 |
-| zone port budgets | met at all four zones | worst +0.111 ns (`zo_ready`, `u_zone2`, func, fast, early) | signoff-14 |
-| SRAM setup margin | at least 0.3 ns | +0.388 ns worst (`u_history/u_hist2`) | signoff-14 |
-| frame latency | at most 5,000 cycles | 3,260 cycles | signoff-14 |
-| MBIST time | under 12,000 cycles | 10,254 cycles, a fault in each macro caught (36 of 36) | signoff-14 |
-| broadcast | 3 cycles, hub paths within 20% | 3 cycles, 12.7% | signoff-14 |
-| static IR drop | zone 2.0%, top 1.0% | zone 0.10% in func; top with its zones 0.951% in func (VSS, 11.4 mV); in mbist **1.018%** (VSS, 12.2 mV at `u_zone3`), with each zone counted at a whole MBIST run of its own | signoff-14 |
-| power, full load | | zone 38.8 mW, top with zones 195.9 mW | signoff-14 |
-| power, nominal rate | | zone 25.4 mW, top with zones 141.0 mW, on release 1.2's layouts | power-2 |
-| power, mbist | | zone 41.5 mW, top with zones 215.2 mW | signoff-14 |
-| scan chains | at most 32 of 720 flops | 32, 20,016 flops, all shifted on the final databases | signoff-14 |
-| antennas (stricter deck) | ratio 200 | zone alone 199.1, passes; top: into a zone **313.1** (`net17863` to `bc_beams[10]` of `u_zone0` and `u_zone2`), inside the top **202.0** and **201.8** (two clock nets), out of a zone 69.8, inside an SRAM 197.1 | signoff-14 |
-| DRC, LVS | clean | zone clean with the kit's extra rules; top clean (the kit's extra rules not run at the top) | signoff-14 |
-| zone utilization | 52% | 51.7% | signoff-14 |
-| electrical | 300 fF, port buffers | both levels pass | signoff-14 |
-| size, zone | 16,000 planned, at most 24,000 synthesized | **24,648** synthesized, 35,116 placed | signoff-14 |
-| size, top's own logic | 12,000 planned, at most 18,000 synthesized | **22,135** synthesized, 32,484 placed | signoff-14 |
-| size, placed in all | 76,000 planned | 172,948 (four zones and the top's own cells, antenna cells aside) | signoff-14 |
-| coverage | 90% lines and branches | zone 99.7%, top 99.8% lines and branches | signoff-14 |
-| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 | signoff-14 |
+| setup, slow corner | 8.68 ns | zone +0.059 ns, top +0.347 ns, flat +0.085 ns | signoff-15 |
+| hold, fast corner | at least 0 | zone +0.064 ns, top +0.0216 ns, flat +0.022 ns | signoff-15 |
+| zone port budgets | met at all four zones | worst +0.111 ns (`zo_ready`, `u_zone2`, func, fast, early) | signoff-15 |
+| SRAM setup margin | at least 0.3 ns | +0.388 ns worst (`u_history/u_hist2`) | signoff-15 |
+| frame latency | at most 5,000 cycles | 3,260 cycles | signoff-15 |
+| MBIST time | under 12,000 cycles | 10,254 cycles, a fault in each macro caught (36 of 36) | signoff-15 |
+| broadcast | 3 cycles, hub paths within 20% | 3 cycles, 12.7% | signoff-15 |
+| static IR drop | zone 2.0%, top 1.0% | zone 0.10% in func; top with its zones 0.71% in func (VSS, 8.56 mV; VDD 0.70%); in mbist 0.76% (VSS, 9.16 mV; VDD 0.75%), with each zone counted at a whole MBIST run of its own | signoff-15 |
+| power, full load | | zone 38.8 mW, top with zones 195.9 mW | signoff-15 |
+| power, nominal rate | | zone 25.5 mW, top with zones 142.0 mW (IR 0.52%) | signoff-15 |
+| power, mbist | | zone 41.5 mW, top with zones 215.2 mW | signoff-15 |
+| scan chains | at most 32 of 720 flops | 32, 20,016 flops, all shifted on the final databases | signoff-15 |
+| antennas (stricter deck) | ratio 200 | zone alone 199.1 inside the zone, 197.1 inside an SRAM; top 199.0 inside the top, 163.5 into a zone, 69.8 out of a zone, 182.9 on a port net, 197.1 inside an SRAM; both pass, after one repair round at the top (3 diodes) | signoff-15 |
+| DRC, LVS | clean | zone clean with the kit's extra rules; top clean on the main rules, the extra rules open (tool rows; stand-in in part, see Open) | signoff-15 |
+| zone utilization | 52% | 51.7% | signoff-15 |
+| electrical | 300 fF, port buffers | both levels pass | signoff-15 |
+| size, zone | 16,000 planned, at most 24,000 synthesized | **24,648** synthesized, 35,116 placed | signoff-15 |
+| size, top's own logic | 12,000 planned, at most 18,000 synthesized | **22,135** synthesized, 32,484 placed | signoff-15 |
+| size, placed in all | 76,000 planned | 172,948 (four zones and the top's own cells, antenna cells aside) | signoff-15 |
+| coverage | 90% lines and branches | zone 99.7%, top 99.8% lines and branches | signoff-15 |
+| mutants | 26 of 30, 14 of 20 | zone 28 and 15, top 26 and 17 | signoff-15 |
 
 `runs/runs.rst` lists every run with its record.
 
 ## Closed
 
+* Antennas at both levels: each level has an antenna stage after its
+  final stage (`make zone-antenna`, `make top-antenna`). It runs the
+  stricter antenna check and, while a gate fails, puts a diode on a free
+  site under a wire of the piece of the gate's net that carries the worst
+  level's ratio, so that the diode is joined on that level, routes its net
+  again, reads the join back and runs the final stage again. On the top
+  it found the three nets of top-route-17 again (`net17863` into two
+  zones at 313.1 on a 270 um Metal2 run, and the scan inputs of two flops
+  at 202.0 and 201.8, which signoff-14's record had put on clock nets),
+  joined three diodes on their levels, and the check then passed
+  (top-route-18, worst 199.0). The zone's stage passed with no repair.
+  The spoiled twins still fail: the zone's copy without its diodes at 680.3 inside an SRAM, the top's at 550.5 into a zone and 631.0 out of one (signoff-15). *Torpoint-ZIC Integration*,
+  section "Antenna stage", describes the stage.
+* The top's MBIST drop: 0.76% on VSS and 0.75% on VDD against the top's
+  1.0% share, with each zone counted at a whole MBIST run of its own
+  (signoff-15; 1.018% on VSS in signoff-14). The top's TopMetal2 straps
+  are 6 um wide instead of 4 um.
+* Sign-off of both levels in every configuration on the new layouts
+  (signoff-15): the zone's full-load, MBIST and nominal-rate runs end
+  SIGNOFF OPEN on size alone, and the top's full-load run on size and on
+  levels; the top's MBIST and nominal-rate power and IR checks pass.
+  The top's configuration now names the zone's full-load run as the
+  zones' power: without it the command took the newest zone run, which
+  was the MBIST one.
 * A `W_CMD` whose status byte the top's node samples after the assertion
   of `rst_n` is answered BUSY at every `ring_clk` phase, and one answered
   OK before it is abandoned with `W_STATUS` bit 1 at 0 (probe-3). The
   bench's `core_reset` run sweeps it and fails on the RTL before the mend
   (bench-6). *Torpoint-ZIC Interface*, section "Resets", states the rules.
-* Both levels laid out again from synthesis with the ECO's pin diodes
-  (zone-route-11, top-route-17) and through sign-off again (signoff-14):
-  the zone ends SIGNOFF OPEN on size alone, the top on size and on levels,
-  which reads the zone's OPEN. Every other check passes at both levels,
-  gatesim with the status mirror test and the electrical checks included.
-* The stricter antenna check's faults on the earlier layouts are gone:
-  `A_ADDR[7]` of `u_coef0` in the zone (241 on Metal3 before) and of
-  `u_hist3` and `u_hist1` at the top (247 and 222 on Metal4), now worst
-  197.1 at any SRAM; `zo_data[9]` out of `u_zone0` (563.8 before), now
-  69.8 out of a zone at worst. The zone's own GDS passes alone
-  (`make antenna-zone`, worst 199.1), and its spoiled copy without the
-  diodes fails (680.3 at an SRAM, 251.6 on a port net).
 * The status mirror: the `registers` run fails any read that shows a
   change of the core's status before the mirror's handshake allows or
   after 12 `ring_clk` cycles. It fails the RTL with the snapshot taken on
@@ -94,54 +104,33 @@ Release notes are in `doc/release_notes.rst`, integration details in
   (release-1.2), and its layouts were rebuilt byte-identical from an empty
   build folder (rebuild-2).
 * The bench is ready for the power release (bench-5), and the power at the
-  nominal rate and in MBIST was measured on release 1.2's layouts
-  (power-2).
+  nominal rate and in MBIST was measured unit by unit on release 1.2's
+  layouts (power-2).
 
 ## Open
 
 `signoff/pending` lists each open item with its figure.
 
-* Antennas (`make antenna-edge`, signoff-14) on three nets of the new top,
-  against 200: `net17863` into `u_zone0` and `u_zone2` (`bc_beams[10]`)
-  at 313.1, 309.2 of it on Metal2, where a 270 um Metal2 run joins the
-  two zones' pins and the top's diodes beside them are joined only from
-  Metal3; and two clock nets of the top at 201.8
-  (`clknet_leaf_364_clk_regs`, Metal2) and 202.0 (a clock net of
-  `u_energy`, Metal3). A fix is an ECO stage on the routed top that reads
-  the check's markers and joins a diode to each failing net on the failing
-  level, or breaks the long Metal2 run. The kit's own deck passes at both
-  levels.
 * Size: both levels exceed 1.5 times their planned cells after synthesis
   (zone 24,648 against 24,000, the top's own logic 22,135 against
-  18,000, signoff-14). The kit has no full-adder cell, so every partial
+  18,000, signoff-15). The kit has no full-adder cell, so every partial
   product of a multiplier is built from simple gates. While this item is
   open, no sign-off run of this design can pass, `make signoff` ends
   nonzero, and `make power-baseline` stops, because it takes only zone
   runs that passed.
-* The top's VSS drop in `mbist` is 1.018% against 1.0% with each zone
-  counted at a whole MBIST run of its own (signoff-14; 1.017% in
-  signoff-13, 1.016% on release 1.2's layouts, power-2); VDD is 0.993% and func
-  0.951%. The top counts a zone at a whole run of the zone's own that
-  ended PASS or OPEN, so `make signoff`'s mbist-zone step now runs the
-  zone's MBIST configuration whole.
 * The kit's extra DRC rules at the top have never finished. The sign-off
   command runs the deck flat on one thread (5 h 5 min unfinished,
-  drc-extra-2, a tool row). Its stand-in checks windows of the GDS in
-  parallel (`make drc-extra`): on release 1.2's top, 76 of 108 windows
-  were clean when it was stopped after 4 h (drc-extra-4). It was not run on
-  top-route-16 or top-route-17. The command also checks a copy of the top that keeps only
-  part of each zone, which makes one false M3.d marker (a tool row;
-  stand-in `make drc-min-area`). Tried again on top-route-16
-  (drc-extra-6): the command now runs the extra deck in six parts side by
-  side, each still flat on one thread; one part (LU.d) finished clean in
-  935 s, and the run was stopped unfinished after 24 minutes of the deck
-  to land this round. Both tool rows stay.
-* Mutant survivors: seven at the zone (signoff-14) and those of the top
-  (signoff-14), each with an argument, not a proof, in the survivor table
-  of run bench-4.
-* The zone's nominal-rate configuration was not run whole on the new
-  layouts, so its rows of `runs/signoff.csv` are those of release 1.2, and
-  the nominal-rate power figures are those of power-2.
+  drc-extra-2, a tool row), and it also checks a copy of the top that
+  keeps only part of each zone, which makes one false M3.d marker (a tool
+  row; stand-in `make drc-min-area`). On top-route-16 (drc-extra-6) the
+  command ran the extra deck in six parts side by side, each still flat
+  on one thread; one part (LU.d) finished clean in 935 s, and the run was
+  stopped unfinished. Both tool rows stay. The stand-in checks windows of
+  the GDS in parallel (`make drc-extra`): on release 1.2's top, 76 of 108
+  windows were clean when it was stopped after 4 h (drc-extra-4); on
+  top-route-18 it was started in signoff-15.
+* Mutant survivors: seven at the zone and those of the top (signoff-15),
+  each with an argument, not a proof, in the survivor table of run bench-4.
 
 ## Documents
 
