@@ -64,7 +64,7 @@ of both levels and runs the sign-off of both levels and of their MBIST power.
 each level, which follows the final stage, a level whose inputs have
 changed is rebuilt first. ``make signoff``
 builds both levels and their hand-off views, runs the sign-off command on
-both levels and both MBIST power configurations, then the project's checks,
+both levels and their MBIST and nominal-rate configurations, then the project's checks,
 and prints one summary table. It fails unless both levels give SIGNOFF PASS
 and every check passes.
 
@@ -438,7 +438,7 @@ its own) are timed on the sign-off command's extraction of the final
 database, one SPEF a corner.
 
 ``make signoff`` builds both levels and the hand-off views, runs the
-sign-off command on both levels and both MBIST power configurations, then
+sign-off command on both levels and their MBIST and nominal-rate configurations, then
 every own check, and prints one summary table
 (``build/signoff-all/summary.txt``). Steps that do not depend on each other
 run side by side (``scripts/signoff_all.sh``): the top's build beside the
@@ -450,8 +450,8 @@ checks, at ``NUM_CORES`` threads for the builds and the top's sign-off and
 The project's own checks are ``make zone-check``, ``top-check``,
 ``top-edge-area``, ``xcheck``, ``broadcast-check``, ``scan-sim``,
 ``flat-timing``, ``top-opening``, ``top-hub``, ``handoff-check``,
-``bist-faults``, ``antenna-edge`` and ``antenna-zone``, each with a ``-spoiled`` twin that
-must fail where it has one. ``make antenna-edge`` runs a stricter copy of the
+``bist-faults``, ``antenna-edge``, ``antenna-zone`` and ``antenna-verify``,
+each with a ``-spoiled`` twin that must fail where it has one. ``make antenna-edge`` runs a stricter copy of the
 kit's antenna deck on the top's GDS, which holds the zones' and the SRAMs'
 layouts, so that the metal inside them is counted and a diode or driver
 counts only from the metal level that joins it. It fails on a marker at any

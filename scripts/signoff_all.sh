@@ -12,7 +12,8 @@
 #      the antenna check on the zone's own GDS (2)
 #   3. the top's hand-off views and the scan and BIST lists
 #   4. the top's sign-off (THREADS), beside flat timing on a parasitics run
-#      of its own and the top's MBIST power run (3), and the own checks
+#      of its own, the top's MBIST power run and the nominal-rate runs of
+#      both levels (3), and the own checks
 #      (SIDE_THREADS where a check takes threads), and the antenna check
 #      on the top's GDS with the zones' layouts (2)
 # With the defaults (8 and 4) the machine's 15 cores are busy but not
@@ -41,7 +42,7 @@ MAKE_TOP=(make --no-print-directory -o zone-views)
 
 # Every step in the table's order
 STEPS=(zone-build top-build signoff-zone mbist-zone handoff-zone antenna-zone handoff
-       signoff-top flat-parasitics flat-timing mbist-top
+       signoff-top flat-parasitics flat-timing mbist-top nominal-zone nominal-top
        broadcast hub scan-sim xcheck zone-check top-check top-edge-area
        top-opening handoff-check bist-faults antenna-edge)
 
@@ -122,11 +123,14 @@ else
   top_status=$?
   wait $zone_lane
   if [ $top_status -ne 0 ]; then
-    for name in handoff signoff-top flat-parasitics flat-timing mbist-top broadcast hub scan-sim \
+    for name in handoff signoff-top flat-parasitics flat-timing mbist-top nominal-top broadcast hub scan-sim \
                 top-check top-edge-area top-opening handoff-check bist-faults antenna-edge; do
       not_run "$name" "top-build failed"
     done
-    # The zone's own checks still run
+    # The zone's own runs and checks still run
+    # shellcheck disable=SC2086
+    step nominal-zone "^SIGNOFF" signoff_power "$BUILD/signoff/zic_zone_nominal" "$SIDE" \
+      signoff/zic_zone_nominal.toml $SIGNOFF_ARGS
     step xcheck "FAIL|PASS|pass" make --no-print-directory xcheck
     step zone-check "FAIL|PASS|pass" make --no-print-directory zone-check
   else
@@ -148,6 +152,15 @@ else
       fi
       step mbist-top "^SIGNOFF" signoff_power "$BUILD/signoff/zic_top_mbist" 3 \
         signoff/zic_top_mbist.toml --only power,ir
+      # The nominal-rate configurations: the zone's whole, then the top's
+      # power and IR, which count each zone at that run
+      if step nominal-zone "^SIGNOFF" signoff_power "$BUILD/signoff/zic_zone_nominal" 3 \
+           signoff/zic_zone_nominal.toml $SIGNOFF_ARGS; then
+        step nominal-top "^SIGNOFF" signoff_power "$BUILD/signoff/zic_top_nominal" 3 \
+          signoff/zic_top_nominal.toml --only power,ir
+      else
+        not_run nominal-top "nominal-zone failed"
+      fi
     ) &
     flat_lane=$!
     (

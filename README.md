@@ -16,8 +16,9 @@ floorplan with 6 um TopMetal2 straps and then went through its new
 antenna stage (top-route-18); the zone's layout is that of zone-route-11,
 whose antenna stage needed no repair. Both levels went through sign-off
 again in every configuration (run signoff-15). Every configuration of
-the zone ends SIGNOFF OPEN on size alone, and the top's ends SIGNOFF OPEN
-on size and on levels, which reads the zone's OPEN. The size check fails
+the zone ends SIGNOFF OPEN on size alone; the top's full-load run ends
+SIGNOFF OPEN on size and on levels, which reads the zone's OPEN, and its
+MBIST and nominal-rate power and IR checks pass. The size check fails
 at the specification's planned sizes at both levels. The project's
 stricter antenna check passes at both levels (`make antenna-zone`, worst
 199.1; `make antenna-edge`, worst 199.0), and the top's MBIST drop is
@@ -75,8 +76,10 @@ Release notes are in `doc/release_notes.rst`, integration details in
   at 202.0 and 201.8, which signoff-14's record had put on clock nets),
   joined three diodes on their levels, and the check then passed
   (top-route-18, worst 199.0). The zone's stage passed with no repair.
-  The spoiled twins still fail: the zone's copy without its diodes at 680.3 inside an SRAM, the top's at 550.5 into a zone and 631.0 out of one (signoff-15). *Torpoint-ZIC Integration*,
-  section "Antenna stage", describes the stage.
+  The spoiled twins still fail: the zone's copy without its diodes at
+  680.3 inside an SRAM, the top's at 550.5 into a zone and 631.0 out of
+  one (signoff-15). *Torpoint-ZIC Integration*, section "Antenna stage",
+  describes the stage.
 * The top's MBIST drop: 0.76% on VSS and 0.75% on VDD against the top's
   1.0% share, with each zone counted at a whole MBIST run of its own
   (signoff-15; 1.018% on VSS in signoff-14). The top's TopMetal2 straps
