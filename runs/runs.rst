@@ -726,3 +726,12 @@ Checks and sign-off
        IR 0.71% full load, 0.76% MBIST, 0.52% nominal rate; both levels'
        antenna checks pass
      - :doc:`signoff-15`
+   * - drc-extra-7
+     - ``make drc-extra`` (windows) on top-route-18's hand-off GDS, limited
+       to 8,400 s, and the sign-off command's DRC with the extra rules
+       tried again on the same layout
+     - 72 of 108 windows clean, 36 over the zones not finished (ERROR);
+       the command's copy as before, seven of nine parts clean (M3.d
+       among them, so its tool row is removed), two unfinished when
+       stopped after 83 minutes
+     - :doc:`drc-extra-7`

@@ -129,8 +129,8 @@ Own checks
 The steps, with their times (the runs shared the machine, so the times
 are longer than on a quiet one) and last lines; the logs stayed outside
 the tree. The zone's antenna stage, the top's build and antenna stage and
-the antenna checks are those of top-route-18, and ``antenna-edge`` and
-``antenna-zone`` are the last rounds of the two antenna stages::
+the antenna stages are those of top-route-18; ``antenna-edge`` and
+``antenna-zone`` ran again as they stand after the stages, from 01:50::
 
   zone-antenna           pass     634s  antenna stage: zic_zone PASS after 0 repair rounds
   top-build              pass    3600s  make -o zone-views top-final (floorplan to final)
@@ -158,6 +158,8 @@ the antenna checks are those of top-route-18, and ``antenna-edge`` and
   bist-faults            pass     824s  36 passed, 0 failed
   antenna-zone-spoiled   pass     666s  the copy without the zone's diodes failed
   antenna-edge-spoiled   pass    2500s  the copy without the zones' and SRAMs' diodes failed
+  antenna-edge           pass    1939s  antenna-edge: PASS (deck 1,939 s on three threads)
+  antenna-zone           pass     784s  antenna-edge: PASS (deck 784 s on three threads)
 
 Flat timing (``make flat-timing`` on the top's parasitics run and the
 zone's run)::
@@ -178,8 +180,9 @@ the worst SRAM setup slack +0.388 ns (``u_history/u_hist2``).
 Antennas
 ========
 
-The strict check on both levels' final GDS is the last round of each
-level's antenna stage (top-route-18): the zone passes alone (worst 199.1
+The strict check on both levels' final GDS, in the last round of each
+level's antenna stage (top-route-18) and again in ``make antenna-zone``
+and ``make antenna-edge`` as they stand, with the same tables: the zone passes alone (worst 199.1
 inside the zone, 197.1 inside an SRAM) and the top passes with the
 zones' layouts (worst 199.0 inside the top, 163.5 into a zone, 69.8 out
 of a zone, 182.9 on a port net, 197.1 inside an SRAM). Their spoiled
@@ -207,9 +210,9 @@ three, asked to join through Metal1 alone.
 Extra DRC rules at the top
 ==========================
 
-The sign-off command's DRC with the kit's extra rules
-(``signoff/zic_top_drc.toml``) was not run on top-route-18; its two tool
-rows stay. The stand-in, ``make drc-extra DRC_EXTRA_STOP=8400``, started at
-00:40 on the hand-off GDS (the same file as the final GDS, MD5 38a986f3),
-six windows at a time at low priority; it had not ended when this section
-was written.
+Run drc-extra-7 holds both: the stand-in ``make drc-extra`` on the
+hand-off GDS (72 of 108 windows finished with no marker in its 8,400 s
+limit; the 36 left lie over the zones' interiors and the west block's
+margins) and the sign-off command's own DRC with the extra rules, tried
+again and stopped unfinished. Its two tool rows stay in
+``signoff/pending``.

@@ -52,7 +52,7 @@ Release notes are in `doc/release_notes.rst`, integration details in
 | power, mbist | | zone 41.5 mW, top with zones 215.2 mW | signoff-15 |
 | scan chains | at most 32 of 720 flops | 32, 20,016 flops, all shifted on the final databases | signoff-15 |
 | antennas (stricter deck) | ratio 200 | zone alone 199.1 inside the zone, 197.1 inside an SRAM; top 199.0 inside the top, 163.5 into a zone, 69.8 out of a zone, 182.9 on a port net, 197.1 inside an SRAM; both pass, after one repair round at the top (3 diodes) | signoff-15 |
-| DRC, LVS | clean | zone clean with the kit's extra rules; top clean on the main rules, the extra rules open (tool rows; stand-in in part, see Open) | signoff-15 |
+| DRC, LVS | clean | zone clean with the kit's extra rules; top clean on the main rules, the extra rules open (tool rows; stand-in: 72 of 108 windows clean, drc-extra-7) | signoff-15 |
 | zone utilization | 52% | 51.7% | signoff-15 |
 | electrical | 300 fF, port buffers | both levels pass | signoff-15 |
 | size, zone | 16,000 planned, at most 24,000 synthesized | **24,648** synthesized, 35,116 placed | signoff-15 |
@@ -121,17 +121,23 @@ Release notes are in `doc/release_notes.rst`, integration details in
   open, no sign-off run of this design can pass, `make signoff` ends
   nonzero, and `make power-baseline` stops, because it takes only zone
   runs that passed.
-* The kit's extra DRC rules at the top have never finished. The sign-off
-  command runs the deck flat on one thread (5 h 5 min unfinished,
-  drc-extra-2, a tool row), and it also checks a copy of the top that
-  keeps only part of each zone, which makes one false M3.d marker (a tool
-  row; stand-in `make drc-min-area`). On top-route-16 (drc-extra-6) the
-  command ran the extra deck in six parts side by side, each still flat
-  on one thread; one part (LU.d) finished clean in 935 s, and the run was
-  stopped unfinished. Both tool rows stay. The stand-in checks windows of
-  the GDS in parallel (`make drc-extra`): on release 1.2's top, 76 of 108
-  windows were clean when it was stopped after 4 h (drc-extra-4); on
-  top-route-18 it was started in signoff-15.
+* The kit's extra DRC rules at the top have never finished in the
+  sign-off command (a tool row). It runs the deck flat on one thread
+  (5 h 5 min unfinished, drc-extra-2), now in six parts side by side. On
+  top-route-18 (drc-extra-7) seven of its nine parts finished with no
+  marker, the extra deck's LU.a, LU.d and LU.d1 parts and its metal
+  rules' part (M1.c to Slt.h4) among them; its part 0 (NW.a and 180 other
+  rules) and its LU.c part had not finished when the run was stopped
+  after 83 minutes. The
+  command checks a copy of the top that keeps only part of each zone,
+  which on top-route-14 to 16 made one false M3.d marker; on top-route-18
+  the part that holds M3.d finished with no marker, so that tool row is
+  removed. The stand-in checks windows of the GDS in parallel
+  (`make drc-extra`): on
+  top-route-18, 72 of 108 windows finished with no marker in its 2 h 20 min
+  limit, every window of the top's region, the channel and the band among
+  them; the 36 left lie over the zones' interiors and the west block's
+  margins (drc-extra-7).
 * Mutant survivors: seven at the zone and those of the top (signoff-15),
   each with an argument, not a proof, in the survivor table of run bench-4.
 
