@@ -8,7 +8,8 @@ round), in every configuration of both levels, with the sign-off command's
 version 1.6d, and the own checks of ``make signoff``. The zone's layout did
 not change, so its runs began while the top was built. The steps ran by
 hand, in lanes, with the commands of ``scripts/signoff_all.sh`` at commit
-87e5a27, on 2026-12-27 and 28 (UTC)::
+87e5a27 and, for the nominal-rate runs, those that the script has from
+commit 047c2e3 on, on 2026-12-27 and 28 (UTC)::
 
   signoff run -j 4 --out build/signoff/zic_zone signoff/zic_zone.toml --record                          22:16 to 23:23
   signoff run signoff/zic_zone_mbist.toml -j 4 --out build/signoff/zic_zone_mbist --record            23:00 to 23:32
@@ -121,15 +122,15 @@ The ``ir`` item of its pending row failed once, in a run that began
 before the row was removed ("nothing fails under the pending row
 zic_top_mbist:ir:drop/VSS: remove the row"); the run above began after.
 The command's VSS script reads 9.16 mV (0.76%) at the worst node, VDD
-8.96 mV (0.75%).
+8.98 mV (0.75%), both at ``u_zone3``.
 
 Own checks
 ==========
 
 The steps, with their times (the runs shared the machine, so the times
 are longer than on a quiet one) and last lines; the logs stayed outside
-the tree. The zone's antenna stage, the top's build and antenna stage and
-the antenna stages are those of top-route-18; ``antenna-edge`` and
+the tree. The zone's antenna stage and the top's build and antenna stage
+are those of top-route-18; ``antenna-edge`` and
 ``antenna-zone`` ran again as they stand after the stages, from 01:50::
 
   zone-antenna           pass     634s  antenna stage: zic_zone PASS after 0 repair rounds
