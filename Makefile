@@ -101,8 +101,8 @@ final_RUN = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 # while a gate breaks the rule, puts a diode on the wire of the piece that
 # needs it, routes its net again and runs the final stage again
 # (scripts/antenna_stage.sh, at most ANTENNA_ROUNDS rounds). It ends with
-# the check passing, or fails. Its helpers antenna-apply-LEVEL and
-# antenna-final-LEVEL are the stage's own.
+# the check passing, or fails. The targets antenna-apply-LEVEL and
+# antenna-final-LEVEL serve the stage alone.
 antenna_CMD = env ANTENNA_THREADS=$(ANTENNA_STAGE_THREADS) NUM_CORES=$(NUM_CORES) bash scripts/antenna_stage.sh $(1)
 ANTENNA_STAGE_THREADS ?= 3
 
